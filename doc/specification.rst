@@ -1,0 +1,318 @@
+Harebell-SFS splitter specification
+===================================
+
+The splitter is the motion-compensated subframe splitter of a 4K pixel-shift
+projector processor. It reads two consecutive 4K frames (A, the older, and
+B) from memory, estimates block motion between them, interpolates two
+subframes at their own display instants ``t0`` and ``t1``, averages each onto
+its lattice of a 1080p panel that shifts half a pixel diagonally, and writes
+both subframes back to memory. A panel reader streams the stored subframes
+to the panel at 1080p and 240 Hz. The ports, memory layouts and registers are
+in the interface specification (the page Splitter interface).
+
+The block is one flat level, top module ``splitter``, in ASAP7 at a core
+clock of 1.475 GHz.
+
+Operation
+---------
+
+The host writes the pass settings over the ring and commits them. The core
+then runs one pass on the pair:
+
+#. The fetch unit fills the luma windows of both frames, two block rows
+   ahead of the lanes.
+#. The matcher finds a forward (A to B) and a backward (B to A) vector for
+   every 8 x 8 half-resolution luma block, row by row.
+#. The vote checks each block's vectors against its 3 x 3 neighbourhood and
+   sets the block's vector and blend weight, one row behind the matcher.
+#. The fetch unit reads the color source region that each block's vector
+   needs from both frames into the color windows.
+#. The lanes interpolate the 4K pixels of each block at both instants.
+#. The split filter averages 2 x 2 cells of the ``t0`` result onto the
+   phase-0 lattice and of the ``t1`` result onto the phase-1 lattice.
+#. The frame writer writes both subframes and the pass's vector field.
+
+The pass ends when the last write response has returned. The panel reader
+then shows the new set, phase 0 and then phase 1.
+
+We work in stripes. A stripe is one block row: 8 half-resolution lines, or
+16 4K lines. Block row ``m`` of the matcher is stripe ``m`` of the lanes.
+
+Matcher
+-------
+
+The matcher runs a recursive search on 8 x 8 blocks of the half-resolution
+luma planes (``W/2`` x ``H/2`` samples). For the forward direction the
+reference frame is A and the search frame is B; for the backward direction
+they swap. Block ``(bx, m)`` has its origin at ``X = 8*bx``, ``Y = 8*m``.
+
+Blocks are visited in raster order. For each block and direction, six
+candidate vectors are scored:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Index
+     - Kind
+     - Vector
+   * - 0
+     - zero
+     - ``(0, 0)``
+   * - 1
+     - spatial, above
+     - this pass's winner at ``(bx, m-1)``; ``(0, 0)`` when ``m = 0``
+   * - 2
+     - spatial, above right
+     - this pass's winner at ``(bx+1, m-1)``; ``(0, 0)`` when ``m = 0`` or
+       ``bx = BW-1``
+   * - 3
+     - temporal
+     - the previous pair's vector at ``(bx, m)`` from VEC_IN; ``(0, 0)``
+       when FLAGS bit 0 is clear
+   * - 4
+     - spatial, left
+     - this pass's winner at ``(bx-1, m)``; ``(0, 0)`` when ``bx = 0``
+   * - 5
+     - random update
+     - candidate 4 plus an update ``u`` (below)
+
+Every candidate is clamped in two steps: first ``vx`` to [-28, 28] and
+``vy`` to [-11, 11], then so that the displaced block lies inside the frame,
+``vx`` to [``-X``, ``W/2-8-X``] and ``vy`` to [``-Y``, ``H/2-8-Y``].
+Candidate 5 adds ``u`` before clamping.
+
+The cost of a candidate is
+
+``SAD = sum over 0 <= i, j < 8 of |R(Y+j, X+i) - S(Y+vy+j, X+vx+i)|``
+
+plus a penalty: 0 for candidates 0, 1, 2 and 4, 8 for candidate 3 and 32
+for candidate 5. The candidate with the lowest cost wins, and a tie goes to
+the lower index. The winner's vector and its SAD (without the penalty) are
+kept for the vote, and the vector pair is written to the vector field.
+
+The update comes from a 16-bit Galois LFSR, loaded with 0xACE1 at the start
+of every pass and stepped once after every block (``s = (s >> 1) ^ (s[0] ?
+0xB400 : 0)``). For the block in hand, with ``dxs = [1, -1, 2, -2]`` and
+``dys = [0, 1, 0, -1]``, the forward update is ``(dxs[s[1:0]],
+dys[s[3:2]])`` and the backward update ``(dxs[s[5:4]], dys[s[7:6]])``. The
+first block of the pass uses the loaded value.
+
+The matcher scores one candidate a cycle, alternating forward and backward,
+so each direction has its six candidates in 12 cycles. The candidates that
+do not depend on the previous block's winner (0 to 3) are issued first. The
+recursion loop, from one block's winner through candidate 4's window
+address, the window read, the SAD and the compare to the next block's
+winner, is at most 12 core cycles. Two more cycles load the reference blocks,
+so a block takes 14 cycles when no fetch write stalls the matcher.
+
+Vote
+----
+
+The vote handles block row ``m`` once the matcher has finished row ``m+1``
+(or row ``m`` is the last). For block ``b`` let ``F = Vfwd(b)`` and ``G =
+-Vbwd(b)``, the backward vector turned to point from A to B. The
+neighbourhood is the 3 x 3 blocks around ``b`` that lie inside the frame,
+``b`` included. For a vector ``v``,
+
+``support(v) = sum over neighbours n of [|Vfwd(n) - v| <= TSIM] +
+[|-Vbwd(n) - v| <= TSIM]``
+
+where ``|.|`` is the sum of the absolute components and ``[.]`` is 1 when
+true. The block's vector is ``F`` if ``support(F) >= support(G)``, else
+``G``. Its consistency score ``c`` is the support of the chosen vector
+(0 to 18), and its blend weight is ``w = clamp(2*c - TLOW, 0, 16)``.
+
+Lanes
+-----
+
+Each lane makes one 4K pixel a cycle. For the pixel at ``(x, y)``, at instant
+``t`` (T0 or T1, a fraction ``t/256``), the block ``(x/16, y/16)`` gives the
+vote's vector ``v`` and weight ``w``. In 4K pixels the vector is ``2v``.
+
+The offset into frame A is ``-t*2v`` rounded down to 1/16 pixel:
+
+* ``ox = floor(-t*2*vx / 16)`` and ``oy = floor(-t*2*vy / 16)``, in units of
+  1/16 pixel (an arithmetic shift right by 4 of the product),
+* ``ix = floor(ox / 16)``, ``fx = ox mod 16``, and likewise ``iy``, ``fy``.
+
+Frame A is sampled at ``(x + ix, y + iy)`` and frame B at ``(x + ix + 2*vx,
+y + iy + 2*vy)``, both with the fraction ``(fx, fy)``. Because ``2v`` is whole,
+this is exactly the point ``p + (1-t)*2v`` to the same rounding. The four
+samples of a frame are at columns ``x0 = clamp(xa, 0, W-1)`` and ``x1 =
+clamp(xa+1, 0, W-1)`` and rows ``y0 = clamp(ya, 0, H-1)`` and ``y1 =
+clamp(ya+1, 0, H-1)``, where ``(xa, ya)`` is the unclamped point. Each 10-bit
+channel is
+
+``S = ((16-fx)*(16-fy)*P00 + fx*(16-fy)*P01 + (16-fx)*fy*P10 + fx*fy*P11 + 128) >> 8``
+
+with ``P01`` at ``(y0, x1)``, ``P10`` at ``(y1, x0)`` and ``P11`` at ``(y1,
+x1)``. The two samples are then blended with
+
+``alpha = (w*t + (16-w)*fb) >> 4``, where ``fb = 256`` if ``t >= 128``, else 0,
+
+``out = ((256-alpha)*SA + alpha*SB + 128) >> 8``
+
+for each channel. A block with full weight is interpolated along its vector;
+a block with no weight shows the nearer frame's sample along its vector.
+
+Within a stripe the lanes walk column pairs (columns ``2k`` and ``2k+1``)
+from left to right. In each column pair they go down the stripe one 2 x 2
+quad a cycle, rows ``2q`` and ``2q+1`` for ``q`` from 0 to 7, making each
+quad at ``t0`` and then at ``t1``. Four lanes make a quad in one cycle and
+two lanes in two. A quad at one instant reads a 3 x 3 source region of each
+frame, which lies in at most 3 rows and 2 words of the color window.
+
+Split filter
+------------
+
+Phase 0 of the subframe is the ``t0`` result averaged over the cells
+``(2i..2i+1, 2j..2j+1)``, and phase 1 the ``t1`` result averaged over
+``(2i+1..2i+2, 2j+1..2j+2)``. Each channel is ``(a + b + c + d + 2) >> 2``.
+Beyond the last line and column the ``t1`` result repeats its last line
+(``H-1``) and column (``W-1``), so every phase-1 pixel exists.
+
+A phase-1 cell straddles quads and stripes. The filter keeps the right
+column of the previous column pair in registers and the last 4K line of each
+stripe's ``t1`` result in the line buffer, and completes the last phase-1 row
+of a stripe while the next stripe's first quads arrive. After the last stripe
+it flushes the line buffer against the repeated last line.
+
+The filter gives one subframe pixel per quad: a phase-0 pixel for each ``t0``
+quad and a phase-1 pixel for each ``t1`` quad. The frame writer collects 8 x 8
+tiles of each phase and writes each tile row as one beat.
+
+Windows
+-------
+
+The luma window of each frame holds 32 half-resolution lines by 512
+samples. Source row ``r`` and column ``c`` lie at line ``r mod 32`` and
+column ``c mod 512``, 8 samples a 64-bit word, so word ``(c mod 512) / 8``.
+Both frames are spread over all 16 ``fakeram_256x64`` macros: bank ``(line
+mod 8)*2 + (word mod 2)``, address ``frame*128 + (line/8)*32 + word/2``. Any
+8 x 8 candidate, aligned or not, reads at most one word from each bank, so
+one candidate is read every cycle.
+
+For block row ``m`` the fetch reads source rows ``8m-11`` to ``8m+18`` that
+lie inside the frame, for both frames, in slots of 32 columns (one AXI beat
+a row), from left to right. The fetch of row ``m`` starts only when the
+matcher has finished row ``m-1``. Slot ``j`` is written only when the
+matcher's block in hand has ``8*bx - 28 > 32*j - 512 + 31``, so it never
+replaces data that the matcher still needs. The matcher starts block ``bx``
+only when every slot up to column ``min(8*bx + 35, W/2 - 1)`` is written.
+
+The color window of each frame holds 64 lines by 128 pixels, 4 pixels a
+128-bit word, in 8 ``fakeram_256x128`` macros. Source row ``r`` and column
+``c`` lie at line ``r mod 64`` and word ``(c mod 128) / 4``: bank ``(line mod
+4)*2 + (word mod 2)``, address ``(line/4)*16 + word/2``. The 3 x 3 source
+region of a quad covers 3 consecutive lines and 2 consecutive words, so 6
+different banks.
+
+For each block the fetch reads, from each frame, the rectangle that both
+instants' samples of the block need (after clamping), in whole 8-pixel
+beats. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 + 2 = 74
+columns, and lies in lines ``16m-22`` to ``16m+38``, so the 64-line window
+never holds two rows of one stripe at one line. A block is in flight from the
+start of its fetch until the lanes have finished it. A block's fetch starts
+only when its rectangles and those of every block in flight lie within 128
+consecutive columns, so no beat replaces data that the lanes still need. At
+the turn of a stripe the fetch waits until the lanes have finished the
+stripe.
+
+The vector rows hold six rows of matcher results (forward and backward for
+rows ``m-1``, ``m`` and ``m+1`` as the vote needs them) and two rows of vote
+results, one word a block.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Frequency
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 1.475 GHz
+     - 677.9 ps
+     - main clock
+   * - ``clk_fabric``
+     - 737.5 MHz
+     - 1355.8 ps
+     - same PLL, rising edge on every second core edge, timed with the core
+       both ways
+   * - ``clk_panel``
+     - 148.5 MHz
+     - 6734.0 ps
+     - asynchronous
+   * - ``clk_ring``
+     - 100 MHz
+     - 10000 ps
+     - asynchronous
+   * - ``clk_test``
+     - 100 MHz
+     - 10000 ps
+     - scan shift, on all four clock ports
+
+Every clock enters at the middle of the south edge and has a tree of its
+own in one Vt class. Each domain has a reset synchronizer and a synchronous
+reset downstream, because ASAP7 scan flops have no asynchronous reset. In
+scan test (``test_mode`` high) every clock gate is open and every reset
+comes straight from its pin. The scan chains (16, ``scan_in`` and
+``scan_out``) are stitched by location after placement, within one clock
+domain where possible, with a lockup latch where a chain changes domain.
+
+Crossings
+---------
+
+The core and fabric domains are synchronous, so their crossings are plain
+timed paths. The core learns the fabric phase from a fabric register that
+toggles every fabric cycle. Core to panel goes through the panel FIFO
+(Gray-coded pointers with two-flop synchronizers, flushed through a
+synchronized request and acknowledge). Settings cross from the ring to the
+core as held registers qualified by a synchronized toggle; status returns
+through synchronizers. The panel timing registers are static: they change
+only while the panel domain is in reset. Each reset input has its own
+synchronizer.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Core cycles in a 120 Hz frame (1.475 GHz / 120)
+     - 12,291,667
+   * - Lane cycles for both instants of a 4K pair, 4 lanes (2 x 3840 x 2160 / 4)
+     - 4,147,200 (34%)
+   * - Matcher cycles (32,400 blocks x 14)
+     - 453,600 (4%)
+   * - AXI read capacity a frame (32 bytes at 737.5 MHz / 120)
+     - 196.6 MB
+   * - Sustained output for 4K at 120 Hz (2 x 3840 x 2160 / 12,291,667)
+     - 1.35 pixels a core cycle
+
+A block's color rectangle in a still scene is 17 rows by 3 beats in each
+frame, 102 beats or 204 core cycles for its 512 output pixels, so the fetch
+carries 2.5 pixels a cycle when the R channel is busy. Luma takes 60 beats
+for every 32 columns of a block row (2 frames x 30 rows). Non-panel reads
+hold at most 240 beats outstanding, which at the assumed 400 ns read latency
+(590 core cycles, 295 fabric cycles) keeps the R channel 81% busy.
+
+The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
+refill is two beats and is issued when four entries are free, counting
+refills in flight. It waits behind at most 240 non-panel beats (325 ns) and
+the read latency (400 ns), 725 ns in all, while the FIFO holds at least 124
+entries (835 ns).
+
+Timing at 677.9 ps with 5% OCV, 20 ps setup uncertainty and scan flops
+(SDFHx1 clock-to-output 71 ps and setup 25 ps at SS) leaves (677.9 - 20 - 25
+- 1.05 x 71) / 1.05 - 15 = 515 ps, so we pipeline to about 510 ps of logic a
+stage, about 13 LVT gate levels. Every macro has registers directly at its
+inputs and outputs, because a macro's clock-to-output (218 ps typical,
+derated 10% as a typical-only view) leaves no room for logic in its cycle.
