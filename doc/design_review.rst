@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second round on the
+plan and the requirements followed, with cases S1 to S5. The table keeps
+each finding, its severity, the fix (or the reason for none) and the bench
+run or flow run that covers it. Bench runs are named by their plusargs (see
+the test plan in the testbench's README); flow runs are recorded in runs/.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset with four reads open lets 16 stale beats land as the
+       next pass's first row; a write burst cut at beat 5 of 8 is finished
+       by the next burst's beats; a fabric reset loses beats the core still
+       counts, and the pass hangs.
+     - high
+     - The AXI port and its transaction counts are in the fabric domain. A
+       core reset drains old read data and finishes open writes with strobes
+       low before the port reports ready. A fabric reset abandons the pass.
+     - bench runs ``test=reset_core`` and ``test=reset_fabric``
+   * - R2
+     - With write pointer 100 and read pointer 36, a core reset zeroes the
+       write pointer and the panel reads 220 stale entries; a panel reset
+       replays shown entries.
+     - high
+     - A core, fabric or panel reset flushes both FIFO pointers through a
+       synchronized request and acknowledge. The panel shows blank frames
+       until a subframe starts at a frame start.
+     - bench runs ``test=reset_core`` and ``test=reset_panel``
+   * - R3
+     - A pass that starts between the two halves of a 32-bit base address
+       uses a torn value; a ring reset flips the toggle and starts a pass
+       with default settings.
+     - medium-high
+     - Shadow registers and a commit register; setting writes are refused
+       while a commit is pending; toggle receivers reload while either side
+       is in reset.
+     - bench runs ``test=temporal`` and ``test=reset_ring``
+   * - R4
+     - At the largest vectors the window's lead needs a read latency under
+       209 ns at 1.35 pixels a cycle, and color has only 163 MB a frame.
+     - medium
+     - Color is fetched block by block, only the rectangle that the block's
+       vector needs, into free window columns. The 400 ns latency and the R
+       channel efficiency are obligations of the SoC, stated in the
+       integration notes.
+     - bench run ``test=workload`` (figure ``pixels_per_kcycle``)
+   * - R5
+     - A panel refill issued behind 1,024 luma beats returns after the FIFO
+       has run dry for 300 pixels.
+     - high
+     - Panel refills use their own ID and QoS 15; non-panel reads hold at
+       most 240 beats outstanding.
+     - bench run ``test=refill``
+   * - R6
+     - An early clock at the macros gives -11 ps of hold at FF at every
+       macro input.
+     - high
+     - No offset. Macros are balanced with the flops and share the last
+       clock buffer with their input registers; macro hold is met with
+       delay cells.
+     - hold at SS and FF after the clock tree (not run yet)
+   * - R7
+     - An unaligned candidate needs 16 words but one frame had 8
+       single-port banks, so a direction got half a SAD a cycle.
+     - high
+     - Both frames are spread over all 16 luma macros, banked by line modulo
+       8 and word parity. The matcher interleaves the directions.
+     - matcher unit test (``tests/unit/matcher_tb.sv``)
+   * - R8
+     - In a still scene the lanes read 6 of 8 color banks in every cycle, so
+       fetch writes would stall RREADY and with it the panel.
+     - medium
+     - A fetch write wins at its bank and the lanes stall; a two-beat buffer
+       per frame keeps RREADY independent of the banks.
+     - bench run ``test=still`` (figure ``rready_stall_cycles``)
+   * - R9
+     - The color array over a luma row is 210 um tall in a 212 um core.
+     - medium
+     - The color arrays stand alone at full height; the luma macros move
+       to the south of the center band.
+     - floorplan run and the floorplan check (runs/)
+   * - R10
+     - The top's M8 and M9 mesh alone drops 2.7 to 4.5%, so a block signed
+       off at 3% breaks the limit.
+     - medium
+     - The block is signed off at 1% and the top gets 2%.
+     - static IR drop at 1% on the routed block (not run yet)
+   * - R11
+     - The logic budget a stage was 40 ps too generous.
+     - medium
+     - About 510 ps of logic a stage; the color-to-lane wire is a stage of
+       its own.
+     - placed timing at SS (runs/)
+   * - R12
+     - The last phase-1 row and column need a line and a column that do not
+       exist.
+     - low
+     - The split filter repeats the last line and column and flushes the
+       line buffer after the last stripe.
+     - every bench case compares whole subframes; ``test=edges``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - Starts come every 8.33 ms, unrelated to the panel's phase, so a new
+       pass can start writing the set whose phase 1 the panel has not shown
+       yet.
+     - high
+     - Fixed in the specification: a committed start is held while the panel
+       reader reads the set that the pass would write (interface
+       specification, section Pass start).
+     - bench run ``test=pass_hold``
+   * - S2
+     - A core reset alone clears the core's toggle receiver, so a pending
+       commit is lost and the ring refuses settings for good, or a stale
+       toggle starts a pass.
+     - high
+     - Fixed in the specification: toggle receivers reload during their own
+       reset too, and the ring cancels a pending commit while the core is
+       in reset.
+     - bench run ``test=reset_core``
+   * - S3
+     - A field with vx = 14 and vy alternating between 11 and -11 makes
+       neighbouring blocks share few rows, and the fetch needs more than the
+       R channel carries.
+     - medium
+     - Still open. With the fetch of the specification a block then reads
+       about 290 beats instead of 102, and a 4K stripe needs about 146,000
+       core cycles against the 91,000 that 1.35 pixels a cycle allows. A
+       stripe budget in the vote is the candidate fix.
+     - bench run ``test=noise`` measures it on a small frame
+   * - S4
+     - A refill waits behind 300 beats and 400 ns of latency while the FIFO
+       holds only what its free-space rule leaves.
+     - high
+     - Fixed in the specification: non-panel reads hold at most 240 beats,
+       and a two-beat refill is issued when four entries are free, so a
+       refill waits at most 725 ns while the FIFO holds 835 ns.
+     - bench run ``test=refill``
+   * - S5
+     - A fabric reset alone loses refill beats in flight, and the panel
+       stream stays displaced for later subframes.
+     - high
+     - Fixed in the specification: a fabric reset flushes the panel FIFO and
+       restarts the panel reader at the first pixel of a subframe.
+     - bench run ``test=reset_fabric``
