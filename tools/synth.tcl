@@ -1,0 +1,38 @@
+# Synthesis of the splitter at the slow corner (gatesyn script)
+# Words: OUTPUT_NETLIST REPORT_DIR SDC TOP LIBERTY_FILES RTL_FILES [PARAMETERS]
+lassign $argv netlist reports sdc top libraries sources parameters
+file mkdir [file dirname $netlist] $reports
+
+set_thread_count $::env(THREADS)
+
+# Libraries: LVT first (flops and clock cells), then RVT, SLVT and the memories
+read_liberty {*}$libraries
+
+# DFFHQx4 has no scan twin, and scan cells come in after the floorplan
+set_dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Registers in LVT only, like the clock tree, so that clock-to-output tracks the tree across corners
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_port_buffer BUFx2_ASAP7_75t_L
+set_design_rules -same_polarity -keep_tap_names
+
+# Registers keep their names for the RTL check and the scan swap
+set_register_policy keep
+set_keep_registers
+
+set options {-ignore_assertions}
+foreach parameter $parameters { lappend options -parameter $parameter }
+read_rtl -top $top {*}$options {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# Clock gates of the RTL stay even where their enable is constant
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} { set_dont_touch $gates }
+
+synthesize -effort high
+report_results > $reports/synth_results.txt
+report_design_area > $reports/synth_area.txt
+report_cell_usage > $reports/synth_cells.txt
+report_checks -path_count 20 > $reports/synth_paths.txt
+write_netlist $netlist
