@@ -1,0 +1,437 @@
+// Forward-backward consistency vote over the 3 x 3 neighbourhood of every block.
+// Row m is read one column a cycle from the six matcher rows (m-1, m and m+1
+// in both directions) once the matcher has finished row m+1, and a window of
+// three columns feeds a four-stage pipeline that counts the support of F and
+// G and sets the block's vector, score and weight. The matcher's own accesses
+// to the vector rows pass through here and always win, and a vote read that
+// meets one of them waits a cycle.
+module vote (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic          pass_start,
+  input  logic          pass_abort,
+  input  logic [7:0]    width_blocks,
+  input  logic [7:0]    height_blocks,
+  input  logic [3:0]    tsim,
+  input  logic [5:0]    tlow,
+
+  input  logic [7:0]    matcher_rows_done,
+  output logic [7:0]    vote_rows_done,
+
+  input  logic [5:0]    match_row_ce,
+  input  logic [5:0]    match_row_we,
+  input  logic [47:0]   match_row_addr,
+  input  logic [203:0]  match_row_wdata,
+
+  output logic [5:0]    row_ce,
+  output logic [5:0]    row_we,
+  output logic [47:0]   row_addr,
+  output logic [203:0]  row_wdata,
+  input  logic [203:0]  row_rdata,
+
+  output logic          vote_valid,
+  input  logic          vote_ready,
+  output logic [7:0]    vote_bx,
+  output logic [7:0]    vote_by,
+  output logic [5:0]    vote_vx,
+  output logic [4:0]    vote_vy,
+  output logic [4:0]    vote_weight,
+  output logic [4:0]    vote_score
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] WAIT = 2'd1;
+  localparam logic [1:0] RUN = 2'd2;
+
+  // clock gate
+  logic       unit_clk;
+  logic       clock_enable;
+  logic [1:0] phase;
+  logic [3:0] credit;
+
+  assign clock_enable = (phase != IDLE) | (credit != 4'd8) | pass_start | pass_abort | ~rst_n;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // Settings hold through the pass, so registered copies cost nothing and
+  // keep the settings registers out of the control paths.
+  logic [7:0] width_held;
+  logic [7:0] height_held;
+  logic [7:0] width_last;
+  logic [7:0] height_last;
+
+  always_ff @(posedge unit_clk) begin
+    width_held <= width_blocks;
+    height_held <= height_blocks;
+    width_last <= width_blocks - 8'd1;
+    height_last <= height_blocks - 8'd1;
+  end
+
+  // row and column in hand
+  logic [7:0] row;
+  logic [1:0] row_slot;
+  logic [8:0] step;
+  logic       row_go;
+  logic       step_real;
+  logic       top_row;
+  logic       bottom_row;
+
+  assign row_go = (matcher_rows_done > row + 8'd1) | (matcher_rows_done == height_held);
+  assign step_real = (step < {1'b0, width_held});
+  assign top_row = (row == 8'd0);
+  assign bottom_row = (row == height_last);
+
+  // read request
+  // Rows up, middle and down lie in slots row-1, row and row+1, modulo 3.
+  logic       request_valid;
+  logic [5:0] request_rows;
+  logic [7:0] request_address;
+  logic       request_done;
+  logic       request_load;
+  logic       collision;
+  logic [1:0] slot_up;
+  logic [1:0] slot_down;
+  logic [5:0] rows_wanted;
+
+  assign slot_up = (row_slot == 2'd0) ? 2'd2 : row_slot - 2'd1;
+  assign slot_down = (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
+
+  always_comb begin
+    rows_wanted = 6'd0;
+    rows_wanted[32'(row_slot)] = 1'b1;
+    rows_wanted[3 + 32'(row_slot)] = 1'b1;
+    if (!top_row) begin
+      rows_wanted[32'(slot_up)] = 1'b1;
+      rows_wanted[3 + 32'(slot_up)] = 1'b1;
+    end
+    if (!bottom_row) begin
+      rows_wanted[32'(slot_down)] = 1'b1;
+      rows_wanted[3 + 32'(slot_down)] = 1'b1;
+    end
+    if (!step_real) begin
+      rows_wanted = 6'd0;
+    end
+  end
+
+  assign collision = |(request_rows & match_row_ce);
+  assign request_done = request_valid & ~collision;
+  assign request_load = (~request_valid | request_done) & (phase == RUN) & ((step == 9'd0) | (credit != 4'd0));
+
+  // vector-row ports
+  always_comb begin
+    row_ce = match_row_ce | (request_done ? request_rows : 6'd0);
+    row_we = match_row_we;
+    row_wdata = match_row_wdata;
+    for (int r = 0; r < 6; r++) begin
+      row_addr[8 * r +: 8] = match_row_ce[r] ? match_row_addr[8 * r +: 8] : request_address;
+    end
+  end
+
+  // read tags, three cycles to the data
+  logic [3:1] tag_valid;
+  logic       tag_first [4];
+  logic       tag_block [4];
+  logic       tag_real [4];
+  logic       tag_up [4];
+  logic       tag_down [4];
+  logic [1:0] tag_slot [4];
+  logic [7:0] tag_x [4];
+  logic [7:0] tag_y [4];
+
+  always_ff @(posedge unit_clk) begin
+    if (request_load) begin
+      request_rows <= rows_wanted;
+      request_address <= step[7:0];
+      tag_first[0] <= (step == 9'd0);
+      tag_block[0] <= (step != 9'd0);
+      tag_real[0] <= step_real;
+      tag_up[0] <= ~top_row;
+      tag_down[0] <= ~bottom_row;
+      tag_slot[0] <= row_slot;
+      tag_x[0] <= step[7:0] - 8'd1;
+      tag_y[0] <= row;
+    end
+    if (!rst_n) begin
+      request_rows <= 6'd0;
+      request_address <= 8'd0;
+    end
+    for (int stage = 1; stage < 4; stage++) begin
+      tag_first[stage] <= tag_first[stage - 1];
+      tag_block[stage] <= tag_block[stage - 1];
+      tag_real[stage] <= tag_real[stage - 1];
+      tag_up[stage] <= tag_up[stage - 1];
+      tag_down[stage] <= tag_down[stage - 1];
+      tag_slot[stage] <= tag_slot[stage - 1];
+      tag_x[stage] <= tag_x[stage - 1];
+      tag_y[stage] <= tag_y[stage - 1];
+    end
+  end
+
+  // The window holds three columns, index 0 the left one. Each column has
+  // rows up, middle and down, with F, G = -backward and whether it exists.
+  logic [5:0] window_x [3][3][2];
+  logic [4:0] window_y [3][3][2];
+  logic       window_present [3][3];
+  logic [5:0] column_x [3][2];
+  logic [4:0] column_y [3][2];
+  logic [1:0] column_slot [3];
+
+  assign column_slot[0] = (tag_slot[3] == 2'd0) ? 2'd2 : tag_slot[3] - 2'd1;
+  assign column_slot[1] = tag_slot[3];
+  assign column_slot[2] = (tag_slot[3] == 2'd2) ? 2'd0 : tag_slot[3] + 2'd1;
+
+  // the vote uses the vectors alone, not the SADs beside them
+  logic unused_sad_bits;
+
+  always_comb begin
+    unused_sad_bits = 1'b0;
+    for (int r = 0; r < 6; r++) begin
+      unused_sad_bits = unused_sad_bits ^ (^row_rdata[34 * r + 11 +: 23]);
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic [10:0] forward_word;
+      logic [10:0] backward_word;
+      case (column_slot[r])
+        2'd1: begin
+          forward_word = row_rdata[34 +: 11];
+          backward_word = row_rdata[34 * 4 +: 11];
+        end
+        2'd2: begin
+          forward_word = row_rdata[34 * 2 +: 11];
+          backward_word = row_rdata[34 * 5 +: 11];
+        end
+        default: begin
+          forward_word = row_rdata[0 +: 11];
+          backward_word = row_rdata[34 * 3 +: 11];
+        end
+      endcase
+      column_x[r][0] = forward_word[5:0];
+      column_y[r][0] = forward_word[10:6];
+      column_x[r][1] = -backward_word[5:0];
+      column_y[r][1] = -backward_word[10:6];
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (tag_valid[3]) begin
+      window_x[0] <= window_x[1];
+      window_y[0] <= window_y[1];
+      window_present[0] <= window_present[1];
+      window_x[1] <= window_x[2];
+      window_y[1] <= window_y[2];
+      window_present[1] <= window_present[2];
+      window_x[2] <= column_x;
+      window_y[2] <= column_y;
+      window_present[2][0] <= tag_real[3] & tag_up[3];
+      window_present[2][1] <= tag_real[3];
+      window_present[2][2] <= tag_real[3] & tag_down[3];
+      if (tag_first[3]) begin
+        window_present[1] <= '{1'b0, 1'b0, 1'b0};
+      end
+    end
+  end
+
+  // distances to both candidates, F and G of the centre block
+  logic [5:0] distance_x [3][3][2][2];
+  logic [4:0] distance_y [3][3][2][2];
+  logic       distance_present [3][3];
+  logic [5:0] centre_x [2];
+  logic [4:0] centre_y [2];
+  logic [7:0] distance_bx;
+  logic [7:0] distance_by;
+  logic [7:0] window_bx;
+  logic [7:0] window_by;
+
+  always_ff @(posedge unit_clk) begin
+    window_bx <= tag_x[3];
+    window_by <= tag_y[3];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int q = 0; q < 3; q++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int k = 0; k < 2; k++) begin
+          for (int c = 0; c < 2; c++) begin
+            logic signed [6:0] delta_x;
+            logic signed [5:0] delta_y;
+            delta_x = 7'($signed(window_x[q][r][k])) - 7'($signed(window_x[1][1][c]));
+            delta_y = 6'($signed(window_y[q][r][k])) - 6'($signed(window_y[1][1][c]));
+            distance_x[q][r][k][c] <= delta_x[6] ? 6'(-delta_x) : 6'(delta_x);
+            distance_y[q][r][k][c] <= delta_y[5] ? 5'(-delta_y) : 5'(delta_y);
+          end
+        end
+      end
+    end
+    distance_present <= window_present;
+    for (int c = 0; c < 2; c++) begin
+      centre_x[c] <= window_x[1][1][c];
+      centre_y[c] <= window_y[1][1][c];
+    end
+    distance_bx <= window_bx;
+    distance_by <= window_by;
+  end
+
+  // neighbours within TSIM
+  logic [17:0] near [2];
+  logic [5:0]  near_x [2];
+  logic [4:0]  near_y [2];
+  logic [7:0]  near_bx;
+  logic [7:0]  near_by;
+
+  always_ff @(posedge unit_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int q = 0; q < 3; q++) begin
+        for (int r = 0; r < 3; r++) begin
+          for (int k = 0; k < 2; k++) begin
+            near[c][6 * q + 2 * r + k] <= distance_present[q][r]
+                                          & ((7'(distance_x[q][r][k][c]) + 7'(distance_y[q][r][k][c])) <= 7'(tsim));
+          end
+        end
+      end
+      near_x[c] <= centre_x[c];
+      near_y[c] <= centre_y[c];
+    end
+    near_bx <= distance_bx;
+    near_by <= distance_by;
+  end
+
+  // support counts
+  logic [4:0] support [2];
+  logic [5:0] support_x [2];
+  logic [4:0] support_y [2];
+  logic [7:0] support_bx;
+  logic [7:0] support_by;
+
+  always_ff @(posedge unit_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      logic [4:0] count;
+      count = 5'd0;
+      for (int n = 0; n < 18; n++) begin
+        count = count + 5'(near[c][n]);
+      end
+      support[c] <= count;
+      support_x[c] <= near_x[c];
+      support_y[c] <= near_y[c];
+    end
+    support_bx <= near_bx;
+    support_by <= near_by;
+  end
+
+  // choice and weight
+  logic              choose_forward;
+  logic [4:0]        score;
+  logic signed [6:0] weight_raw;
+  logic [4:0]        weight;
+
+  assign choose_forward = (support[0] >= support[1]);
+  assign score = choose_forward ? support[0] : support[1];
+  assign weight_raw = $signed({1'b0, score, 1'b0}) - $signed({1'b0, tlow});
+
+  always_comb begin
+    if (weight_raw < 0) begin
+      weight = 5'd0;
+    end else if (weight_raw > 7'sd16) begin
+      weight = 5'd16;
+    end else begin
+      weight = 5'(weight_raw);
+    end
+  end
+
+  // result queue
+  logic [36:0] result_queue [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+  logic [36:0] queue_entry;
+  logic [3:0]  result_valid;
+
+  assign queue_pop = vote_valid & vote_ready;
+  assign queue_entry = result_queue[queue_head];
+  assign vote_valid = (queue_count != 4'd0);
+  assign vote_bx = queue_entry[7:0];
+  assign vote_by = queue_entry[15:8];
+  assign vote_vx = queue_entry[21:16];
+  assign vote_vy = queue_entry[26:22];
+  assign vote_weight = queue_entry[31:27];
+  assign vote_score = queue_entry[36:32];
+
+  always_ff @(posedge unit_clk) begin
+    if (result_valid[3]) begin
+      result_queue[queue_tail] <= {score, weight,
+                                   choose_forward ? support_y[0] : support_y[1],
+                                   choose_forward ? support_x[0] : support_x[1],
+                                   support_by, support_bx};
+    end
+  end
+
+  // control
+  always_ff @(posedge unit_clk) begin
+    tag_valid <= {tag_valid[2:1], request_done};
+    result_valid <= {result_valid[2:0], tag_valid[3] & tag_block[3]};
+    if (request_done) begin
+      request_valid <= 1'b0;
+    end
+
+    if (result_valid[3]) begin
+      queue_tail <= queue_tail + 3'd1;
+    end
+    if (queue_pop) begin
+      queue_head <= queue_head + 3'd1;
+    end
+    queue_count <= queue_count + {3'd0, result_valid[3]} - {3'd0, queue_pop};
+    credit <= credit + {3'd0, queue_pop} - {3'd0, request_load & (step != 9'd0)};
+
+    if (phase == WAIT && row_go) begin
+      phase <= RUN;
+    end
+
+    if (request_done && request_address == width_last && request_rows != 6'd0) begin
+      vote_rows_done <= vote_rows_done + 8'd1;
+    end
+
+    if (request_load) begin
+      request_valid <= 1'b1;
+      if (step_real) begin
+        step <= step + 9'd1;
+      end else begin
+        step <= 9'd0;
+        row <= row + 8'd1;
+        row_slot <= (row_slot == 2'd2) ? 2'd0 : row_slot + 2'd1;
+        phase <= bottom_row ? IDLE : WAIT;
+      end
+    end
+
+    if (pass_start) begin
+      phase <= WAIT;
+      row <= 8'd0;
+      row_slot <= 2'd0;
+      step <= 9'd0;
+      vote_rows_done <= 8'd0;
+    end
+
+    if (!rst_n || pass_abort) begin
+      phase <= IDLE;
+      request_valid <= 1'b0;
+      tag_valid <= 3'd0;
+      result_valid <= 4'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
+      credit <= 4'd8;
+    end
+    if (!rst_n) begin
+      vote_rows_done <= 8'd0;
+    end
+  end
+
+endmodule
