@@ -1,0 +1,550 @@
+// Color fetch planner: fills both color windows block by block, in raster order.
+// For each block we take the bounding rectangle of the samples that both instants
+// need in each frame, widened to whole beats, and read it row by row with
+// requests that stop at 4 KB boundaries. A block starts only when the rectangles
+// of every block in flight, its own included, lie within 128 columns of each
+// window, and the first block of a stripe waits for the lanes to finish the
+// previous stripe. Returning beats are placed by walking the same rectangles.
+module fetch_color (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+  input  logic              pass_start,
+  input  logic              pass_abort,
+  input  logic [31:0]       frame_a_base,
+  input  logic [31:0]       frame_b_base,
+  input  logic [7:0]        width_blocks,
+  input  logic [7:0]        height_blocks,
+  input  logic [7:0]        t0,
+  input  logic [7:0]        t1,
+  input  logic              plan_valid,
+  output logic              plan_ready,
+  input  logic [7:0]        plan_bx,
+  input  logic [7:0]        plan_by,
+  input  logic [5:0]        plan_vx,
+  input  logic [4:0]        plan_vy,
+  output logic              rd_req_valid,
+  input  logic              rd_req_ready,
+  output logic [31:0]       rd_req_addr,
+  output logic [3:0]        rd_req_len,
+  input  logic              rd_beat_valid,
+  input  logic [255:0]      rd_beat_data,
+  output logic [1:0]        color_wr_valid,
+  output logic [1:0][11:0]  color_wr_row,
+  output logic [1:0][11:0]  color_wr_col,
+  output logic [1:0][255:0] color_wr_data,
+  output logic              color_block_written,
+  input  logic              lanes_block_finished
+);
+
+  localparam int DEPTH = 8;
+
+  // pass state
+  logic        active;
+  logic [11:0] width_last;
+  logic [11:0] height_last;
+  logic [7:0]  row_blocks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort) begin
+      active <= 1'b0;
+    end else if (pass_start) begin
+      active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      width_last <= {width_blocks, 4'h0} - 12'd1;
+      height_last <= {height_blocks, 4'h0} - 12'd1;
+      row_blocks <= width_blocks;
+    end
+  end
+
+  // Block rectangles
+
+  typedef enum logic [2:0] {
+    PLAN_IDLE,
+    PLAN_PRODUCT,
+    PLAN_OFFSET,
+    PLAN_RANGE,
+    PLAN_WAIT
+  } plan_state_t;
+
+  plan_state_t        plan_state;
+  logic [7:0]         block_bx;
+  logic [7:0]         block_stripe;
+  logic signed [5:0]  block_vx;
+  logic signed [4:0]  block_vy;
+  logic signed [14:0] product_x [2];
+  logic signed [14:0] product_y [2];
+  logic signed [15:0] offset_x [2];
+  logic signed [15:0] offset_y [2];
+  logic signed [7:0]  low_x;
+  logic signed [7:0]  high_x;
+  logic signed [7:0]  low_y;
+  logic signed [7:0]  high_y;
+  logic [7:0]         instant [2];
+  logic               admit;
+
+  assign instant[0] = t0;
+  assign instant[1] = t1;
+  assign plan_ready = active && plan_state == PLAN_IDLE;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      offset_x[i] = -(16'(product_x[i]) <<< 1);
+      offset_y[i] = -(16'(product_y[i]) <<< 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort) begin
+      plan_state <= PLAN_IDLE;
+    end else begin
+      case (plan_state)
+        PLAN_IDLE: begin
+          if (plan_valid && plan_ready) begin
+            plan_state <= PLAN_PRODUCT;
+          end
+        end
+        PLAN_PRODUCT: begin
+          plan_state <= PLAN_OFFSET;
+        end
+        PLAN_OFFSET: begin
+          plan_state <= PLAN_RANGE;
+        end
+        PLAN_RANGE: begin
+          plan_state <= PLAN_WAIT;
+        end
+        default: begin
+          if (admit) begin
+            plan_state <= PLAN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_valid && plan_ready) begin
+      block_bx <= plan_bx;
+      block_stripe <= plan_by;
+      block_vx <= plan_vx;
+      block_vy <= plan_vy;
+    end
+    if (plan_state == PLAN_PRODUCT) begin
+      for (int i = 0; i < 2; i++) begin
+        product_x[i] <= $signed({1'b0, instant[i]}) * block_vx;
+        product_y[i] <= $signed({1'b0, instant[i]}) * block_vy;
+      end
+    end
+    if (plan_state == PLAN_OFFSET) begin
+      low_x <= ($signed(offset_x[0][15:8]) < $signed(offset_x[1][15:8])) ? offset_x[0][15:8] : offset_x[1][15:8];
+      high_x <= ($signed(offset_x[0][15:8]) < $signed(offset_x[1][15:8])) ? offset_x[1][15:8] : offset_x[0][15:8];
+      low_y <= ($signed(offset_y[0][15:8]) < $signed(offset_y[1][15:8])) ? offset_y[0][15:8] : offset_y[1][15:8];
+      high_y <= ($signed(offset_y[0][15:8]) < $signed(offset_y[1][15:8])) ? offset_y[1][15:8] : offset_y[0][15:8];
+    end
+  end
+
+  // Frame A spans x + ix to x + 16 + ix over both instants, frame B the same
+  // moved by 2v; both are clamped like the samples.
+  logic signed [12:0] edge_column [2][2];
+  logic signed [12:0] edge_row [2][2];
+  logic [11:0]        column_clamped [2][2];
+  logic [11:0]        row_clamped [2][2];
+  logic [8:0]         new_beat_low [2];
+  logic [8:0]         new_beat_high [2];
+  logic [11:0]        new_row_low [2];
+  logic [11:0]        new_row_high [2];
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      edge_column[f][0] = $signed({1'b0, block_bx, 4'h0}) + 13'(low_x) + (f == 1 ? 13'(2 * block_vx) : 13'sd0);
+      edge_column[f][1] = $signed({1'b0, block_bx, 4'h0}) + 13'sd16 + 13'(high_x) + (f == 1 ? 13'(2 * block_vx) : 13'sd0);
+      edge_row[f][0] = $signed({1'b0, block_stripe, 4'h0}) + 13'(low_y) + (f == 1 ? 13'(2 * block_vy) : 13'sd0);
+      edge_row[f][1] = $signed({1'b0, block_stripe, 4'h0}) + 13'sd16 + 13'(high_y) + (f == 1 ? 13'(2 * block_vy) : 13'sd0);
+      for (int e = 0; e < 2; e++) begin
+        if (edge_column[f][e] < 0) begin
+          column_clamped[f][e] = '0;
+        end else if (edge_column[f][e][11:0] > width_last) begin
+          column_clamped[f][e] = width_last;
+        end else begin
+          column_clamped[f][e] = edge_column[f][e][11:0];
+        end
+        if (edge_row[f][e] < 0) begin
+          row_clamped[f][e] = '0;
+        end else if (edge_row[f][e][11:0] > height_last) begin
+          row_clamped[f][e] = height_last;
+        end else begin
+          row_clamped[f][e] = edge_row[f][e][11:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_state == PLAN_RANGE) begin
+      for (int f = 0; f < 2; f++) begin
+        new_beat_low[f] <= column_clamped[f][0][11:3];
+        new_beat_high[f] <= column_clamped[f][1][11:3];
+        new_row_low[f] <= row_clamped[f][0];
+        new_row_high[f] <= row_clamped[f][1];
+      end
+    end
+  end
+
+  // Blocks in flight
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [8:0]       entry_beat_low [DEPTH][2];
+  logic [8:0]       entry_beat_high [DEPTH][2];
+  logic [11:0]      entry_row_low [DEPTH][2];
+  logic [11:0]      entry_row_high [DEPTH][2];
+  logic [2:0]       tail;
+  logic [2:0]       head;
+  logic [7:0]       flight_stripe;
+  logic [8:0]       flight_low [2];
+  logic [8:0]       flight_high [2];
+  logic             flight_any;
+  logic [8:0]       span_low [2];
+  logic [8:0]       span_high [2];
+  logic [1:0]       span_ok;
+
+  // Span of the blocks in flight, gathered over two register stages and
+  // checked in a third. A lagging span can only hold a block that has left,
+  // which is safe, and a block admitted now is in the span before the next
+  // block's check, which comes at least six cycles later.
+  logic [8:0] pair_low [4][2];
+  logic [8:0] pair_high [4][2];
+  logic [3:0] pair_any;
+  logic [1:0] span_ok_q;
+  logic       wait_settled;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pair_any[p] <= entry_valid[2*p] || entry_valid[2*p+1];
+      for (int f = 0; f < 2; f++) begin
+        if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_low[2*p][f] < entry_beat_low[2*p+1][f])) begin
+          pair_low[p][f] <= entry_beat_low[2*p][f];
+        end else begin
+          pair_low[p][f] <= entry_beat_low[2*p+1][f];
+        end
+        if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_high[2*p][f] > entry_beat_high[2*p+1][f])) begin
+          pair_high[p][f] <= entry_beat_high[2*p][f];
+        end else begin
+          pair_high[p][f] <= entry_beat_high[2*p+1][f];
+        end
+      end
+    end
+  end
+
+  logic [8:0] gather_low [2];
+  logic [8:0] gather_high [2];
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      gather_low[f] = '1;
+      gather_high[f] = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (pair_any[p] && pair_low[p][f] < gather_low[f]) begin
+          gather_low[f] = pair_low[p][f];
+        end
+        if (pair_any[p] && pair_high[p][f] > gather_high[f]) begin
+          gather_high[f] = pair_high[p][f];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_any <= |pair_any;
+    flight_low <= gather_low;
+    flight_high <= gather_high;
+  end
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      span_low[f] = new_beat_low[f];
+      span_high[f] = new_beat_high[f];
+      if (flight_any && flight_low[f] < span_low[f]) begin
+        span_low[f] = flight_low[f];
+      end
+      if (flight_any && flight_high[f] > span_high[f]) begin
+        span_high[f] = flight_high[f];
+      end
+      span_ok[f] = span_high[f] - span_low[f] < 9'd16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    span_ok_q <= span_ok;
+    wait_settled <= plan_state == PLAN_WAIT;
+  end
+
+  assign admit = plan_state == PLAN_WAIT && wait_settled && !entry_valid[tail] && span_ok_q == 2'b11 && (entry_valid == '0 || flight_stripe == block_stripe);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort || pass_start) begin
+      entry_valid <= '0;
+      tail <= '0;
+      head <= '0;
+    end else begin
+      if (admit) begin
+        entry_valid[tail] <= 1'b1;
+        tail <= tail + 3'd1;
+      end
+      if (lanes_block_finished) begin
+        entry_valid[head] <= 1'b0;
+        head <= head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      entry_beat_low[tail] <= new_beat_low;
+      entry_beat_high[tail] <= new_beat_high;
+      entry_row_low[tail] <= new_row_low;
+      entry_row_high[tail] <= new_row_high;
+      flight_stripe <= block_stripe;
+    end
+  end
+
+  // Requests
+
+  // Each request takes three steps (its address, its length and the offer),
+  // so that no step holds more than one adder or compare.
+  typedef enum logic [2:0] {
+    REQUEST_IDLE,
+    REQUEST_LOAD,
+    REQUEST_PRODUCT,
+    REQUEST_BASE,
+    REQUEST_ADDRESS,
+    REQUEST_LENGTH,
+    REQUEST_OFFER
+  } request_state_t;
+
+  request_state_t request_state;
+  logic [2:0]     request_pointer;
+  logic [3:0]     request_waiting;
+  logic           request_frame;
+  logic [11:0]    request_row;
+  logic [11:0]    request_row_high;
+  logic [8:0]     request_beat;
+  logic [8:0]     request_beat_low;
+  logic [8:0]     request_beat_high;
+  logic [19:0]    request_row_product;
+  logic [31:0]    request_row_address;
+  logic [31:0]    request_address;
+  logic [8:0]     request_remaining;
+  logic [7:0]     request_to_boundary;
+  logic [4:0]     request_beats;
+  logic [4:0]     request_beats_q;
+  logic           request_row_last;
+  logic           request_row_end;
+  logic           request_block_done;
+
+  assign request_to_boundary = 8'd128 - {1'b0, request_address[11:5]};
+  assign request_block_done = request_state == REQUEST_OFFER && rd_req_ready && request_row_end && request_row_last && request_frame;
+
+  always_comb begin
+    request_beats = 5'd16;
+    if (request_remaining < 9'(request_beats)) begin
+      request_beats = 5'(request_remaining);
+    end
+    if ({1'b0, request_to_boundary} < 9'(request_beats)) begin
+      request_beats = 5'(request_to_boundary);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort || pass_start) begin
+      request_state <= REQUEST_IDLE;
+      request_pointer <= '0;
+      request_waiting <= '0;
+      rd_req_valid <= 1'b0;
+    end else begin
+      request_waiting <= request_waiting + 4'(admit) - 4'(request_block_done);
+      case (request_state)
+        REQUEST_IDLE: begin
+          if (request_waiting != '0) begin
+            request_state <= REQUEST_LOAD;
+          end
+        end
+        REQUEST_LOAD: begin
+          request_state <= REQUEST_PRODUCT;
+        end
+        REQUEST_PRODUCT: begin
+          request_state <= REQUEST_BASE;
+        end
+        REQUEST_BASE: begin
+          request_state <= REQUEST_ADDRESS;
+        end
+        REQUEST_ADDRESS: begin
+          request_state <= REQUEST_LENGTH;
+        end
+        REQUEST_LENGTH: begin
+          request_state <= REQUEST_OFFER;
+          rd_req_valid <= 1'b1;
+        end
+        default: begin
+          if (rd_req_ready) begin
+            rd_req_valid <= 1'b0;
+            if (request_block_done) begin
+              request_state <= REQUEST_IDLE;
+              request_pointer <= request_pointer + 3'd1;
+            end else if (request_row_end && request_row_last) begin
+              request_state <= REQUEST_LOAD;
+            end else begin
+              request_state <= REQUEST_ADDRESS;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // The row address is formed once for each frame of a block and then stepped
+  // by one frame row.
+  always_ff @(posedge clk) begin
+    case (request_state)
+      REQUEST_IDLE: begin
+        request_frame <= 1'b0;
+      end
+      REQUEST_LOAD: begin
+        request_row <= entry_row_low[request_pointer][request_frame];
+        request_row_high <= entry_row_high[request_pointer][request_frame];
+        request_beat <= entry_beat_low[request_pointer][request_frame];
+        request_beat_low <= entry_beat_low[request_pointer][request_frame];
+        request_beat_high <= entry_beat_high[request_pointer][request_frame];
+      end
+      REQUEST_PRODUCT: begin
+        request_row_product <= 20'(request_row) * 20'(row_blocks);
+      end
+      REQUEST_BASE: begin
+        request_row_address <= (request_frame ? frame_b_base : frame_a_base) + {6'd0, request_row_product, 6'd0};
+      end
+      REQUEST_ADDRESS: begin
+        request_address <= request_row_address + {18'd0, request_beat, 5'd0};
+        request_remaining <= request_beat_high - request_beat + 9'd1;
+        request_row_last <= request_row == request_row_high;
+      end
+      REQUEST_LENGTH: begin
+        rd_req_addr <= request_address;
+        rd_req_len <= 4'(request_beats - 5'd1);
+        request_beats_q <= request_beats;
+        request_row_end <= 9'(request_beats) == request_remaining;
+      end
+      default: begin
+        if (rd_req_ready) begin
+          if (!request_row_end) begin
+            request_beat <= request_beat + 9'(request_beats_q);
+          end else if (!request_row_last) begin
+            request_beat <= request_beat_low;
+            request_row <= request_row + 12'd1;
+            request_row_address <= request_row_address + {18'd0, row_blocks, 6'd0};
+          end else begin
+            request_frame <= 1'b1;
+          end
+        end
+      end
+    endcase
+  end
+
+  // Beats
+
+  logic [2:0]  return_pointer;
+  logic        return_fresh;
+  logic        return_frame;
+  logic [11:0] return_row;
+  logic [8:0]  return_beat;
+  logic        beat_frame;
+  logic [11:0] beat_row;
+  logic [8:0]  beat_column;
+  logic        beat_row_end;
+  logic        beat_frame_end;
+  logic        beat_last;
+  logic        beat_last_q;
+
+  always_comb begin
+    if (return_fresh) begin
+      beat_frame = 1'b0;
+      beat_row = entry_row_low[return_pointer][0];
+      beat_column = entry_beat_low[return_pointer][0];
+    end else begin
+      beat_frame = return_frame;
+      beat_row = return_row;
+      beat_column = return_beat;
+    end
+    beat_row_end = beat_column == entry_beat_high[return_pointer][beat_frame];
+    beat_frame_end = beat_row_end && beat_row == entry_row_high[return_pointer][beat_frame];
+    beat_last = beat_frame_end && beat_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort || pass_start) begin
+      return_pointer <= '0;
+      return_fresh <= 1'b1;
+      color_wr_valid <= '0;
+      beat_last_q <= 1'b0;
+      color_block_written <= 1'b0;
+    end else begin
+      color_wr_valid[0] <= rd_beat_valid && !beat_frame;
+      color_wr_valid[1] <= rd_beat_valid && beat_frame;
+      beat_last_q <= rd_beat_valid && beat_last;
+      color_block_written <= beat_last_q;
+      if (rd_beat_valid) begin
+        return_fresh <= beat_last;
+        if (beat_last) begin
+          return_pointer <= return_pointer + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_beat_valid) begin
+      if (beat_frame_end) begin
+        return_frame <= 1'b1;
+        return_row <= entry_row_low[return_pointer][1];
+        return_beat <= entry_beat_low[return_pointer][1];
+      end else if (beat_row_end) begin
+        return_frame <= beat_frame;
+        return_row <= beat_row + 12'd1;
+        return_beat <= entry_beat_low[return_pointer][beat_frame];
+      end else begin
+        return_frame <= beat_frame;
+        return_row <= beat_row;
+        return_beat <= beat_column + 9'd1;
+      end
+    end
+  end
+
+  // beat to the windows
+  logic        beat_clk;
+  logic [11:0] beat_row_q;
+  logic [11:0] beat_col_q;
+  logic [255:0] beat_data_q;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (rd_beat_valid),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_row_q <= beat_row;
+    beat_col_q <= {beat_column, 3'd0};
+    beat_data_q <= rd_beat_data;
+  end
+
+  assign color_wr_row[0] = beat_row_q;
+  assign color_wr_row[1] = beat_row_q;
+  assign color_wr_col[0] = beat_col_q;
+  assign color_wr_col[1] = beat_col_q;
+  assign color_wr_data[0] = beat_data_q;
+  assign color_wr_data[1] = beat_data_q;
+
+endmodule
