@@ -104,11 +104,14 @@ vector field format of the interface specification), one per block in
 raster order.
 
 Subframe pixels go from ``split_filter`` to ``frame_writer``:
-``sub_valid``, ``sub_ready``, ``sub_phase``, ``sub_row`` (10, ``i``),
-``sub_col`` (11, ``j``) and ``sub_pixel`` (30). For each phase, the pixels
-of every 8 x 8 tile (rows ``8a`` to ``8a+7``, columns ``8b`` to ``8b+7``)
-arrive before any pixel of a tile to its right in the same tile row, and
-tile rows arrive in order.
+``sub_valid``, ``sub_ready``, ``sub_phase``, ``sub_row`` (11, ``i``),
+``sub_col`` (11, ``j``) and ``sub_pixel`` (30). The filter works in groups
+of 8 subframe columns (``8b`` to ``8b+7``), column by column and top to
+bottom within a column, and groups go from left to right within a stripe.
+In stripe ``a`` a group holds phase-0 rows ``8a`` to ``8a+7`` and phase-1
+rows ``8a-1`` to ``8a+6`` (from row 0 in the first stripe, and to row
+``8a+7`` in the last). So the 8 pixels of one row in one group, which form
+one beat, arrive before any pixel of that row's next group.
 
 Inside the fetch unit
 ---------------------

@@ -207,8 +207,6 @@ module fetch_color (
   logic [8:0]       flight_low [2];
   logic [8:0]       flight_high [2];
   logic             flight_any;
-  logic [8:0]       span_low [2];
-  logic [8:0]       span_high [2];
   logic [1:0]       span_ok;
 
   // Span of the blocks in flight, gathered over two register stages and
@@ -263,17 +261,21 @@ module fetch_color (
     flight_high <= gather_high;
   end
 
+  // The span's highest beat minus its lowest is under 16 exactly when every
+  // high bound minus every low bound is, so the four differences are taken
+  // side by side instead of after a minimum and a maximum.
+  function automatic logic within_window(logic [8:0] high, logic [8:0] low);
+    logic signed [9:0] difference;
+    difference = $signed({1'b0, high}) - $signed({1'b0, low});
+    return difference < 10'sd16;
+  endfunction
+
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      span_low[f] = new_beat_low[f];
-      span_high[f] = new_beat_high[f];
-      if (flight_any && flight_low[f] < span_low[f]) begin
-        span_low[f] = flight_low[f];
+      span_ok[f] = within_window(new_beat_high[f], new_beat_low[f]);
+      if (flight_any) begin
+        span_ok[f] = span_ok[f] & within_window(new_beat_high[f], flight_low[f]) & within_window(flight_high[f], new_beat_low[f]) & within_window(flight_high[f], flight_low[f]);
       end
-      if (flight_any && flight_high[f] > span_high[f]) begin
-        span_high[f] = flight_high[f];
-      end
-      span_ok[f] = span_high[f] - span_low[f] < 9'd16;
     end
   end
 

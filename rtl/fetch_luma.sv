@@ -114,6 +114,17 @@ module fetch_luma (
   assign request_last_line = (request_line == line_last);
   assign request_last_slot = (request_slot == slot_last);
 
+  // Slot addresses of both frames, a cycle behind slot_offset. A slot has
+  // at least 16 lines a frame, so slot_offset has settled long before either
+  // is used.
+  logic [31:0] frame_a_address;
+  logic [31:0] frame_b_address;
+
+  always_ff @(posedge unit_clk) begin
+    frame_a_address <= luma_a_base + slot_offset;
+    frame_b_address <= luma_b_base + slot_offset;
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rd_req_valid && rd_req_ready) begin
       rd_req_valid <= 1'b0;
@@ -142,13 +153,13 @@ module fetch_luma (
             // frame B of this slot, and the slot offset moves on to the next slot
             request_frame <= 1'b1;
             request_line <= line_first;
-            request_address <= luma_b_base + slot_offset;
+            request_address <= frame_b_address;
             slot_offset <= slot_offset + 32'd32;
           end else if (!request_last_slot) begin
             request_frame <= 1'b0;
             request_line <= line_first;
             request_slot <= request_slot + 6'd1;
-            request_address <= luma_a_base + slot_offset;
+            request_address <= frame_a_address;
           end else begin
             phase <= ROW_WAIT;
           end

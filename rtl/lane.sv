@@ -62,13 +62,13 @@ module lane #(
   );
 
   // samples, frame-major: [frame][corner], corner = 2*row + column
+  // The weights are registered once for each multiplier group, so that no
+  // weight bit fans out across the whole lane.
   logic [29:0] sample_q [2][4];
-  logic [3:0]  fx_q;
-  logic [4:0]  fx_left_q;
-  logic [3:0]  fy_q [3];
-  logic [4:0]  fy_top_q [3];
-  logic [8:0]  alpha_q [5];
-  logic [8:0]  alpha_a_q [5];
+  logic [3:0]  fx_in_q;
+  logic [3:0]  fx_q [2][2];
+  logic [3:0]  fy_q [2][2];
+  logic [8:0]  alpha_q [5][3];
 
   always_ff @(posedge pipe_clk) begin
     sample_q[0][0] <= in_region_a[30*P00 +: 30];
@@ -79,32 +79,49 @@ module lane #(
     sample_q[1][1] <= in_region_b[30*P01 +: 30];
     sample_q[1][2] <= in_region_b[30*P10 +: 30];
     sample_q[1][3] <= in_region_b[30*P11 +: 30];
-    fx_q <= in_fx;
-    fx_left_q <= 5'd16 - {1'b0, in_fx};
-    fy_q[0] <= in_fy;
-    fy_q[1] <= fy_q[0];
-    fy_q[2] <= fy_q[1];
-    fy_top_q[0] <= 5'd16 - {1'b0, in_fy};
-    fy_top_q[1] <= fy_top_q[0];
-    fy_top_q[2] <= fy_top_q[1];
-    alpha_q[0] <= in_alpha;
-    alpha_a_q[0] <= 9'd256 - in_alpha;
+    fx_in_q <= in_fx;
+    for (int f = 0; f < 2; f++) begin
+      for (int r = 0; r < 2; r++) begin
+        fx_q[f][r] <= fx_in_q;
+      end
+    end
+    for (int ch = 0; ch < 3; ch++) begin
+      alpha_q[0][ch] <= in_alpha;
+    end
     for (int s = 1; s < 5; s++) begin
       alpha_q[s] <= alpha_q[s-1];
-      alpha_a_q[s] <= alpha_a_q[s-1];
     end
   end
 
-  // horizontal products
-  logic [14:0] left_q [2][3][2];
-  logic [13:0] right_q [2][3][2];
+  // fy is used three stages after the samples
+  logic [3:0] fy_delay [3];
+
+  always_ff @(posedge pipe_clk) begin
+    fy_delay[0] <= in_fy;
+    fy_delay[1] <= fy_delay[0];
+    fy_delay[2] <= fy_delay[1];
+    for (int f = 0; f < 2; f++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        fy_q[f][ch] <= fy_delay[2];
+      end
+    end
+  end
+
+  // Each bilinear pair is written as base * 16 + weight * (next - base),
+  // which equals (16 - weight) * base + weight * next exactly and needs one
+  // multiplier instead of two. The blend keeps its two products, since its
+  // 9-bit weight leaves no time for an add in the same stage.
+
+  // horizontal differences
+  logic [9:0]         base_q [2][3][2];
+  logic signed [10:0] step_q [2][3][2];
 
   always_ff @(posedge pipe_clk) begin
     for (int f = 0; f < 2; f++) begin
       for (int ch = 0; ch < 3; ch++) begin
         for (int r = 0; r < 2; r++) begin
-          left_q[f][ch][r] <= fx_left_q * sample_q[f][2*r][10*ch +: 10];
-          right_q[f][ch][r] <= fx_q * sample_q[f][2*r+1][10*ch +: 10];
+          base_q[f][ch][r] <= sample_q[f][2*r][10*ch +: 10];
+          step_q[f][ch][r] <= $signed({1'b0, sample_q[f][2*r+1][10*ch +: 10]}) - $signed({1'b0, sample_q[f][2*r][10*ch +: 10]});
         end
       end
     end
@@ -112,38 +129,49 @@ module lane #(
 
   // horizontal sums, at most 16 x 1023
   logic [13:0] across_q [2][3][2];
+  logic signed [15:0] across_sum [2][3][2];
 
-  always_ff @(posedge pipe_clk) begin
+  always_comb begin
     for (int f = 0; f < 2; f++) begin
       for (int ch = 0; ch < 3; ch++) begin
         for (int r = 0; r < 2; r++) begin
-          across_q[f][ch][r] <= 14'(left_q[f][ch][r] + 15'(right_q[f][ch][r]));
+          across_sum[f][ch][r] = $signed({2'b00, base_q[f][ch][r], 4'd0}) + $signed({1'b0, fx_q[f][r]}) * step_q[f][ch][r];
         end
       end
     end
   end
 
-  // vertical products
-  logic [17:0] top_q [2][3];
-  logic [17:0] bottom_q [2][3];
+  always_ff @(posedge pipe_clk) begin
+    for (int f = 0; f < 2; f++) begin
+      for (int ch = 0; ch < 3; ch++) begin
+        for (int r = 0; r < 2; r++) begin
+          across_q[f][ch][r] <= across_sum[f][ch][r][13:0];
+        end
+      end
+    end
+  end
+
+  // vertical differences
+  logic [13:0]        top_q [2][3];
+  logic signed [14:0] down_q [2][3];
 
   always_ff @(posedge pipe_clk) begin
     for (int f = 0; f < 2; f++) begin
       for (int ch = 0; ch < 3; ch++) begin
-        top_q[f][ch] <= fy_top_q[2] * across_q[f][ch][0];
-        bottom_q[f][ch] <= fy_q[2] * across_q[f][ch][1];
+        top_q[f][ch] <= across_q[f][ch][0];
+        down_q[f][ch] <= $signed({1'b0, across_q[f][ch][1]}) - $signed({1'b0, across_q[f][ch][0]});
       end
     end
   end
 
   // rounded samples
-  logic [17:0] sample_sum [2][3];
-  logic [9:0]  bilinear_q [2][3];
+  logic signed [20:0] sample_sum [2][3];
+  logic [9:0]         bilinear_q [2][3];
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
       for (int ch = 0; ch < 3; ch++) begin
-        sample_sum[f][ch] = top_q[f][ch] + bottom_q[f][ch] + 18'd128;
+        sample_sum[f][ch] = $signed({3'b000, top_q[f][ch], 4'd0}) + $signed({1'b0, fy_q[f][ch / 2]}) * down_q[f][ch] + 21'sd128;
       end
     end
   end
@@ -160,10 +188,18 @@ module lane #(
   logic [17:0] blend_a_q [3];
   logic [17:0] blend_b_q [3];
 
+  logic [8:0] alpha_rest_q [3];
+
   always_ff @(posedge pipe_clk) begin
     for (int ch = 0; ch < 3; ch++) begin
-      blend_a_q[ch] <= alpha_a_q[4] * bilinear_q[0][ch];
-      blend_b_q[ch] <= alpha_q[4] * bilinear_q[1][ch];
+      alpha_rest_q[ch] <= 9'd256 - alpha_q[3][ch];
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int ch = 0; ch < 3; ch++) begin
+      blend_a_q[ch] <= alpha_rest_q[ch] * bilinear_q[0][ch];
+      blend_b_q[ch] <= alpha_q[4][ch] * bilinear_q[1][ch];
     end
   end
 

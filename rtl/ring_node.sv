@@ -205,7 +205,7 @@ module ring_node (
     end
   end
 
-  assign ring_out_valid = out_valid & rst_n;
+  assign ring_out_valid = out_valid;
 
   always_ff @(posedge clk) begin
     if (header_ours) begin
