@@ -1,0 +1,124 @@
+# Splitter build: synthesis and the layout flow through placement, with checks
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := splitter
+THREADS := 8
+LANES ?= 2
+export THREADS
+
+BUILD := build/flow
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+# RTL from design.json; RTL_FILES on the command line overrides it. Models of macros and kit cells stay out of synthesis.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_FILES := $(filter-out rtl/memories/%,$(RTL_FILES))
+
+# Slow-corner Liberty: LVT first, since the first Vt gives the flops and clock cells; memories last
+VT_ORDER := LVT RVT SLVT
+SS_LIBS := $(foreach vt,$(VT_ORDER), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MEMORIES := fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_128x64
+MEMORY_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MEMORIES)))
+MEMORY_LEFS := $(addprefix $(PLATFORM)/lef/,$(addsuffix .lef,$(MEMORIES)))
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+export PLATFORM TOP BUILD REPORTS
+export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
+export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+
+.PHONY: all synth floorplan scan place place_global report picture flow early signoff_quick check_floorplan check_floorplan_bad ci clean FORCE
+all: flow
+
+# Content stamps: a stage reruns only when the content of its inputs or settings changes
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; echo '$(STAGE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(STAMPS)/synth.sum: STAGE_SETTINGS = LANES=$(LANES) TOP=$(TOP) LIBS=$(LIBERTY_FILES)
+$(STAMPS)/synth.sum: $(SYNTH_FILES) design.json tools/synth.tcl constraints/func.sdc
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(SYNTHESIZE) $@ $(REPORTS) constraints/func.sdc $(TOP) "$(LIBERTY_FILES)" "$(SYNTH_FILES)" "LANES=$(LANES)" > $(LOGS)/1_synth.log
+	@grep -E "^ *(cells|Cells|area|Area)" $(REPORTS)/synth_results.txt || true
+synth: $(BUILD)/1_synth.v
+
+# Floorplan: outline, macros, pins, taps and grid
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/load.tcl flow/settings.tcl flow/scan_cells.tcl constraints/func.sdc
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+# Scan swap after the floorplan
+$(STAMPS)/scan.sum: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan_cells.tcl flow/load.tcl
+$(BUILD)/2_floorplan.odb: $(STAMPS)/scan.sum
+	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/2_2_scan_swap.log flow/scan_swap.tcl > /dev/null
+scan: $(BUILD)/2_floorplan.odb
+
+# Placement: global (timing-driven, with repair), then detailed
+$(STAMPS)/place_global.sum: $(BUILD)/2_floorplan.odb flow/place_global.tcl flow/load.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/3_place_global.odb: $(STAMPS)/place_global.sum
+	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/3_1_place_global.log flow/place_global.tcl > /dev/null
+place_global: $(BUILD)/3_place_global.odb
+
+$(STAMPS)/place.sum: $(BUILD)/3_place_global.odb flow/place_detail.tcl flow/load.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum
+	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/3_2_place_detail.log flow/place_detail.tcl > /dev/null
+place: $(BUILD)/3_place.odb
+
+# Placed timing at the slow corner
+$(STAMPS)/report.sum: $(BUILD)/3_place.odb flow/report_timing.tcl flow/load.tcl constraints/func.sdc
+$(REPORTS)/3_place_timing.txt: $(STAMPS)/report.sum
+	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/3_3_report.log flow/report_timing.tcl > /dev/null
+	@cat $@
+report: $(REPORTS)/3_place_timing.txt
+
+flow: report
+
+# Picture of the placed layout
+$(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
+	DEF_FILE=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/3_4_picture.log 2>&1
+picture: $(REPORTS)/3_place.png
+
+# Checks
+SIGNOFF_CONFIG := signoff/splitter.toml
+
+check_floorplan: $(BUILD)/3_place.odb
+	scripts/check_floorplan flow/settings.tcl $(BUILD)/3_place.def $(LEF_FILES) | tee $(REPORTS)/check_floorplan.txt
+
+# The check must fail on the bad case, with each expected finding
+check_floorplan_bad:
+	@mkdir -p $(REPORTS)
+	@if scripts/check_floorplan flow/settings.tcl tests/cases/floorplan_bad/bad.def $(LEF_FILES) > $(REPORTS)/check_floorplan_bad.txt; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(REPORTS)/check_floorplan_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+	@echo "floorplan check fails on tests/cases/floorplan_bad as expected"
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def
+
+signoff_quick:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+
+ci: signoff_quick flow early check_floorplan check_floorplan_bad
+
+clean:
+	rm -rf $(BUILD)
+include flow/backend.mk

@@ -1,0 +1,120 @@
+# Back end: scan chains, clock tree, repair, routing, fill and GDS, on a copy of the placed database
+
+BACKEND := build/backend
+BACKEND_REPORTS := $(BACKEND)/reports
+BACKEND_LOGS := $(BACKEND)/logs
+BACKEND_STAMPS := $(BACKEND)/stamps
+
+# The placed database that a run starts from; PLACED=FILE takes another
+PLACED ?= $(BUILD)/3_place.odb
+
+# Fast-corner Liberty in the same order as the slow one, memories last
+FF_LIBS := $(foreach vt,$(VT_ORDER), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
+export FAST_LIBERTY_FILES := $(FF_LIBS) $(MEMORY_LIBS)
+export SLOW_LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
+
+# Every back-end stage runs the layout tool with its own folder for databases and reports
+BACKEND_STEP = BUILD=$(BACKEND) REPORTS=$(BACKEND_REPORTS) $(LAYOUT) $(LAYOUT_LOG)
+
+.PHONY: backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
+  backend_checks check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad
+
+$(BACKEND_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; echo '$(STAGE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+BACKEND_SETTINGS := flow/load.tcl flow/load_corners.tcl flow/settings.tcl flow/settings_backend.tcl
+
+# Copy of the placed database
+$(BACKEND_STAMPS)/copy.sum: $(PLACED)
+$(BACKEND)/3_place.odb: $(BACKEND_STAMPS)/copy.sum
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	cp $(PLACED) $@
+backend_copy: $(BACKEND)/3_place.odb
+
+# Scan chains by location
+$(BACKEND_STAMPS)/scan.sum: $(BACKEND)/3_place.odb flow/scan_stitch.tcl $(BACKEND_SETTINGS)
+$(BACKEND)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/4_1_scan.log flow/scan_stitch.tcl > /dev/null
+scan_stitch: $(BACKEND)/4_1_scan.odb
+
+# Clock trees
+$(BACKEND_STAMPS)/cts.sum: $(BACKEND)/4_1_scan.odb flow/cts.tcl $(BACKEND_SETTINGS) constraints/func.sdc
+$(BACKEND)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/4_2_cts.log flow/cts.tcl > /dev/null
+cts: $(BACKEND)/4_2_cts.odb
+
+# Setup and hold repair behind the tree
+$(BACKEND_STAMPS)/repair.sum: $(BACKEND)/4_2_cts.odb flow/repair_post_cts.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND)/4_3_repair.odb: $(BACKEND_STAMPS)/repair.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/4_3_repair.log flow/repair_post_cts.tcl > /dev/null
+repair: $(BACKEND)/4_3_repair.odb
+
+# Global route
+$(BACKEND_STAMPS)/route_global.sum: $(BACKEND)/4_3_repair.odb flow/route_global.tcl $(BACKEND_SETTINGS) constraints/func.sdc
+$(BACKEND)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/5_1_grt.log flow/route_global.tcl > /dev/null
+route_global: $(BACKEND)/5_1_grt.odb
+
+# Detailed route
+$(BACKEND_STAMPS)/route_detail.sum: $(BACKEND)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_SETTINGS)
+$(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route_detail.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/5_2_route.log flow/route_detail.tcl > /dev/null
+route_detail: $(BACKEND)/5_2_route.odb
+
+# Fill, final database, netlist and timing at both corners
+$(BACKEND_STAMPS)/finish.sum: $(BACKEND)/5_2_route.odb flow/finish.tcl flow/report_clock_tree.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND)/6_final.odb: $(BACKEND_STAMPS)/finish.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/6_1_finish.log flow/finish.tcl > /dev/null
+finish: $(BACKEND)/6_final.odb
+
+# GDS merged with the cells' and memories' layouts
+$(BACKEND)/6_final.gds: $(BACKEND)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BACKEND)/6_final.def $@ $(PLATFORM) $(MEMORIES) > $(BACKEND_LOGS)/6_2_gds.log
+gds: $(BACKEND)/6_final.gds
+
+# Picture of the routed layout
+$(BACKEND_REPORTS)/6_final.png: $(BACKEND)/6_final.odb flow/picture.tcl
+	DEF_FILE=$(BACKEND)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BACKEND_LOGS)/6_3_picture.log 2>&1
+layout_picture: $(BACKEND_REPORTS)/6_final.png
+
+backend: gds layout_picture backend_checks
+
+# Checks on the final layout; each must also fail on its bad case
+check_clock_tree: $(BACKEND)/6_final.odb
+	scripts/check_clock_tree $(BACKEND_REPORTS)/clock_sinks_slow.txt $(BACKEND_REPORTS)/clock_sinks_fast.txt $(BACKEND_REPORTS)/clock_cells.txt \
+	  | tee $(BACKEND_REPORTS)/check_clock_tree.txt
+
+check_clock_tree_bad:
+	@if scripts/check_clock_tree tests/cases/clock_tree_bad/clock_sinks_slow.txt tests/cases/clock_tree_bad/clock_sinks_fast.txt \
+	    tests/cases/clock_tree_bad/clock_cells.txt > $(BACKEND_REPORTS)/check_clock_tree_bad.txt; then \
+	  echo "the clock tree check passed a bad tree"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/check_clock_tree_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/clock_tree_bad/expected.txt
+	@echo "clock tree check fails on tests/cases/clock_tree_bad as expected"
+
+check_cells: $(BACKEND)/6_final.odb
+	scripts/check_cells $(BACKEND)/6_final.def $(BACKEND)/hold_buffers.txt $(LEF_FILES) | tee $(BACKEND_REPORTS)/check_cells.txt
+
+check_cells_bad:
+	@if scripts/check_cells tests/cases/cells_bad/bad.def tests/cases/cells_bad/hold_buffers.txt $(LEF_FILES) > $(BACKEND_REPORTS)/check_cells_bad.txt; then \
+	  echo "the cell check passed a bad layout"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/check_cells_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/cells_bad/expected.txt
+	@echo "cell check fails on tests/cases/cells_bad as expected"
+
+# Shift through every chain of the final netlist
+scan_shift: $(BACKEND)/6_final.odb
+	scripts/scan_shift/run $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift | tee $(BACKEND_REPORTS)/scan_shift.txt
+
+scan_shift_bad: $(BACKEND)/6_final.odb
+	@if scripts/scan_shift/run --break-chain 5 $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift_bad > $(BACKEND_REPORTS)/scan_shift_bad.txt; then \
+	  echo "the shift simulation passed a broken chain"; exit 1; fi
+	@grep -q "chain 5 .*FAIL" $(BACKEND_REPORTS)/scan_shift_bad.txt || { echo "chain 5 not reported broken"; exit 1; }
+	@echo "shift simulation fails on a broken chain 5 as expected"
+
+backend_checks: check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad

@@ -1,0 +1,15 @@
+# Global placement, timing-driven, then electrical repair (scan_en and other wide nets get their buffer trees here)
+source flow/load.tcl
+read_db $build/2_floorplan.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set_placement_padding -global -left $place_pad -right $place_pad
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+
+write_db $build/3_place_global.odb
+write_def $build/3_place_global.def

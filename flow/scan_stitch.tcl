@@ -1,0 +1,221 @@
+# Scan chains stitched by location after placement, one clock domain to a chain where the counts allow
+source flow/load.tcl
+source flow/settings_backend.tcl
+read_db $build/3_place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# Clock domain of a net: walk back through buffers, inverters and clock gates to a port
+proc clock_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} { return $root_of($net) }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set upstream [[$inst findITerm CLK] getNet]
+      } else {
+        set upstream ""
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set upstream [$input getNet] }
+        }
+      }
+      if {$upstream ne "" && $upstream ne "NULL"} { set root [clock_root $upstream] }
+    }
+  }
+  set root_of($net) $root
+  return $root
+}
+
+# Scan flops by domain, with their places
+foreach domain $scan_domain_order { set flops($domain) {} }
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {$domain ni $scan_domain_order} {
+    error "scan flop [$inst getName] is clocked from '$domain', which is no domain of the chains"
+  }
+  set box [$inst getBBox]
+  lappend flops($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set total 0
+foreach domain $scan_domain_order { incr total [llength $flops($domain)] }
+set chain_length [expr {int(ceil(double($total) / $scan_chain_count))}]
+
+# Order inside a domain: columns of about one chain each, and in each column bands walked east and west in turn
+set order {}
+foreach domain $scan_domain_order {
+  set members [lsort -real -index 1 $flops($domain)]
+  set count [llength $members]
+  if {$count == 0} { continue }
+  set columns [expr {max(1, int(round(double($count) / $chain_length)))}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last [expr {($column + 1) * $count / $columns - 1}]
+    set bands [dict create]
+    foreach flop [lrange $members $first $last] {
+      dict lappend bands [expr {int(floor([lindex $flop 2] / $scan_band_height))}] $flop
+    }
+    set band_index 0
+    foreach band [lsort -integer [dict keys $bands]] {
+      set row [lsort -real -index 1 [dict get $bands $band]]
+      if {($band_index + $column) % 2} { set row [lreverse $row] }
+      foreach flop $row { lappend order [list [lindex $flop 0] $domain] }
+      incr band_index
+    }
+  }
+}
+
+# Cut the walk into chains of equal length
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend chains [lrange $order [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+}
+
+# No chain ends on a synchronizer's first stage: move such a flop up the chain
+set moved 0
+set fixed {}
+foreach chain $chains {
+  set position [expr {[llength $chain] - 1}]
+  while {$position > 0 && [regexp $scan_first_stage_pattern [[lindex $chain end 0] getName]]} {
+    set last [lindex $chain end]
+    set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+    incr moved
+    incr position -1
+  }
+  if {[regexp $scan_first_stage_pattern [[lindex $chain end 0] getName]]} {
+    error "chain ending on [[lindex $chain end 0] getName] could not be reordered"
+  }
+  lappend fixed $chain
+}
+set chains $fixed
+
+# Wiring: port buffer, flop to flop on QN, lockup latch at a change of domain, output buffer
+set scan_buffer [$db findMaster $scan_port_buffer]
+set lockup [$db findMaster $scan_lockup_cell]
+proc place_near {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+proc flop_output {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_qn"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+set listing [open $build/scan_chains.txt w]
+set latches 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan port $chain is missing" }
+
+  # Input buffer beside the port
+  set in_net [$in_port getNet]
+  set buffer [odb::dbInst_create $block $scan_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_$chain\_buffered"]
+  [$buffer findITerm Y] connect $previous
+  set pin_box [lindex [[lindex [$in_port getBPins] 0] getBoxes] 0]
+  place_near $buffer [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}]
+
+  set detail {}
+  set previous_domain ""
+  set previous_clock ""
+  set chain_latches 0
+  set domains {}
+  foreach member $members {
+    lassign $member inst domain
+    if {$domain ni $domains} { lappend domains $domain }
+    set si [$inst findITerm SI]
+    $si disconnect
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      # The latch is open while the launching clock is low, so it holds the bit through that clock's high phase
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain\_$chain_latches"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $previous_clock
+      set previous [odb::dbNet_create $block "scan_lockup_$chain\_$chain_latches\_q"]
+      [$latch findITerm Q] connect $previous
+      set box [$inst getBBox]
+      place_near $latch [$box xMin] [$box yMin]
+      lappend detail "latch [$latch getName] $previous_domain"
+      incr chain_latches
+      incr latches
+    }
+    $si connect $previous
+    lappend detail "flop [$inst getName] $domain"
+    set previous [flop_output $inst]
+    set previous_domain $domain
+    set previous_clock [[$inst findITerm CLK] getNet]
+  }
+
+  # Output: the driver of scan_out was a buffer of a tie cell; it now takes the chain's end
+  set out_net [$out_port getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {[llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  } else {
+    if {$driver ne ""} {
+      set tie_net $out_net
+      odb::dbInst_destroy $driver
+    }
+    set driver [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$chain"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $out_net
+    set pin_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+    place_near $driver [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}]
+  }
+
+  set length [llength $members]
+  # Every SDFH inverts (QN only); buffers and latches do not
+  puts $listing [format "chain %d in scan_in\[%d\] out scan_out\[%d\] flops %d latches %d parity %d domains %s" \
+    $chain $chain $chain $length $chain_latches [expr {$length % 2}] [join $domains ,]]
+  foreach line $detail { puts $listing "  $line" }
+}
+close $listing
+
+# Flops that lost their loop net keep no dangling nets
+foreach net [$block getNets] {
+  if {[string match *_scan_loop [$net getName]] && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Legal places for the new cells, and their supplies
+global_connect
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+check_placement -verbose
+
+set report [open $reports/4_1_scan.txt w]
+puts $report "scan flops $total in $scan_chain_count chains of at most $chain_length"
+puts $report "lockup latches $latches"
+puts $report "chain ends moved off synchronizer first stages $moved"
+foreach domain $scan_domain_order { puts $report [format "%-12s %d flops" $domain [llength $flops($domain)]] }
+close $report
+
+write_db $build/4_1_scan.odb
+write_def $build/4_1_scan.def
