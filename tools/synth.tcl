@@ -8,8 +8,10 @@ set_thread_count $::env(THREADS)
 # Libraries: LVT first (flops and clock cells), then RVT, SLVT and the memories
 read_liberty {*}$libraries
 
-# DFFHQx4 has no scan twin, and scan cells come in after the floorplan
-set_dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin, and scan cells come in after the floorplan.
+# The full adder has one weak size that repair cannot grow, so adders are
+# built from gates that it can.
+set_dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # Registers in LVT only, like the clock tree, so that clock-to-output tracks the tree across corners
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
