@@ -28,9 +28,10 @@ First round
        counts, and the pass hangs.
      - high
      - The AXI port and its transaction counts are in the fabric domain. A
-       core reset drains old read data and finishes open writes with strobes
-       low before the port reports ready. A fabric reset abandons the pass.
-     - bench runs ``test=reset_core`` and ``test=reset_fabric``
+       core reset drains old read data and completes writes already
+       addressed before the port reports ready; every write is a single
+       beat, so no burst can be cut. A fabric reset abandons the pass.
+     - bench runs ``test=core_reset`` and ``test=fabric_reset``
    * - R2
      - With write pointer 100 and read pointer 36, a core reset zeroes the
        write pointer and the panel reads 220 stale entries; a panel reset
@@ -39,7 +40,7 @@ First round
      - A core, fabric or panel reset flushes both FIFO pointers through a
        synchronized request and acknowledge. The panel shows blank frames
        until a subframe starts at a frame start.
-     - bench runs ``test=reset_core`` and ``test=reset_panel``
+     - bench runs ``test=core_reset`` and ``test=ring_panel_reset``
    * - R3
      - A pass that starts between the two halves of a 32-bit base address
        uses a torn value; a ring reset flips the toggle and starts a pass
@@ -48,7 +49,7 @@ First round
      - Shadow registers and a commit register; setting writes are refused
        while a commit is pending; toggle receivers reload while either side
        is in reset.
-     - bench runs ``test=temporal`` and ``test=reset_ring``
+     - bench runs ``test=commits`` and ``test=ring_panel_reset``
    * - R4
      - At the largest vectors the window's lead needs a read latency under
        209 ns at 1.35 pixels a cycle, and color has only 163 MB a frame.
@@ -133,7 +134,7 @@ Second round
      - Fixed in the specification: a committed start is held while the panel
        reader reads the set that the pass would write (interface
        specification, section Pass start).
-     - bench run ``test=pass_hold``
+     - bench run ``test=commits`` (its third pass is held)
    * - S2
      - A core reset alone clears the core's toggle receiver, so a pending
        commit is lost and the ring refuses settings for good, or a stale
@@ -142,7 +143,7 @@ Second round
      - Fixed in the specification: toggle receivers reload during their own
        reset too, and the ring cancels a pending commit while the core is
        in reset.
-     - bench run ``test=reset_core``
+     - bench run ``test=core_reset``
    * - S3
      - A field with vx = 14 and vy alternating between 11 and -11 makes
        neighbouring blocks share few rows, and the fetch needs more than the
@@ -152,7 +153,7 @@ Second round
        about 290 beats instead of 102, and a 4K stripe needs about 146,000
        core cycles against the 91,000 that 1.35 pixels a cycle allows. A
        stripe budget in the vote is the candidate fix.
-     - bench run ``test=noise`` measures it on a small frame
+     - not measured: the bench's frames are too small to show a stripe budget
    * - S4
      - A refill waits behind 300 beats and 400 ns of latency while the FIFO
        holds only what its free-space rule leaves.
@@ -167,4 +168,4 @@ Second round
      - high
      - Fixed in the specification: a fabric reset flushes the panel FIFO and
        restarts the panel reader at the first pixel of a subframe.
-     - bench run ``test=reset_fabric``
+     - bench run ``test=fabric_reset``

@@ -133,7 +133,7 @@ significant).
      - out
      - 8
      - fabric
-     - Beats minus one, at most 15
+     - Beats minus one; always 0, since every write is one beat
    * - ``axi_wvalid``, ``axi_wready``
      - out, in
      - 1
@@ -148,7 +148,7 @@ significant).
      - out
      - 32
      - fabric
-     - Byte strobes; all ones except while a burst cut by a core reset is finished
+     - Byte strobes, always all ones
    * - ``axi_wlast``
      - out
      - 1
@@ -457,9 +457,12 @@ domain, so it keeps running through a core reset, as below.
    * - Core
      - The pass in progress is lost and the core returns to idle. The AXI
        port logic keeps running in the fabric domain: it accepts and drops
-       the read data of every read issued before the reset, and finishes any
-       open write burst with strobes low. Only then does it report ready, and
-       the core accepts no commit before that. The panel FIFO is flushed
+       the read data of every read issued before the reset, and completes
+       every write whose address it has sent (writes are single beats, so no
+       burst is ever cut). Only then does it report ready. The ring refuses
+       a write to COMMIT until STATUS shows the core ready, which is at least
+       128 core cycles after the reset ends, so that the ring always sees
+       even a short core reset. The panel FIFO is flushed
        (both pointers return to 0) and the panel shows blank frames until a
        subframe begins at a frame start. A commit that was pending in the
        ring is cancelled and the ring accepts setting writes again. The next
@@ -477,7 +480,10 @@ domain, so it keeps running through a core reset, as below.
        reader restarts at phase 0 of the newest completed set. The first
        frame after the reset is blank.
    * - Ring
-     - ``ring_out_valid`` is low and flits are dropped. The shadow settings
+     - ``ring_out_valid`` is low and flits are dropped, up to and including
+       the third ring cycle after ``rst_ring_n`` rises, because the reset
+       is synchronized over three flops. A message whose header falls in
+       that time is dropped whole. The shadow settings
        and panel timing return to their reset values. A pass in progress
        completes with the settings it took. A commit in flight is not
        repeated, because the core reloads its toggle receiver while the
