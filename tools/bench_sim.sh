@@ -1,7 +1,8 @@
 #!/bin/sh
 # Build and run the top-level testbench.
 #   tools/bench_sim.sh                 every run in Verilator, as sign-off runs them
-#   tools/bench_sim.sh +test=still     one run in Verilator
+#   tools/bench_sim.sh "+test=pan +seed=2" +test=still
+#                                      the given runs in Verilator
 #   tools/bench_sim.sh --poppy SEED +test=still
 #                                      one run in the four-state simulator
 set -e
@@ -11,16 +12,16 @@ build=${BENCH_BUILD:-/tmp/harebell_bench}
 period=0.6779
 runs="+test=workload
 +test=still
-+test=pan
-+test=large
-+test=noise
-+test=temporal
-+test=edges
++test=pan +seed=2
++test=large +seed=3
++test=noise +seed=4
++test=temporal +seed=5
++test=edges +seed=6
 +test=refill
-+test=core_reset
-+test=fabric_reset
-+test=ring_panel_reset
-+test=commits"
++test=core_reset +seed=2
++test=fabric_reset +seed=3
++test=ring_panel_reset +seed=4
++test=commits +seed=5"
 
 # RTL files in design.json order, then the bench
 mkdir -p "$build"
@@ -39,8 +40,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module splitte
   exit 1
 }
 
+# Each argument is one run's plusargs
 if [ $# -gt 0 ]; then
-  runs="$*"
+  runs=$(printf '%s\n' "$@")
 fi
 echo "$runs" | while read -r plusargs; do
   log="$build/$(echo "$plusargs" | tr -d '+' | tr ' =' '_,').log"
