@@ -1,4 +1,5 @@
 # Back end: scan chains, clock tree, repair, routing, fill and GDS, on a copy of the placed database
+include tools/backend.mk
 
 BACKEND := build/backend
 BACKEND_REPORTS := $(BACKEND)/reports
@@ -57,21 +58,23 @@ $(BACKEND)/4_3_repair.odb: $(BACKEND_STAMPS)/repair.sum
 repair: $(BACKEND)/4_3_repair.odb
 
 # Global route
-$(BACKEND_STAMPS)/route_global.sum: $(BACKEND)/4_3_repair.odb flow/route_global.tcl $(BACKEND_SETTINGS) constraints/func.sdc
+$(BACKEND_STAMPS)/route_global.sum: $(BACKEND)/4_3_repair.odb flow/route_global.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(BACKEND)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/5_1_grt.log flow/route_global.tcl > /dev/null
 route_global: $(BACKEND)/5_1_grt.odb
 
 # Detailed route
-$(BACKEND_STAMPS)/route_detail.sum: $(BACKEND)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_SETTINGS)
+$(BACKEND_STAMPS)/route_detail.sum: $(BACKEND)/5_1_grt.odb flow/route_detail.tcl flow/scenes.tcl $(BACKEND_SETTINGS)
 $(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route_detail.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/5_2_route.log flow/route_detail.tcl > /dev/null
 route_detail: $(BACKEND)/5_2_route.odb
 
 # Fill, final database, netlist and timing at both corners
-$(BACKEND_STAMPS)/finish.sum: $(BACKEND)/5_2_route.odb flow/finish.tcl flow/report_clock_tree.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND_STAMPS)/finish.sum: $(BACKEND)/5_2_route.odb flow/finish.tcl flow/report_clock_tree.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(BACKEND)/6_final.odb: $(BACKEND_STAMPS)/finish.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/6_1_finish.log flow/finish.tcl > /dev/null
+	$(foreach corner,slow fast,STAGE=6_final CORNER=$(corner) PARASITICS=extracted \
+	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_1_clock_tree_$(corner).log flow/report_clock_tree.tcl > /dev/null;)
 finish: $(BACKEND)/6_final.odb
 
 # GDS merged with the cells' and memories' layouts
@@ -79,9 +82,10 @@ $(BACKEND)/6_final.gds: $(BACKEND)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BACKEND)/6_final.def $@ $(PLATFORM) $(MEMORIES) > $(BACKEND_LOGS)/6_2_gds.log
 gds: $(BACKEND)/6_final.gds
 
-# Picture of the routed layout
-$(BACKEND_REPORTS)/6_final.png: $(BACKEND)/6_final.odb flow/picture.tcl
-	DEF_FILE=$(BACKEND)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BACKEND_LOGS)/6_3_picture.log 2>&1
+# Picture of the routed layout, 0.75 um a pixel, which keeps it under 300 KB
+$(BACKEND_REPORTS)/6_final.png: $(BACKEND)/6_final.odb flow/picture_routed.tcl
+	DEF_FILE=$(BACKEND)/6_final.def IMAGE=$@ RESOLUTION=0.75 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(BACKEND_LOGS)/6_3_picture.log 2>&1
 layout_picture: $(BACKEND_REPORTS)/6_final.png
 
 backend: gds layout_picture backend_checks
@@ -109,10 +113,10 @@ check_cells_bad:
 
 # Shift through every chain of the final netlist
 scan_shift: $(BACKEND)/6_final.odb
-	scripts/scan_shift/run $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift | tee $(BACKEND_REPORTS)/scan_shift.txt
+	VERILATE="$(VERILATE)" scripts/scan_shift/run $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift | tee $(BACKEND_REPORTS)/scan_shift.txt
 
 scan_shift_bad: $(BACKEND)/6_final.odb
-	@if scripts/scan_shift/run --break-chain 5 $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift_bad > $(BACKEND_REPORTS)/scan_shift_bad.txt; then \
+	@if VERILATE="$(VERILATE)" scripts/scan_shift/run --break-chain 5 $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift_bad > $(BACKEND_REPORTS)/scan_shift_bad.txt; then \
 	  echo "the shift simulation passed a broken chain"; exit 1; fi
 	@grep -q "chain 5 .*FAIL" $(BACKEND_REPORTS)/scan_shift_bad.txt || { echo "chain 5 not reported broken"; exit 1; }
 	@echo "shift simulation fails on a broken chain 5 as expected"

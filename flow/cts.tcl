@@ -1,4 +1,4 @@
-# Clock trees, one per domain from its port, in LVT, with the macros hung on their input registers' leaf buffers
+# Clock trees, one per domain from its port, in the clock network's Vt class, with each macro on a leaf beside its input registers
 source flow/load_corners.tcl
 read_db $build/4_1_scan.odb
 read_sdc -mode func constraints/func.sdc
@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # Netlist walks
 proc is_buffer {inst} {
@@ -39,12 +40,19 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the clock nets: [llength $hung]"
 
-# The tree may size the RTL's clock gates, within LVT only
-set_dont_use [concat [get_lib_cells ICG*_ASAP7_75t_R] [get_lib_cells ICG*_ASAP7_75t_SL]]
+# Clock gates join the clock network's Vt class, and the tree sizes them within it
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster [$db findMaster [regsub {_ASAP7_75t_\w+$} $master [string range [lindex $clock_buffers 0] [string first _ASAP7 [lindex $clock_buffers 0]] end]]]
+  }
+}
+set_dont_use [get_lib_cells $clock_gates_barred]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
-  -sink_clustering_max_diameter $clock_sink_diameter -apply_ndr none -no_inverters
+  -sink_clustering_max_diameter $clock_sink_diameter -apply_ndr none -no_inverters -clone_clock_gates -max_slew $clock_max_slew
 
 # A net lies on the tree of another when buffers lead from one to the other
 proc below {net root} {
@@ -104,17 +112,19 @@ proc source_register {net} {
   return ""
 }
 
-# Each macro clock pin gets a leaf buffer of its own at the level of the leaf that clocks most of its input
-# registers, and those registers move to it, so the macro and its input registers share their last buffer.
-# The input registers are placed up to 100 um from the macro's pin edge, so the buffer stands halfway between
-# the pin and the registers' centre: at the pin the registers came 250 ps late, and beside the registers the
-# macro's 25 fF pin broke the clock slew limit.
+# Each macro clock pin gets a leaf buffer of its own, driven from the parent of the leaf that clocks most of
+# its input registers. Those of the registers that lie within reach of the macro's pin move to the new buffer,
+# so the macro and they share their last buffer; the others keep their leaf and share all but the last.
+# Registers placed far from the pin edge stay behind, because a shared wire to them made their clock and the
+# macro's up to 90 ps late.
 set report [open $reports/4_2_macro_clocks.txt w]
+set macro_buffers {}
 set fallback 0
 set index 0
 foreach entry $hung {
   lassign $entry inst pin inputs root
   set macro_pin [$inst findITerm $pin]
+  set pin_box [$macro_pin getBBox]
   set votes [dict create]
   set registers [dict create]
   foreach iterm [$inst getITerms] {
@@ -149,13 +159,15 @@ foreach entry $hung {
   set moved 0
   set x 0
   set y 0
+  set reach [expr {$macro_register_reach * $dbu}]
   dict for {name register_leaf} $registers {
     if {$register_leaf ne $best} { continue }
     set register [$block findInst $name]
+    set box [$register getBBox]
+    if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > $reach} { continue }
     set clock_pin [$register findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $net
-    set box [$register getBBox]
     set x [expr {$x + [$box xMin]}]
     set y [expr {$y + [$box yMin]}]
     incr moved
@@ -164,22 +176,103 @@ foreach entry $hung {
     odb::dbInst_destroy $leaf_driver
     odb::dbNet_destroy $leaf
   }
-  set pin_box [$macro_pin getBBox]
-  $buffer setLocation [expr {($x / $moved + [$pin_box xMin]) / 2}] [expr {($y / $moved + [$pin_box yMin]) / 2}]
+  if {$moved > 0} {
+    $buffer setLocation [expr {($x / $moved + [$pin_box xMin]) / 2}] [expr {($y / $moved + [$pin_box yMin]) / 2}]
+  } else {
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  }
+  lappend macro_buffers [list $buffer $inst $pin $parent]
   $buffer setPlacementStatus PLACED
-  puts $report [format "%-40s %-5s %-20s %3d registers from %s" [$inst getName] $pin [$buffer getName] $moved $best]
+  puts $report [format "%-40s %-5s %-20s %3d of %3d registers from %s" [$inst getName] $pin [$buffer getName] $moved [dict get $votes $best] $best]
   incr index
 }
 close $report
-puts "macro clock pins with their own leaf: $index, on the nearest leaf of their tree: $fallback"
+puts "macro clock pins with a leaf buffer of their own: $index, on the nearest leaf of their tree: $fallback"
 
 # Legal places for the new leaf buffers
 global_connect
 detailed_placement
 
-# Clock cells of this stage
+# Each macro buffer is fed from its leaf's parent or from one level higher, whichever brings the macro's
+# clock nearest to the mean of its domain's registers. Alone at the pin, the long wire from the parent costs
+# about what one buffer does. The higher level must win by a margin, because the estimate overstates long
+# clock wires: extracted, such macros came 10 ps before the earliest register.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  set pins [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock == 1"]
+  set step [expr {max(1, [llength $pins] / 2000)}]
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set total [expr {$total + [get_property [lindex $pins $index] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+set tuning [open $reports/4_2_macro_tuning.txt w]
+foreach entry $macro_buffers {
+  lassign $entry buffer inst pin parent
+  set macro_clock "[$inst getName]/$pin"
+  set domain [get_name [lindex [get_property [get_pins $macro_clock] clocks] 0]]
+  if {![info exists domain_mean($domain)]} { set domain_mean($domain) [mean_arrival $domain] }
+  set target $domain_mean($domain)
+  set choices [list $parent]
+  set parent_driver [driver_of $parent]
+  if {$parent_driver ne "" && [is_buffer $parent_driver]} { lappend choices [input_net $parent_driver] }
+  set best $parent
+  set best_error 1e30
+  foreach choice $choices {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $choice
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $macro_clock] - $target)}]
+    if {$choice ne $parent} { set error [expr {$error + $macro_level_bias}] }
+    if {$error < $best_error} {
+      set best $choice
+      set best_error $error
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  estimate_parasitics -placement
+  puts $tuning [format "%-40s %-5s fed from %-36s %6.1f ps against the domain at %6.1f ps" [$inst getName] $pin \
+    [$best getName] [pin_arrival $macro_clock] $target]
+}
+close $tuning
+
+# The fabric tree is delayed at its root until its registers' mean arrival meets the core's, because
+# fabric-to-core registers are timed on the same edge for hold
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign $clock_balance late_clock reference_clock
+set root_net [[$block findBTerm $late_clock] getNet]
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set pin_box [lindex [[lindex [[$block findBTerm $late_clock] getBPins] 0] getBoxes] 0]
+set added 0
+while {$added < 12 && [mean_arrival $reference_clock] - [mean_arrival $late_clock] > $clock_balance_tolerance} {
+  set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_$added"]
+  set net [odb::dbNet_create $block "clknet_balance_$added"]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  incr added
+}
+puts [format "%s delayed by %d buffers: mean arrival %.1f ps against %.1f ps on %s" $late_clock $added \
+  [mean_arrival $late_clock] [mean_arrival $reference_clock] $reference_clock]
+
+# Clock cells of this stage
 report_clock_skew -digits 1 > $reports/4_2_cts_skew.txt
 report_clock_latency -digits 1 >> $reports/4_2_cts_skew.txt
 

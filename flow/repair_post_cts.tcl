@@ -18,12 +18,14 @@ repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 report_worst_slack -max -digits 1
 
 # Hold: one scene joins at a time, so each delay cell is booked to the mode and corner that first needed it.
-# The delay cells are freed here only; the floorplan's list bars every xp size.
-unset_dont_use $hold_cells
+# Only the delay cells are offered: the repair otherwise strings BUFx2 cells, which give a third of an HB4's
+# delay for 70% of its area, and the 50 ps hold of the memory inputs took over 6% of the cell area that way.
+set_dont_use [get_lib_cells BUF*]
+unset_dont_use [get_lib_cells $hold_cells]
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set booked [open $build/hold_buffers.txt w]
+set booked [open $build/4_3_hold_buffers.txt w]
 puts $booked "# instance master mode corner"
 foreach {scene mode corner} {func_slow func slow func_fast func fast shift_slow shift slow shift_fast shift fast} {
   if {$scene ne "func_slow"} {
@@ -42,6 +44,12 @@ foreach {scene mode corner} {func_slow func slow func_fast func fast shift_slow 
   puts "after hold repair for $scene: hold [sta::worst_slack_cmd min] setup [sta::worst_slack_cmd max]"
 }
 close $booked
+
+unset_dont_use [get_lib_cells BUF*]
+set_dont_use $dont_use
+
+# Delay cells that landed on wide nets are too weak for them: slew and load repair sizes them up
+repair_design
 
 # Legal rows for the new cells
 set_placement_padding -global -left $place_pad -right $place_pad

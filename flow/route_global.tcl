@@ -1,6 +1,7 @@
 # Global route, then overflow and timing on the routes in every scene
 source flow/load_corners.tcl
 read_db $build/4_3_repair.odb
+set_dont_use $dont_use
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $platform/setRC.tcl
@@ -10,6 +11,30 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+
+# Hold again on the routes, which moved the fast corner most; the delay cells are booked to every scene
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+global_route -start_incremental
+set_dont_use [get_lib_cells BUF*]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use [get_lib_cells BUF*]
+set_dont_use $dont_use
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+file copy -force $build/4_3_hold_buffers.txt $build/hold_buffers.txt
+set booked [open $build/hold_buffers.txt a]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    puts $booked "[$inst getName] [[$inst getMaster] getName] all routed"
+  }
+}
+close $booked
+estimate_parasitics -global_routing
+
 source flow/report_slack.tcl
 report_slack $reports/5_1_grt_timing.txt
 

@@ -36,48 +36,74 @@ proc clock_root {net} {
 }
 
 # Scan flops by domain, with their places
-foreach domain $scan_domain_order { set flops($domain) {} }
+set scan_domains [concat {*}$scan_domain_groups]
+foreach domain $scan_domains { set flops($domain) {} }
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set domain [clock_root [[$inst findITerm CLK] getNet]]
-  if {$domain ni $scan_domain_order} {
+  if {$domain ni $scan_domains} {
     error "scan flop [$inst getName] is clocked from '$domain', which is no domain of the chains"
   }
   set box [$inst getBBox]
   lappend flops($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 set total 0
-foreach domain $scan_domain_order { incr total [llength $flops($domain)] }
-set chain_length [expr {int(ceil(double($total) / $scan_chain_count))}]
+foreach domain $scan_domains { incr total [llength $flops($domain)] }
 
-# Order inside a domain: columns of about one chain each, and in each column bands walked east and west in turn
-set order {}
-foreach domain $scan_domain_order {
-  set members [lsort -real -index 1 $flops($domain)]
-  set count [llength $members]
-  if {$count == 0} { continue }
-  set columns [expr {max(1, int(round(double($count) / $chain_length)))}]
-  for {set column 0} {$column < $columns} {incr column} {
-    set first [expr {$column * $count / $columns}]
-    set last [expr {($column + 1) * $count / $columns - 1}]
-    set bands [dict create]
-    foreach flop [lrange $members $first $last] {
-      dict lappend bands [expr {int(floor([lindex $flop 2] / $scan_band_height))}] $flop
-    }
-    set band_index 0
-    foreach band [lsort -integer [dict keys $bands]] {
-      set row [lsort -real -index 1 [dict get $bands $band]]
-      if {($band_index + $column) % 2} { set row [lreverse $row] }
-      foreach flop $row { lappend order [list [lindex $flop 0] $domain] }
-      incr band_index
+# Chains per group of synchronous domains: one each, the rest where the longest chain shortens most.
+# Asynchronous domains never share a chain, because its crossing would stay a timed path in functional mode.
+set group_chains {}
+foreach group $scan_domain_groups { lappend group_chains 1 }
+for {set spare [expr {$scan_chain_count - [llength $scan_domain_groups]}]} {$spare > 0} {incr spare -1} {
+  set longest -1
+  set widest 0
+  for {set index 0} {$index < [llength $scan_domain_groups]} {incr index} {
+    set count 0
+    foreach domain [lindex $scan_domain_groups $index] { incr count [llength $flops($domain)] }
+    set length [expr {double($count) / [lindex $group_chains $index]}]
+    if {$length > $longest} {
+      set longest $length
+      set widest $index
     }
   }
+  lset group_chains $widest [expr {[lindex $group_chains $widest] + 1}]
 }
 
-# Cut the walk into chains of equal length
+# Order inside a domain: columns of about one chain each, and in each column bands walked east and west in turn
 set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  lappend chains [lrange $order [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+set chain_length 0
+for {set index 0} {$index < [llength $scan_domain_groups]} {incr index} {
+  set count 0
+  foreach domain [lindex $scan_domain_groups $index] { incr count [llength $flops($domain)] }
+  set group_length [expr {int(ceil(double($count) / [lindex $group_chains $index]))}]
+  set chain_length [expr {max($chain_length, $group_length)}]
+  set order {}
+  foreach domain [lindex $scan_domain_groups $index] {
+    set members [lsort -real -index 1 $flops($domain)]
+    set domain_count [llength $members]
+    if {$domain_count == 0} { continue }
+    set columns [expr {max(1, int(round(double($domain_count) / $group_length)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set first [expr {$column * $domain_count / $columns}]
+      set last [expr {($column + 1) * $domain_count / $columns - 1}]
+      set bands [dict create]
+      foreach flop [lrange $members $first $last] {
+        dict lappend bands [expr {int(floor([lindex $flop 2] / $scan_band_height))}] $flop
+      }
+      set band_index 0
+      foreach band [lsort -integer [dict keys $bands]] {
+        set row [lsort -real -index 1 [dict get $bands $band]]
+        if {($band_index + $column) % 2} { set row [lreverse $row] }
+        foreach flop $row { lappend order [list [lindex $flop 0] $domain] }
+        incr band_index
+      }
+    }
+  }
+
+  # Cut the group's walk into chains of equal length
+  for {set chain 0} {$chain < [lindex $group_chains $index]} {incr chain} {
+    lappend chains [lrange $order [expr {$chain * $group_length}] [expr {($chain + 1) * $group_length - 1}]]
+  }
 }
 
 # No chain ends on a synchronizer's first stage: move such a flop up the chain
@@ -214,7 +240,7 @@ set report [open $reports/4_1_scan.txt w]
 puts $report "scan flops $total in $scan_chain_count chains of at most $chain_length"
 puts $report "lockup latches $latches"
 puts $report "chain ends moved off synchronizer first stages $moved"
-foreach domain $scan_domain_order { puts $report [format "%-12s %d flops" $domain [llength $flops($domain)]] }
+foreach domain $scan_domains { puts $report [format "%-12s %d flops" $domain [llength $flops($domain)]] }
 close $report
 
 write_db $build/4_1_scan.odb

@@ -2,22 +2,30 @@
 
 # Scan chains
 set scan_chain_count 16
-set scan_domain_order {clk_core clk_fabric clk_panel clk_ring}
+# Groups of domains that may share a chain: only the synchronous core and fabric
+set scan_domain_groups {{clk_core clk_fabric} {clk_panel} {clk_ring}}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_band_height 2.16
 # A chain may not end on the first stage of a synchronizer (sync_bit stage_1, reset_sync stages[0])
 set scan_first_stage_pattern {\.stage_1\$|\.stages\\?\[0\\?\]\$}
 
-# Clock tree: one Vt class (LVT) for buffers, inverters and the RTL's clock gates
-set clock_vt_suffix _ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+# Clock tree: one Vt class for buffers and clock gates. SLVT, because an LVT tree reached 385 ps at the
+# 99th percentile of clk_core's registers at SS before routing, over the 380 ps insertion limit.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gates_barred {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
+set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
+set macro_register_reach 40
+set macro_level_bias 10
+set clock_balance {clk_fabric clk_core}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_balance_tolerance 8
 set clock_wire_layer M5
-set clock_max_skew 40
-set clock_sink_cluster 20
-set clock_sink_diameter 30
+set clock_max_skew 30
+set clock_sink_cluster 24
+set clock_sink_diameter 40
+set clock_max_slew 50
 # Macro clock pins and the input pins that each one times
 set macro_clock_inputs {clk * wclk w* rclk r*}
 
@@ -25,8 +33,8 @@ set macro_clock_inputs {clk * wclk w* rclk r*}
 set setup_margin 0
 set setup_passes 4
 set hold_buffer_percent 20
-set hold_margin 10
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing: M1 only for pin access, so that the cells' own M1 stays clear; M8 and M9 belong to the top's grid
 set signal_layers M2-M7
@@ -35,4 +43,5 @@ set route_adjustment 0.25
 set detail_route_iterations 64
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
