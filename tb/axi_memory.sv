@@ -73,6 +73,8 @@ module axi_memory (
   int     mid_burst_stall = 0;
   bit     check_each_write = 0;
   bit     first_cycle_ready = 1;
+  int     read_errors = 0;
+  int     write_errors = 0;
   int unsigned rng = 32'h1234_5678;
 
   // Buffer sets and forbidden write ranges
@@ -91,7 +93,6 @@ module axi_memory (
   int     reads_open = 0;
   int     write_beats = 0;
   bit     write_half_sent = 0;
-  bit     write_open = 0;
   bit     drain_check = 0;
   longint rready_stall_cycles = 0;
   int     reader_set = -1;
@@ -101,7 +102,6 @@ module axi_memory (
   realtime first_subframe_write = -1;
   realtime last_subframe_write = -1;
   int     subframe_write_beats = 0;
-  int     old_reads = 0;
   int     b_count = 0;
 
   read_burst_t  reads [$];
@@ -209,7 +209,7 @@ module axi_memory (
     return reads[k].due <= cycle;
   endfunction
 
-  // Pick the burst of the next read beat: panel refills first, then the oldest
+  // Pick the burst of the next read beat, panel refills first and then the oldest
   function automatic int pick_burst();
     int choice;
     int count;
@@ -302,7 +302,7 @@ module axi_memory (
     end
   endtask
 
-  // Read channels
+  // Every channel, one fabric cycle at a time
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -326,7 +326,6 @@ module axi_memory (
       set_writes_open = '{0, 0};
       open_write_set.delete();
       write_half_sent = 0;
-      write_open = 0;
       rst_seen_low = 1;
     end else begin
       if (rvalid && !rready)
@@ -393,7 +392,6 @@ module axi_memory (
       end
 
       write_half_sent = 0;
-      write_open = 0;
       if (wvalid && wready && writes.size() > 0) begin
         write_burst_t burst;
         burst = writes[0];
@@ -408,10 +406,9 @@ module axi_memory (
             stall_left = mid_burst_stall;
         end
       end
+      // Address taken and data not all in, with one beat in already when the burst has more
       if (writes.size() > 0 && (writes[0].beat > 0 || writes[0].len == 0))
         write_half_sent = 1;
-      if (writes.size() > 0)
-        write_open = 1;
 
       if (bvalid && bready) begin
         void'(responses.pop_front());
@@ -438,6 +435,10 @@ module axi_memory (
           rid <= reads[k].id;
           rdata <= (address >> 5) < BEATS ? mem[address >> 5] : '0;
           rresp <= 0;
+          if (read_errors > 0) begin
+            rresp <= 2;
+            read_errors--;
+          end
           rlast <= reads[k].beat == reads[k].len;
         end
       end
@@ -460,11 +461,16 @@ module axi_memory (
       rst_seen_low = 0;
 
       if (!bvalid || bready) begin
-        if (responses.size() > 0 && responses[0] <= cycle)
-          bvalid <= 1;
-        else
-          bvalid <= 0;
         bresp <= 0;
+        if (responses.size() > 0 && responses[0] <= cycle) begin
+          bvalid <= 1;
+          if (write_errors > 0) begin
+            bresp <= 2;
+            write_errors--;
+          end
+        end else begin
+          bvalid <= 0;
+        end
       end
     end
   end

@@ -34,7 +34,6 @@ module ring_host (
   logic        last_in_valid = 0;
   logic [15:0] last_in_data = 0;
   int          reset_cycles = 0;
-  int          forwarded = 0;
 
   initial begin
     in_valid = 0;
@@ -127,8 +126,6 @@ module ring_host (
           end else begin
             if (!data_is_response && out_data !== last_in_data)
               fail($sformatf("data flit 0x%04x of a passing message came out as 0x%04x", last_in_data, out_data));
-            if (!data_is_response)
-              forwarded++;
             expect_data = 0;
           end
         end
@@ -192,7 +189,7 @@ module ring_host (
     end
   endtask
 
-  // Write a register; expected_taken is 1, 0 or -1 for either
+  // Write a register, expecting it taken (1), refused (0) or either (-1)
   task automatic write_register(int address, int unsigned value, int expected_taken, output bit taken);
     logic [15:0] reply;
     access(1, address, value[15:0], reply);
@@ -282,7 +279,7 @@ module ring_host (
       answered = 1;
       $display("ring: the read in the first cycle after the ring reset was answered");
     end else if (seen.size() == 1 && seen_edge[0] == data_edge + 1 && seen[0] === 16'h0000) begin
-      // The header fell in the reset and the data flit became a reserved header: give it its data flit
+      // The header fell in the reset and the data flit passed as a reserved header, so send that header a data flit
       $display("ring: the header in the first cycle after the ring reset was dropped and its data flit passed as a header");
       drive(1, 16'h0000, extra_edge);
       repeat (4)

@@ -196,7 +196,6 @@ module splitter_tb;
   real     subframe_cycles = 0;
   int      measured_passes = 0;
   int      held_starts = 0;
-  int      status_passes = 0;
 
   task automatic fail(string message);
     errors++;
@@ -215,13 +214,20 @@ module splitter_tb;
     end
   end
 
+  // The asynchronous clocks start at offsets that follow the seed
   initial begin
-    #(1.234 + (seed % 7) * 0.5);
+    int offset;
+    offset = 1;
+    void'($value$plusargs("seed=%d", offset));
+    #(1.234 + (offset % 7) * 0.5);
     forever #(PANEL_PERIOD / 2) clk_panel = ~clk_panel;
   end
 
   initial begin
-    #(2.345 + (seed % 5) * 1.1);
+    int offset;
+    offset = 1;
+    void'($value$plusargs("seed=%d", offset));
+    #(2.345 + (offset % 5) * 1.1);
     forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
   end
 
@@ -649,9 +655,14 @@ module splitter_tb;
     if (memory.nonpanel_ar_count != reads_before)
       fail("a pass started after the fabric reset without a commit");
     wait_status('h05, 'h00, 1000, "core not idle after the fabric reset", status);
+    check_status('h08, 'h00);
+
+    // One SLVERR read beat and one SLVERR write response, with good data, must only set the error bit
+    memory.read_errors = 1;
+    memory.write_errors = 1;
     commit_and_wait();
     wait_shown(0, 6 * frame_ns);
-    check_status('h2F, 'h22);
+    check_status('h2F, 'h2A);
     check_memory();
   endtask
 
@@ -750,7 +761,7 @@ module splitter_tb;
     commit(1, taken);
     wait_status('h05, 'h04, 3 * frame_ns, "pass did not start", status);
 
-    // Commit while the pass runs: pending, a second commit and setting writes refused
+    // A commit while the pass runs stays pending, and refuses a second commit and setting writes
     commit(1, taken);
     ring.read_register('h01, value);
     if (value !== 1)
@@ -763,7 +774,7 @@ module splitter_tb;
     wait_status('hFF00, 'h0100, pass_ns, "first pass did not complete", status);
     held_starts += memory.reader_set_at_last_b == 1;
 
-    // The second pass has taken its settings: new writes are taken and do not reach it
+    // Once the second pass has its settings, new writes are taken and do not reach it
     wait_status('h05, 'h04, 3 * frame_ns, "pass of the waiting commit did not start", status);
     ring.write_register('h11, 'h003F, 1, taken);
     ring.write_register('h1C, 'h1000, 1, taken);
