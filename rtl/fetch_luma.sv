@@ -109,8 +109,13 @@ module fetch_luma (
   end
 
   assign slot_allowed = (matcher_limit > {1'b0, request_slot, 5'd0});
-  assign request_take = (phase == REQUEST) & (~rd_req_valid | rd_req_ready)
+
+  // A request is loaded only while the port register is empty. The port
+  // takes requests on every second cycle at most, so this costs nothing, and
+  // the ready, late from the port, stays off the request state.
+  assign request_take = (phase == REQUEST) & ~rd_req_valid
                         & matcher_busy_seen & (matcher_row_seen == block_row) & slot_allowed;
+
   assign request_last_line = (request_line == line_last);
   assign request_last_slot = (request_slot == slot_last);
 
@@ -123,6 +128,38 @@ module fetch_luma (
   always_ff @(posedge unit_clk) begin
     frame_a_address <= luma_a_base + slot_offset;
     frame_b_address <= luma_b_base + slot_offset;
+  end
+
+  // First address of the row, a cycle behind row_offset. The offset moves
+  // on to the next row as soon as its row has started, so it has settled
+  // long before the next row starts, and a pass starts from the base itself.
+  logic [31:0] row_address;
+
+  always_ff @(posedge unit_clk) begin
+    row_address <= luma_a_base + row_offset;
+    if (pass_start) begin
+      row_address <= luma_a_base;
+    end
+  end
+
+  // Next line's address, a cycle ahead. Takes are at least two cycles
+  // apart, and the row start prepares it for the row's first take. The
+  // stride has 11 bits, so the upper part is chosen by the low carry.
+  logic [31:0] next_line_address;
+  logic [11:0] next_line_low;
+  logic [20:0] address_high_plus;
+
+  assign next_line_low = {1'b0, request_address[10:0]} + {1'b0, line_stride[10:0]};
+  assign address_high_plus = request_address[31:11] + 21'd1;
+
+  always_ff @(posedge unit_clk) begin
+    if (phase == ROW_START) begin
+      next_line_address <= row_address + line_stride;
+    end else if (next_line_low[11]) begin
+      next_line_address <= {address_high_plus, next_line_low[10:0]};
+    end else begin
+      next_line_address <= {request_address[31:11], next_line_low[10:0]};
+    end
   end
 
   always_ff @(posedge unit_clk) begin
@@ -138,8 +175,13 @@ module fetch_luma (
         request_frame <= 1'b0;
         request_line <= line_low;
         slot_offset <= row_offset;
-        request_address <= luma_a_base + row_offset;
+        request_address <= row_address;
         phase <= REQUEST;
+        if (block_row == 8'd1) begin
+          row_offset <= row_offset + {line_stride[29:0], 2'b00} + line_stride;
+        end else if (block_row >= 8'd2) begin
+          row_offset <= row_offset + {line_stride[28:0], 3'b000};
+        end
       end
 
       REQUEST: begin
@@ -148,7 +190,7 @@ module fetch_luma (
           rd_req_addr <= request_address;
           if (!request_last_line) begin
             request_line <= request_line + 11'd1;
-            request_address <= request_address + line_stride;
+            request_address <= next_line_address;
           end else if (!request_frame) begin
             // frame B of this slot, and the slot offset moves on to the next slot
             request_frame <= 1'b1;
@@ -173,11 +215,6 @@ module fetch_luma (
           end else begin
             phase <= ROW_START;
             block_row <= block_row + 8'd1;
-            if (block_row == 8'd1) begin
-              row_offset <= row_offset + {line_stride[29:0], 2'b00} + line_stride;
-            end else if (block_row >= 8'd2) begin
-              row_offset <= row_offset + {line_stride[28:0], 3'b000};
-            end
           end
         end
       end

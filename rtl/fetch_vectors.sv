@@ -61,6 +61,7 @@ module fetch_vectors (
   logic [7:0] to_boundary;
   logic [3:0] length;
   logic       request_take;
+  logic       request_sent;
   logic       request_last_row;
 
   assign beats_left = beats_per_row - request_beat;
@@ -80,7 +81,7 @@ module fetch_vectors (
 
   // Short requests are held back while the buffer is nearly full, so most
   // bursts are four beats or more.
-  assign request_take = active & temporal_on & ~requests_done & ~rd_req_valid
+  assign request_take = active & temporal_on & ~requests_done & ~rd_req_valid & ~request_sent
                         & (space != 4'd0) & ((space >= 4'd4) | ({1'b0, space} >= beats_left));
 
   // beat buffer, the 22 used bits of each word
@@ -88,7 +89,6 @@ module fetch_vectors (
   logic [2:0]   buffer_tail;
   logic [2:0]   buffer_head;
   logic [3:0]   buffer_count;
-  logic [2:0]   word_index;
   logic         word_ready;
   logic [21:0]  buffered_word;
   logic         word_take;
@@ -102,18 +102,38 @@ module fetch_vectors (
     end
   end
 
-  assign buffered_word = buffer[buffer_head][22 * 32'(word_index) +: 22];
+  // The word is chosen by one-hot copies of the head and the word position,
+  // with a copy of the head for each position to keep fan-out low.
+  logic [7:0] head_select [8];
+  logic [7:0] word_select;
+
+  always_comb begin
+    buffered_word = 22'd0;
+    for (int w = 0; w < 8; w++) begin
+      logic [21:0] position_word;
+
+      position_word = 22'd0;
+      for (int e = 0; e < 8; e++) begin
+        position_word = position_word | ({22{head_select[w][e]}} & buffer[e][22 * w +: 22]);
+      end
+      buffered_word = buffered_word | ({22{word_select[w]}} & position_word);
+    end
+  end
+
   assign word_ready = temporal_on ? (buffer_count != 4'd0) : 1'b1;
 
-  // stream position
+  // Stream position. Whether the column is the row's last is kept in a
+  // register of its own, set as the column moves, so that the compare is
+  // not in the path of the position update.
   logic [7:0] stream_x;
   logic [7:0] stream_y;
+  logic       stream_x_last;
   logic       stream_done;
   logic       stream_last;
 
-  assign stream_last = (stream_x == width_last) & (stream_y == height_last);
+  assign stream_last = stream_x_last & (stream_y == height_last);
   assign word_take = active & ~stream_done & word_ready & (~temporal_valid | temporal_ready);
-  assign beat_used = word_take & temporal_on & (word_index == 3'd7);
+  assign beat_used = word_take & temporal_on & word_select[7];
 
   always_ff @(posedge unit_clk) begin
     if (word_take) begin
@@ -133,8 +153,13 @@ module fetch_vectors (
 
   // control
   always_ff @(posedge unit_clk) begin
+    // The address moves on a cycle after the handshake, which keeps the
+    // ready, late from the port, off all but one register.
+    request_sent <= rd_req_valid & rd_req_ready;
     if (rd_req_valid && rd_req_ready) begin
       rd_req_valid <= 1'b0;
+    end
+    if (request_sent) begin
       rd_req_addr <= rd_req_addr + {23'd0, rd_req_len + 4'd1, 5'd0};
     end
     if (request_take) begin
@@ -155,17 +180,22 @@ module fetch_vectors (
     end
     if (beat_used) begin
       buffer_head <= buffer_head + 3'd1;
+      for (int w = 0; w < 8; w++) begin
+        head_select[w] <= {head_select[w][6:0], head_select[w][7]};
+      end
     end
     buffer_count <= buffer_count + {3'd0, rd_beat_valid} - {3'd0, beat_used};
 
     if (word_take) begin
       temporal_valid <= 1'b1;
-      word_index <= word_index + 3'd1;
-      if (stream_x == width_last) begin
+      word_select <= {word_select[6:0], word_select[7]};
+      if (stream_x_last) begin
         stream_x <= 8'd0;
+        stream_x_last <= (width_last == 8'd0);
         stream_y <= stream_y + 8'd1;
       end else begin
         stream_x <= stream_x + 8'd1;
+        stream_x_last <= (stream_x + 8'd1 == width_last);
       end
       stream_done <= stream_last;
     end else if (temporal_ready) begin
@@ -182,9 +212,10 @@ module fetch_vectors (
       request_beat <= 5'd0;
       requests_done <= 1'b0;
       stream_x <= 8'd0;
+      stream_x_last <= (width_blocks == 8'd1);
       stream_y <= 8'd0;
       stream_done <= 1'b0;
-      word_index <= 3'd0;
+      word_select <= 8'd1;
     end
     if (!rst_n || pass_abort) begin
       active <= 1'b0;
@@ -193,6 +224,9 @@ module fetch_vectors (
       reserved <= 4'd0;
       buffer_tail <= 3'd0;
       buffer_head <= 3'd0;
+      for (int w = 0; w < 8; w++) begin
+        head_select[w] <= 8'd1;
+      end
       buffer_count <= 4'd0;
     end
   end

@@ -22,7 +22,7 @@ module luma_window (
 );
 
   // beat buffer
-  logic [1:0]   buffer_count;
+  logic [1:0]   buffer_full;
   logic         buffer_head;
   logic         buffer_tail;
   logic         buffer_frame [2];
@@ -32,7 +32,7 @@ module luma_window (
   logic         write_busy;
   logic         write_half;
   logic         write_done;
-  logic [1:0]   count_next;
+  logic [1:0]   full_next;
 
   // Beats are whole 32-sample slots of one line, so only the line and slot
   // within the window are kept.
@@ -40,7 +40,15 @@ module luma_window (
 
   assign unused_position = ^{luma_wr_row[9:5], luma_wr_col[10:9], luma_wr_col[4:0]};
   assign write_done = write_busy & write_half;
-  assign count_next = buffer_count + {1'b0, luma_wr_valid} - {1'b0, write_done};
+
+  // Each entry has a full flag rather than a count, because the beat valid
+  // arrives late.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      full_next[e] = (buffer_full[e] & ~(write_done & (buffer_head == 1'(e))))
+                     | (luma_wr_valid & (buffer_tail == 1'(e)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (luma_wr_valid) begin
@@ -53,13 +61,13 @@ module luma_window (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_count <= 2'd0;
+      buffer_full <= 2'd0;
       buffer_head <= 1'b0;
       buffer_tail <= 1'b0;
       write_busy <= 1'b0;
       write_half <= 1'b0;
     end else begin
-      buffer_count <= count_next;
+      buffer_full <= full_next;
       if (luma_wr_valid) begin
         buffer_tail <= ~buffer_tail;
       end
@@ -72,23 +80,53 @@ module luma_window (
         write_half <= 1'b1;
       end else begin
         write_half <= 1'b0;
-        write_busy <= (count_next != 2'd0);
+        write_busy <= (full_next != 2'd0);
       end
     end
   end
 
   assign luma_rd_stall = write_busy;
 
-  // write side of the bank ports
-  logic         write_frame;
-  logic [4:0]   write_line;
+  // Write side of the bank ports, prepared a cycle ahead so that the banks
+  // see registers only. A beat that arrives for the entry written next is
+  // taken from the input.
+  logic         next_half;
+  logic         next_head;
+  logic         next_bypass;
+  logic         next_frame;
+  logic [4:0]   next_line;
+  logic [3:0]   next_slot;
+  logic [127:0] next_pair;
+  logic [7:0]   write_select;
   logic [7:0]   write_address;
   logic [127:0] write_pair;
 
-  assign write_frame = buffer_frame[buffer_head];
-  assign write_line = buffer_line[buffer_head];
-  assign write_address = {write_frame, write_line[4:3], buffer_slot[buffer_head], write_half};
-  assign write_pair = write_half ? buffer_data[buffer_head][255:128] : buffer_data[buffer_head][127:0];
+  assign next_half = write_busy & ~write_half;
+  assign next_head = buffer_head ^ write_done;
+  assign next_bypass = luma_wr_valid & (buffer_tail == next_head);
+
+  // The half is chosen before the beat valid, which comes late.
+  always_comb begin
+    if (next_bypass) begin
+      next_frame = luma_wr_frame;
+      next_line = luma_wr_row[4:0];
+      next_slot = luma_wr_col[8:5];
+      next_pair = next_half ? luma_wr_data[255:128] : luma_wr_data[127:0];
+    end else begin
+      next_frame = buffer_frame[next_head];
+      next_line = buffer_line[next_head];
+      next_slot = buffer_slot[next_head];
+      next_pair = next_half ? buffer_data[next_head][255:128] : buffer_data[next_head][127:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      write_select[k] <= (next_line[2:0] == 3'(k));
+    end
+    write_address <= {next_frame, next_line[4:3], next_slot, next_half};
+    write_pair <= next_pair;
+  end
 
   // bank ports
   logic [2:0] read_low_line;
@@ -111,7 +149,7 @@ module luma_window (
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
       if (write_busy) begin
-        bank_ce[bank] = (write_line[2:0] == 3'(bank / 2));
+        bank_ce[bank] = write_select[bank / 2];
         bank_we[bank] = 1'b1;
         bank_address[bank] = write_address;
       end else begin

@@ -104,11 +104,11 @@ module matcher (
 
   // The matcher starts block bx once the fetch has written every column up to
   // 8*bx+35, so the next block's need is prepared while this one runs.
-  always_comb begin
+  always_ff @(posedge unit_clk) begin
     if (block_x + 8'd5 < width_held) begin
-      luma_need_next = {1'b0, block_x + 8'd5, 3'b100};
+      luma_need_next <= {1'b0, block_x + 8'd5, 3'b100};
     end else begin
-      luma_need_next = {1'b0, width_held, 3'b000};
+      luma_need_next <= {1'b0, width_held, 3'b000};
     end
   end
 
@@ -155,12 +155,49 @@ module matcher (
   logic               temporal_full;
   logic [10:0]        winner_vector [2];
   logic [13:0]        winner_sad [2];
-  logic signed [6:0]  left_x [2];
-  logic signed [5:0]  left_y [2];
   logic signed [6:0]  update_x [2];
   logic signed [5:0]  update_y [2];
+  logic               first_column;
+
+  // clamped candidates, one a direction
+  logic signed [6:0]  above_here_x [2];
+  logic signed [5:0]  above_here_y [2];
+  logic signed [6:0]  above_right_x [2];
+  logic signed [5:0]  above_right_y [2];
+  logic signed [6:0]  temporal_x [2];
+  logic signed [5:0]  temporal_y [2];
+  logic signed [6:0]  left_x [2];
+  logic signed [5:0]  left_y [2];
   logic signed [6:0]  updated_x [2];
   logic signed [5:0]  updated_y [2];
+  logic signed [6:0]  update_low_x [2];
+  logic signed [6:0]  update_high_x [2];
+  logic signed [5:0]  update_low_y [2];
+  logic signed [5:0]  update_high_y [2];
+
+  // Both clamp steps are done at once. The range and the frame interval
+  // always overlap, so clamping to their intersection gives the same vector.
+  function automatic logic signed [6:0] clamp_x(input logic signed [6:0] value, input logic signed [6:0] low,
+                                                input logic signed [6:0] high);
+    if (value < low) begin
+      clamp_x = low;
+    end else if (value > high) begin
+      clamp_x = high;
+    end else begin
+      clamp_x = value;
+    end
+  endfunction
+
+  function automatic logic signed [5:0] clamp_y(input logic signed [5:0] value, input logic signed [5:0] low,
+                                                input logic signed [5:0] high);
+    if (value < low) begin
+      clamp_y = low;
+    end else if (value > high) begin
+      clamp_y = high;
+    end else begin
+      clamp_y = value;
+    end
+  endfunction
 
   function automatic logic signed [6:0] update_step_x(input logic [1:0] code);
     case (code)
@@ -185,30 +222,58 @@ module matcher (
   assign update_x[1] = update_step_x(lfsr[5:4]);
   assign update_y[1] = update_step_y(lfsr[7:6]);
 
-  // Candidates 4 and 5 follow the left winner a cycle later. This register
-  // is the last step of the 12-cycle recursion loop.
+  // Candidates 1 to 3 are clamped a cycle after their sources and the
+  // bounds settle, which is well before slot 4, the first to issue them.
   always_ff @(posedge unit_clk) begin
     for (int d = 0; d < 2; d++) begin
-      if (block_x == 8'd0) begin
-        left_x[d] <= 7'sd0;
-        left_y[d] <= 6'sd0;
-        updated_x[d] <= update_x[d];
-        updated_y[d] <= update_y[d];
+      above_here_x[d] <= clamp_x(7'($signed(above_here[d][5:0])), bound_x_low, bound_x_high);
+      above_here_y[d] <= clamp_y(6'($signed(above_here[d][10:6])), bound_y_low, bound_y_high);
+      above_right_x[d] <= clamp_x(7'($signed(above_right[d][5:0])), bound_x_low, bound_x_high);
+      above_right_y[d] <= clamp_y(6'($signed(above_right[d][10:6])), bound_y_low, bound_y_high);
+      temporal_x[d] <= clamp_x(7'($signed(temporal_vector[d][5:0])), bound_x_low, bound_x_high);
+      temporal_y[d] <= clamp_y(6'($signed(temporal_vector[d][10:6])), bound_y_low, bound_y_high);
+      update_low_x[d] <= bound_x_low - update_x[d];
+      update_high_x[d] <= bound_x_high - update_x[d];
+      update_low_y[d] <= bound_y_low - update_y[d];
+      update_high_y[d] <= bound_y_high - update_y[d];
+    end
+  end
+
+  // Candidates 4 and 5 follow the left winner a cycle later, already
+  // clamped. This register is the last step of the 12-cycle recursion loop.
+  // Candidate 5 compares the winner with the bounds less the update, so
+  // that its add runs beside the compares.
+  always_ff @(posedge unit_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      logic signed [6:0] winner_x;
+      logic signed [5:0] winner_y;
+
+      winner_x = first_column ? 7'sd0 : 7'($signed(winner_vector[d][5:0]));
+      winner_y = first_column ? 6'sd0 : 6'($signed(winner_vector[d][10:6]));
+      left_x[d] <= clamp_x(winner_x, bound_x_low, bound_x_high);
+      left_y[d] <= clamp_y(winner_y, bound_y_low, bound_y_high);
+      if (winner_x < update_low_x[d]) begin
+        updated_x[d] <= bound_x_low;
+      end else if (winner_x > update_high_x[d]) begin
+        updated_x[d] <= bound_x_high;
       end else begin
-        left_x[d] <= 7'($signed(winner_vector[d][5:0]));
-        left_y[d] <= 6'($signed(winner_vector[d][10:6]));
-        updated_x[d] <= 7'($signed(winner_vector[d][5:0])) + update_x[d];
-        updated_y[d] <= 6'($signed(winner_vector[d][10:6])) + update_y[d];
+        updated_x[d] <= winner_x + update_x[d];
+      end
+      if (winner_y < update_low_y[d]) begin
+        updated_y[d] <= bound_y_low;
+      end else if (winner_y > update_high_y[d]) begin
+        updated_y[d] <= bound_y_high;
+      end else begin
+        updated_y[d] <= winner_y + update_y[d];
       end
     end
   end
 
-  // issue stage
+  // issue stage, with a one-hot copy of the slot for the candidate choice
   logic              issue_reference;
   logic              issue_direction;
   logic [2:0]        issue_index;
-  logic signed [6:0] raw_x;
-  logic signed [5:0] raw_y;
+  logic [13:0]       issue_step;
   logic signed [6:0] clamped_x;
   logic signed [5:0] clamped_y;
   logic [4:0]        issue_line;
@@ -221,54 +286,19 @@ module matcher (
   assign issue_index = slot_offset[3:1];
 
   always_comb begin
-    case (issue_index)
-      3'd1: begin
-        raw_x = 7'($signed(above_here[issue_direction][5:0]));
-        raw_y = 6'($signed(above_here[issue_direction][10:6]));
-      end
-      3'd2: begin
-        raw_x = 7'($signed(above_right[issue_direction][5:0]));
-        raw_y = 6'($signed(above_right[issue_direction][10:6]));
-      end
-      3'd3: begin
-        raw_x = 7'($signed(temporal_vector[issue_direction][5:0]));
-        raw_y = 6'($signed(temporal_vector[issue_direction][10:6]));
-      end
-      3'd4: begin
-        raw_x = left_x[issue_direction];
-        raw_y = left_y[issue_direction];
-      end
-      3'd5: begin
-        raw_x = updated_x[issue_direction];
-        raw_y = updated_y[issue_direction];
-      end
-      default: begin
-        raw_x = 7'sd0;
-        raw_y = 6'sd0;
-      end
-    endcase
-    if (issue_reference) begin
-      raw_x = 7'sd0;
-      raw_y = 6'sd0;
-    end
-  end
-
-  // Both clamp steps are done at once. The range and the frame interval
-  // always overlap, so clamping to their intersection gives the same vector.
-  always_comb begin
-    if (raw_x < bound_x_low) begin
-      clamped_x = bound_x_low;
-    end else if (raw_x > bound_x_high) begin
-      clamped_x = bound_x_high;
-    end else begin
-      clamped_x = raw_x;
-    end
-    if (raw_y < bound_y_low) begin
-      clamped_y = bound_y_low;
-    end else if (raw_y > bound_y_high) begin
-      clamped_y = bound_y_high;
-    end else begin
-      clamped_y = raw_y;
+    clamped_x = 7'sd0;
+    clamped_y = 6'sd0;
+    for (int d = 0; d < 2; d++) begin
+      clamped_x = clamped_x | ({7{issue_step[4 + d]}} & above_here_x[d]);
+      clamped_y = clamped_y | ({6{issue_step[4 + d]}} & above_here_y[d]);
+      clamped_x = clamped_x | ({7{issue_step[6 + d]}} & above_right_x[d]);
+      clamped_y = clamped_y | ({6{issue_step[6 + d]}} & above_right_y[d]);
+      clamped_x = clamped_x | ({7{issue_step[8 + d]}} & temporal_x[d]);
+      clamped_y = clamped_y | ({6{issue_step[8 + d]}} & temporal_y[d]);
+      clamped_x = clamped_x | ({7{issue_step[10 + d]}} & left_x[d]);
+      clamped_y = clamped_y | ({6{issue_step[10 + d]}} & left_y[d]);
+      clamped_x = clamped_x | ({7{issue_step[12 + d]}} & updated_x[d]);
+      clamped_y = clamped_y | ({6{issue_step[12 + d]}} & updated_y[d]);
     end
   end
 
@@ -285,13 +315,30 @@ module matcher (
   logic       block_go;
   logic       block_start;
   logic       luma_ready;
+  logic       row_match;
+  logic       columns_ready;
+  logic       next_columns_ready;
+  logic       last_slot_seen;
+  logic       block_moved;
   logic [2:0] vector_credit;
 
-  assign luma_ready = (luma_row_ready == block_y) & ({1'b0, luma_col_ready} >= luma_need);
+  // The luma checks are registered and so a cycle late, which only delays
+  // a start: within a row they can only turn true, and a new row passes
+  // through setup first. The column need changes with the block, so the
+  // first cycle of a block uses the check made against the next need.
+  always_ff @(posedge unit_clk) begin
+    row_match <= (luma_row_ready == block_y);
+    columns_ready <= ({1'b0, luma_col_ready} >= luma_need);
+    next_columns_ready <= ({1'b0, luma_col_ready} >= luma_need_next);
+    last_slot_seen <= issue_step[13];
+  end
+
+  assign block_moved = issue_step[0] & last_slot_seen;
+  assign luma_ready = row_match & (block_moved ? next_columns_ready : columns_ready);
   assign block_go = luma_ready & temporal_full & (vector_credit != 3'd0);
   assign issue_free = ~luma_rd_valid | ~luma_rd_stall;
-  assign issue_fire = issue_free & (phase == RUN) & ((issue_slot != 4'd0) | block_go);
-  assign block_start = issue_fire & (issue_slot == 4'd0);
+  assign issue_fire = issue_free & (phase == RUN) & (~issue_step[0] | block_go);
+  assign block_start = issue_fire & issue_step[0];
 
   // request register and tags of stage 0
   logic              issue_valid;
@@ -300,8 +347,8 @@ module matcher (
   logic [2:0]        tag_index [4];
   logic [5:0]        tag_x [4];
   logic [4:0]        tag_y [4];
-  logic [2:0]        tag_line [4];
-  logic [3:0]        tag_column [4];
+  logic [2:0]        tag_line [2];
+  logic [3:0]        tag_column [3];
   logic [3:1]        tag_valid;
 
   always_ff @(posedge unit_clk) begin
@@ -323,9 +370,12 @@ module matcher (
       tag_index[stage] <= tag_index[stage - 1];
       tag_x[stage] <= tag_x[stage - 1];
       tag_y[stage] <= tag_y[stage - 1];
-      tag_line[stage] <= tag_line[stage - 1];
-      tag_column[stage] <= tag_column[stage - 1];
     end
+
+    // line and column only until the alignment selects are decoded
+    tag_line[1] <= tag_line[0];
+    tag_column[1] <= tag_column[0];
+    tag_column[2] <= tag_column[1];
   end
 
   assign luma_rd_valid = issue_valid;
@@ -341,34 +391,81 @@ module matcher (
   logic [5:0] aligned_x;
   logic [4:0] aligned_y;
 
-  logic [7:0] shifted_search [8][8];
-  logic [7:0] rotated_reference [8][8];
+  // The search words are not shifted. Bank line k holds search row
+  // (k - r0) mod 8, and sample p of a bank pair, taken from the even or the
+  // odd word, holds search column (p - c0) mod 8. The reference, which is
+  // ready early, is rotated to meet them instead: by rows two cycles after
+  // the request and by columns three cycles after, so the search data only
+  // passes a 2:1 select. The selects are decoded a cycle ahead, one copy a
+  // bank line, to keep their fan-out small.
+  logic [15:0] row_select [8];
+  logic [7:0]  column_select [8];
+  logic [7:0]  half_select [8];
+  logic [1:0]  reference_load [8];
+  logic [7:0]  rotated_rows [8][8];
+  logic [7:0]  reference_rows [8][8];
+  logic [7:0]  rotated_reference [8][8];
+  logic [7:0]  half_search [8][8];
 
-  // Each bank pair holds an even and an odd word of one line. The pair is
-  // put in column order first, then shifted by the column modulo 8. Bank
-  // line k holds search row (k - r0) mod 8, so the reference rows, which
-  // are ready early, are rotated to match.
-  logic [127:0] line_window [8];
-  logic [2:0]   sample_offset;
+  always_ff @(posedge unit_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int j = 0; j < 8; j++) begin
+          row_select[k][8 * d + j] <= (tag_direction[1] == 1'(d)) && (3'(k) - tag_line[1] == 3'(j));
+        end
+        reference_load[k][d] <= tag_valid[2] && tag_reference[2] && (tag_direction[2] == 1'(d));
+      end
+      for (int q = 0; q < 8; q++) begin
+        column_select[k][q] <= (tag_column[2][2:0] == 3'(q));
+      end
+      for (int p = 0; p < 8; p++) begin
+        half_select[k][p] <= tag_column[2][3] ^ (3'(p) < tag_column[2][2:0]);
+      end
+      if (!rst_n || pass_abort) begin
+        reference_load[k] <= 2'd0;
+      end
+    end
+  end
 
-  assign sample_offset = tag_column[3][2:0];
-
+  // reference rows
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      if (tag_column[3][3]) begin
-        line_window[k] = {luma_rd_data[128 * k +: 64], luma_rd_data[128 * k + 64 +: 64]};
-      end else begin
-        line_window[k] = luma_rd_data[128 * k +: 128];
-      end
       for (int i = 0; i < 8; i++) begin
-        shifted_search[k][i] = line_window[k][8 * (32'(sample_offset) + i) +: 8];
-        rotated_reference[k][i] = reference_block[tag_direction[3]][3'(k) - tag_line[3]][i];
+        rotated_rows[k][i] = 8'd0;
+        for (int d = 0; d < 2; d++) begin
+          for (int j = 0; j < 8; j++) begin
+            rotated_rows[k][i] = rotated_rows[k][i]
+                                 | ({8{row_select[k][8 * d + j]}} & reference_block[d][j][i]);
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    aligned_search <= shifted_search;
+    reference_rows <= rotated_rows;
+  end
+
+  // reference columns and search halves
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < 8; p++) begin
+        rotated_reference[k][p] = 8'd0;
+        for (int q = 0; q < 8; q++) begin
+          rotated_reference[k][p] = rotated_reference[k][p]
+                                    | ({8{column_select[k][q]}} & reference_rows[k][(p + 8 - q) % 8]);
+        end
+        if (half_select[k][p]) begin
+          half_search[k][p] = luma_rd_data[128 * k + 64 + 8 * p +: 8];
+        end else begin
+          half_search[k][p] = luma_rd_data[128 * k + 8 * p +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    aligned_search <= half_search;
     aligned_reference <= rotated_reference;
     aligned_reference_load <= tag_reference[3];
     aligned_direction <= tag_direction[3];
@@ -377,10 +474,16 @@ module matcher (
     aligned_y <= tag_y[3];
   end
 
-  // reference blocks
+  // Reference blocks are loaded straight from the search halves, a cycle
+  // before the first candidate rotates them. A reference read has c0 = 0
+  // and r0 = 0, so its halves are the block in row order.
   always_ff @(posedge unit_clk) begin
-    if (aligned_valid && aligned_reference_load) begin
-      reference_block[aligned_direction] <= aligned_search;
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < 2; d++) begin
+        if (reference_load[k][d]) begin
+          reference_block[d][k] <= half_search[k];
+        end
+      end
     end
   end
 
@@ -415,17 +518,48 @@ module matcher (
     difference_y <= aligned_y;
   end
 
-  // SAD tree, three terms a stage. The penalty joins the lightest term of
-  // the second stage so that the cost stage adds only three terms.
+  // SAD tree in carry-save form: each stage turns groups of three rows into
+  // a sum row and a carry row, and only the cost stage adds the last two
+  // rows, so no stage but that one has a carry chain. Rows never exceed the
+  // SAD, which is below 2^14, so 14 bits hold every row.
+  localparam int FIRST_ROWS = 14;
+  localparam int SECOND_ROWS = 5;
+  localparam int THIRD_ROWS = 2;
+
+  typedef logic [13:0] row_set_t [64];
+
+  function automatic row_set_t compress_rows(input row_set_t rows, input int count);
+    int groups;
+
+    groups = count / 3;
+    compress_rows = '{default: 14'd0};
+    for (int g = 0; g < 21; g++) begin
+      if (g < groups) begin
+        compress_rows[2 * g] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+        compress_rows[2 * g + 1] = {(rows[3 * g][12:0] & rows[3 * g + 1][12:0])
+                                    | (rows[3 * g][12:0] & rows[3 * g + 2][12:0])
+                                    | (rows[3 * g + 1][12:0] & rows[3 * g + 2][12:0]), 1'b0};
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (r < count - 3 * groups) begin
+        compress_rows[2 * groups + r] = rows[3 * groups + r];
+      end
+    end
+  endfunction
+
   logic [11:0] penalty;
-  logic [9:0]  sum_first [22];
-  logic [11:0] sum_second [8];
-  logic [13:0] sum_third [3];
+  logic [11:0] sum_first [FIRST_ROWS];
+  logic [13:0] sum_second [SECOND_ROWS];
+  logic [13:0] sum_third [THIRD_ROWS];
   logic [2:0]  sum_valid;
   logic        sum_direction [3];
   logic [2:0]  sum_index [3];
   logic [5:0]  sum_x [3];
   logic [4:0]  sum_y [3];
+  row_set_t    first_rows;
+  row_set_t    second_rows;
+  row_set_t    third_rows;
 
   always_comb begin
     case (sum_index[0])
@@ -435,19 +569,45 @@ module matcher (
     endcase
   end
 
+  // 64 differences to 14 rows, 14 rows and the penalty to 5, then 5 to 2
+  always_comb begin
+    first_rows = '{default: 14'd0};
+    for (int n = 0; n < 64; n++) begin
+      first_rows[n] = 14'(difference[n]);
+    end
+    first_rows = compress_rows(first_rows, 64);
+    first_rows = compress_rows(first_rows, 43);
+    first_rows = compress_rows(first_rows, 29);
+    first_rows = compress_rows(first_rows, 20);
+
+    second_rows = '{default: 14'd0};
+    for (int r = 0; r < FIRST_ROWS; r++) begin
+      second_rows[r] = 14'(sum_first[r]);
+    end
+    second_rows[FIRST_ROWS] = 14'(penalty);
+    second_rows = compress_rows(second_rows, 15);
+    second_rows = compress_rows(second_rows, 10);
+    second_rows = compress_rows(second_rows, 7);
+
+    third_rows = '{default: 14'd0};
+    for (int r = 0; r < SECOND_ROWS; r++) begin
+      third_rows[r] = sum_second[r];
+    end
+    third_rows = compress_rows(third_rows, 5);
+    third_rows = compress_rows(third_rows, 4);
+    third_rows = compress_rows(third_rows, 3);
+  end
+
   always_ff @(posedge unit_clk) begin
-    for (int g = 0; g < 21; g++) begin
-      sum_first[g] <= 10'(difference[3 * g]) + 10'(difference[3 * g + 1]) + 10'(difference[3 * g + 2]);
+    for (int r = 0; r < FIRST_ROWS; r++) begin
+      sum_first[r] <= 12'(first_rows[r]);
     end
-    sum_first[21] <= 10'(difference[63]);
-    for (int g = 0; g < 7; g++) begin
-      sum_second[g] <= 12'(sum_first[3 * g]) + 12'(sum_first[3 * g + 1]) + 12'(sum_first[3 * g + 2]);
+    for (int r = 0; r < SECOND_ROWS; r++) begin
+      sum_second[r] <= second_rows[r];
     end
-    sum_second[7] <= 12'(sum_first[21]) + penalty;
-    for (int g = 0; g < 2; g++) begin
-      sum_third[g] <= 14'(sum_second[3 * g]) + 14'(sum_second[3 * g + 1]) + 14'(sum_second[3 * g + 2]);
+    for (int r = 0; r < THIRD_ROWS; r++) begin
+      sum_third[r] <= third_rows[r];
     end
-    sum_third[2] <= 14'(sum_second[6]) + 14'(sum_second[7]);
 
     sum_direction[0] <= difference_direction;
     sum_index[0] <= difference_index;
@@ -469,7 +629,7 @@ module matcher (
   logic [10:0] cost_vector;
 
   always_ff @(posedge unit_clk) begin
-    cost <= 15'(sum_third[0]) + 15'(sum_third[1]) + 15'(sum_third[2]);
+    cost <= 15'(sum_third[0]) + 15'(sum_third[1]);
     cost_direction <= sum_direction[2];
     cost_index <= sum_index[2];
     cost_vector <= {sum_y[2], sum_x[2]};
@@ -488,16 +648,18 @@ module matcher (
   assign take = (cost_index == 3'd0) | (cost < best_cost[cost_direction]);
 
   always_ff @(posedge unit_clk) begin
-    if (cost_valid) begin
-      if (take) begin
-        best_cost[cost_direction] <= cost;
-        best_index[cost_direction] <= cost_index;
-        best_vector[cost_direction] <= cost_vector;
-      end
-      if (cost_index == 3'd5) begin
-        winner_vector[cost_direction] <= take ? cost_vector : best_vector[cost_direction];
-        winner_cost[cost_direction] <= take ? cost : best_cost[cost_direction];
-        winner_index[cost_direction] <= take ? cost_index : best_index[cost_direction];
+    for (int d = 0; d < 2; d++) begin
+      if (cost_valid && int'(cost_direction) == d) begin
+        if (take) begin
+          best_cost[d] <= cost;
+          best_index[d] <= cost_index;
+          best_vector[d] <= cost_vector;
+        end
+        if (cost_index == 3'd5) begin
+          winner_vector[d] <= take ? cost_vector : best_vector[d];
+          winner_cost[d] <= take ? cost : best_cost[d];
+          winner_index[d] <= take ? cost_index : best_index[d];
+        end
       end
     end
   end
@@ -558,26 +720,28 @@ module matcher (
   // vector-row port
   // Writes go to the row in hand and reads to the row above, so they never
   // meet at one macro.
+  // Each row's port is decoded on its own: two writes through variable part
+  // selects in one process are read differently by different tools.
   always_ff @(posedge unit_clk) begin
     for (int r = 0; r < 6; r++) begin
       match_row_ce[r] <= 1'b0;
       match_row_we[r] <= 1'b0;
-    end
-    if (above_read) begin
-      match_row_ce[above_forward] <= 1'b1;
-      match_row_ce[above_backward] <= 1'b1;
-      match_row_addr[8 * above_forward +: 8] <= above_read_address;
-      match_row_addr[8 * above_backward +: 8] <= above_read_address;
-    end
-    if (block_result) begin
-      match_row_ce[result_forward] <= 1'b1;
-      match_row_we[result_forward] <= 1'b1;
-      match_row_addr[8 * result_forward +: 8] <= result_x;
-      match_row_wdata[34 * result_forward +: 34] <= {9'd0, winner_sad[0], winner_vector[0]};
-      match_row_ce[result_backward] <= 1'b1;
-      match_row_we[result_backward] <= 1'b1;
-      match_row_addr[8 * result_backward +: 8] <= result_x;
-      match_row_wdata[34 * result_backward +: 34] <= {9'd0, winner_sad[1], winner_vector[1]};
+      if (above_read && (r == int'(above_forward) || r == int'(above_backward))) begin
+        match_row_ce[r] <= 1'b1;
+        match_row_addr[8 * r +: 8] <= above_read_address;
+      end
+      if (block_result && r == int'(result_forward)) begin
+        match_row_ce[r] <= 1'b1;
+        match_row_we[r] <= 1'b1;
+        match_row_addr[8 * r +: 8] <= result_x;
+        match_row_wdata[34 * r +: 34] <= {9'd0, winner_sad[0], winner_vector[0]};
+      end
+      if (block_result && r == int'(result_backward)) begin
+        match_row_ce[r] <= 1'b1;
+        match_row_we[r] <= 1'b1;
+        match_row_addr[8 * r +: 8] <= result_x;
+        match_row_wdata[34 * r +: 34] <= {9'd0, winner_sad[1], winner_vector[1]};
+      end
     end
     if (!rst_n) begin
       match_row_ce <= 6'd0;
@@ -675,7 +839,9 @@ module matcher (
     if (issue_fire) begin
       if (issue_slot == 4'd13) begin
         issue_slot <= 4'd0;
+        issue_step <= 14'd1;
         lfsr <= (lfsr >> 1) ^ (lfsr[0] ? LFSR_TAPS : 16'd0);
+        first_column <= last_column;
         if (last_column) begin
           block_x <= 8'd0;
           block_y <= block_y + 8'd1;
@@ -688,6 +854,7 @@ module matcher (
         end
       end else begin
         issue_slot <= issue_slot + 4'd1;
+        issue_step <= {issue_step[12:0], 1'b0};
       end
     end
 
@@ -715,6 +882,8 @@ module matcher (
       block_y <= 8'd0;
       row_slot <= 2'd0;
       issue_slot <= 4'd0;
+      issue_step <= 14'd1;
+      first_column <= 1'b1;
       setup_step <= 2'd0;
       lfsr <= LFSR_SEED;
       luma_need <= 12'd36;
@@ -746,6 +915,7 @@ module matcher (
       matcher_rows_done <= 8'd0;
       block_x <= 8'd0;
       block_y <= 8'd0;
+      first_column <= 1'b1;
     end
   end
 

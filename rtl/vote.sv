@@ -256,6 +256,20 @@ module vote (
     window_by <= tag_y[3];
   end
 
+  // The centre block is copied once for each window column, so that its
+  // registers do not drive all eighteen distances.
+  logic [5:0] centre_copy_x [3][2];
+  logic [4:0] centre_copy_y [3][2];
+
+  always_ff @(posedge unit_clk) begin
+    if (tag_valid[3]) begin
+      for (int q = 0; q < 3; q++) begin
+        centre_copy_x[q] <= window_x[2][1];
+        centre_copy_y[q] <= window_y[2][1];
+      end
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     for (int q = 0; q < 3; q++) begin
       for (int r = 0; r < 3; r++) begin
@@ -263,10 +277,16 @@ module vote (
           for (int c = 0; c < 2; c++) begin
             logic signed [6:0] delta_x;
             logic signed [5:0] delta_y;
-            delta_x = 7'($signed(window_x[q][r][k])) - 7'($signed(window_x[1][1][c]));
-            delta_y = 6'($signed(window_y[q][r][k])) - 6'($signed(window_y[1][1][c]));
-            distance_x[q][r][k][c] <= delta_x[6] ? 6'(-delta_x) : 6'(delta_x);
-            distance_y[q][r][k][c] <= delta_y[5] ? 5'(-delta_y) : 5'(delta_y);
+            logic [5:0]        negated_x;
+            logic [4:0]        negated_y;
+
+            // both differences at once, chosen by the sign of the first
+            delta_x = 7'($signed(window_x[q][r][k])) - 7'($signed(centre_copy_x[q][c]));
+            delta_y = 6'($signed(window_y[q][r][k])) - 6'($signed(centre_copy_y[q][c]));
+            negated_x = centre_copy_x[q][c] - window_x[q][r][k];
+            negated_y = centre_copy_y[q][c] - window_y[q][r][k];
+            distance_x[q][r][k][c] <= delta_x[6] ? negated_x : 6'(delta_x);
+            distance_y[q][r][k][c] <= delta_y[5] ? negated_y : 5'(delta_y);
           end
         end
       end
