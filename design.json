@@ -98,16 +98,16 @@
     "plusargs": [
       "+test=workload",
       "+test=still",
-      "+test=pan",
-      "+test=large",
-      "+test=noise",
-      "+test=edges",
-      "+test=temporal",
+      "+test=pan +seed=2",
+      "+test=large +seed=3",
+      "+test=noise +seed=4",
+      "+test=temporal +seed=5",
+      "+test=edges +seed=6",
       "+test=refill",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=ring_panel_reset",
-      "+test=commits"
+      "+test=core_reset +seed=2",
+      "+test=fabric_reset +seed=3",
+      "+test=ring_panel_reset +seed=4",
+      "+test=commits +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -476,7 +476,9 @@ domain, so it keeps running through a core reset, as below.
        subframe. The AXI target must be reset with the fabric domain, since
        transactions open at the reset are lost.
    * - Panel
-     - The panel outputs are low. The panel FIFO is flushed and the panel
+     - The panel outputs are low from the first panel clock after the
+       reset takes effect (the reset is synchronized over three flops), and
+       every output comes straight from a register. The panel FIFO is flushed and the panel
        reader restarts at phase 0 of the newest completed set. The first
        frame after the reset is blank.
    * - Ring

@@ -54,7 +54,6 @@ module axi_read (
   logic [3:0] slot_len;
   logic       slot_free;
   logic [1:0] last_client;
-  logic       room;
   logic [3:1] eligible;
   logic       grant_any;
   logic [1:0] grant_id;
@@ -70,6 +69,8 @@ module axi_read (
   logic [3:0]  ar_len;
   logic        draining;
   logic [7:0]  nonpanel_beats;
+  logic [7:0]  nonpanel_next;
+  logic        nonpanel_room;
   logic [8:0]  open_bursts;
   logic        rready;
   logic        beat_in;
@@ -121,43 +122,53 @@ module axi_read (
   end
 
   // Arbitration
-  assign room = nonpanel_beats <= NONPANEL_LIMIT;
+  // The engine clients are arbitrated without the panel request, which
+  // arrives last and then only overrides their choice.
+  logic        other_any;
+  logic [1:0]  other_id;
+  logic [26:0] other_addr;
+  logic [3:0]  other_len;
+  logic        slot_open;
 
   always_comb begin
     for (int k = 1; k < 4; k++) begin
-      eligible[k] = rd_req_valid[k] & active & room;
+      eligible[k] = rd_req_valid[k] & active & nonpanel_room;
     end
   end
 
   always_comb begin
-    grant_any = rd_port_ready & (rd_req_valid[0] | (|eligible));
-    grant_id = 2'd0;
-    if (!rd_req_valid[0]) begin
-      case (last_client)
-        2'd1: begin
-          if (eligible[2]) grant_id = 2'd2;
-          else if (eligible[3]) grant_id = 2'd3;
-          else grant_id = 2'd1;
-        end
-        2'd2: begin
-          if (eligible[3]) grant_id = 2'd3;
-          else if (eligible[1]) grant_id = 2'd1;
-          else grant_id = 2'd2;
-        end
-        default: begin
-          if (eligible[1]) grant_id = 2'd1;
-          else if (eligible[2]) grant_id = 2'd2;
-          else grant_id = 2'd3;
-        end
-      endcase
-    end
+    other_any = |eligible;
+    case (last_client)
+      2'd1: begin
+        if (eligible[2]) other_id = 2'd2;
+        else if (eligible[3]) other_id = 2'd3;
+        else other_id = 2'd1;
+      end
+      2'd2: begin
+        if (eligible[3]) other_id = 2'd3;
+        else if (eligible[1]) other_id = 2'd1;
+        else other_id = 2'd2;
+      end
+      default: begin
+        if (eligible[1]) other_id = 2'd1;
+        else if (eligible[2]) other_id = 2'd2;
+        else other_id = 2'd3;
+      end
+    endcase
+    other_addr = rd_req_addr[other_id][31:5];
+    other_len = rd_req_len[other_id];
   end
 
+  assign grant_any = rd_port_ready & (rd_req_valid[0] | other_any);
+  assign grant_id = rd_req_valid[0] ? 2'd0 : other_id;
   assign slot_free = ~slot_valid | took;
+  assign slot_open = fabric_mid & slot_free & rd_port_ready;
 
   always_comb begin
-    rd_req_ready = '0;
-    rd_req_ready[grant_id] = fabric_mid & slot_free & grant_any;
+    rd_req_ready[0] = slot_open & rd_req_valid[0];
+    for (int k = 1; k < 4; k++) begin
+      rd_req_ready[k] = slot_open & ~rd_req_valid[0] & other_any & (other_id == k[1:0]);
+    end
   end
 
   // Request slot
@@ -169,8 +180,8 @@ module axi_read (
       last_client <= 2'd3;
     end else if (fabric_mid && slot_free) begin
       slot_valid <= grant_any;
-      if (grant_any && grant_id != 2'd0) begin
-        last_client <= grant_id;
+      if (!rd_req_valid[0] && rd_port_ready && other_any) begin
+        last_client <= other_id;
       end
     end
   end
@@ -178,8 +189,8 @@ module axi_read (
   always_ff @(posedge clk) begin
     if (fabric_mid && slot_free && grant_any) begin
       slot_id <= grant_id;
-      slot_addr <= rd_req_addr[grant_id][31:5];
-      slot_len <= rd_req_len[grant_id];
+      slot_addr <= rd_req_valid[0] ? rd_req_addr[0][31:5] : other_addr;
+      slot_len <= rd_req_valid[0] ? rd_req_len[0] : other_len;
     end
   end
 
@@ -231,14 +242,20 @@ module axi_read (
   // Fabric side: open reads
   assign beat_in = axi_rvalid & rready;
 
+  // The limit is compared on the fabric side, so the core side reads a
+  // register instead of a compare across the crossing.
+  assign nonpanel_next = nonpanel_beats
+                         + ((take && slot_id != 2'd0) ? {4'd0, slot_len} + 8'd1 : 8'd0)
+                         - ((beat_in && axi_rid != 2'd0) ? 8'd1 : 8'd0);
+
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       nonpanel_beats <= 8'd0;
+      nonpanel_room <= 1'b1;
       open_bursts <= 9'd0;
     end else begin
-      nonpanel_beats <= nonpanel_beats
-                        + ((take && slot_id != 2'd0) ? {4'd0, slot_len} + 8'd1 : 8'd0)
-                        - ((beat_in && axi_rid != 2'd0) ? 8'd1 : 8'd0);
+      nonpanel_beats <= nonpanel_next;
+      nonpanel_room <= nonpanel_next <= NONPANEL_LIMIT;
       open_bursts <= open_bursts
                      + (take ? 9'd1 : 9'd0)
                      - ((beat_in && axi_rlast) ? 9'd1 : 9'd0);

@@ -256,9 +256,21 @@ module color_window (
   end
 
   // region
+  // The last select stage is kept once for each pixel, so that no one
+  // register enables all 270 bits.
+  logic [8:0] region_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort) begin
+      region_load <= '0;
+    end else begin
+      region_load <= {9{select_valid[1]}};
+    end
+  end
+
   always_ff @(posedge window_clk) begin
-    if (select_valid[2]) begin
-      for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < 9; k++) begin
+      if (region_load[k]) begin
         rd_region[30*k +: 30] <= bank_rdata[pick_q[2][k][4:2]][32*pick_q[2][k][1:0] +: 30];
       end
     end

@@ -62,28 +62,38 @@ module fetch_color (
   end
 
   // Block rectangles
+  // Each step below holds at most one adder or compare: the products -t*v
+  // from the nibbles of t, their sum, the order of the two instants, the
+  // unclamped edges and the clamp.
 
   typedef enum logic [2:0] {
     PLAN_IDLE,
     PLAN_PRODUCT,
     PLAN_OFFSET,
+    PLAN_ORDER,
+    PLAN_EDGE,
     PLAN_RANGE,
     PLAN_WAIT
   } plan_state_t;
 
   plan_state_t        plan_state;
-  logic [7:0]         block_bx;
   logic [7:0]         block_stripe;
-  logic signed [5:0]  block_vx;
-  logic signed [4:0]  block_vy;
-  logic signed [14:0] product_x [2];
-  logic signed [14:0] product_y [2];
-  logic signed [15:0] offset_x [2];
-  logic signed [15:0] offset_y [2];
+  logic signed [6:0]  block_vx_negated;
+  logic signed [5:0]  block_vy_negated;
+  logic signed [10:0] product_x_high [2];
+  logic signed [10:0] product_x_low [2];
+  logic signed [10:0] product_y_high [2];
+  logic signed [10:0] product_y_low [2];
+  logic signed [14:0] offset_x [2];
+  logic signed [14:0] offset_y [2];
+  logic signed [7:0]  whole_x [2];
+  logic signed [7:0]  whole_y [2];
   logic signed [7:0]  low_x;
   logic signed [7:0]  high_x;
   logic signed [7:0]  low_y;
   logic signed [7:0]  high_y;
+  logic signed [12:0] column_base [2][2];
+  logic signed [12:0] row_base [2][2];
   logic [7:0]         instant [2];
   logic               admit;
 
@@ -93,8 +103,8 @@ module fetch_color (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      offset_x[i] = -(16'(product_x[i]) <<< 1);
-      offset_y[i] = -(16'(product_y[i]) <<< 1);
+      offset_x[i] = {product_x_high[i], 4'd0} + 15'(product_x_low[i]);
+      offset_y[i] = {product_y_high[i], 4'd0} + 15'(product_y_low[i]);
     end
   end
 
@@ -112,6 +122,12 @@ module fetch_color (
           plan_state <= PLAN_OFFSET;
         end
         PLAN_OFFSET: begin
+          plan_state <= PLAN_ORDER;
+        end
+        PLAN_ORDER: begin
+          plan_state <= PLAN_EDGE;
+        end
+        PLAN_EDGE: begin
           plan_state <= PLAN_RANGE;
         end
         PLAN_RANGE: begin
@@ -126,29 +142,42 @@ module fetch_color (
     end
   end
 
+  // Frame A spans x + ix to x + 16 + ix over both instants, frame B the same
+  // moved by 2v; both are clamped like the samples.
   always_ff @(posedge clk) begin
     if (plan_valid && plan_ready) begin
-      block_bx <= plan_bx;
       block_stripe <= plan_by;
-      block_vx <= plan_vx;
-      block_vy <= plan_vy;
+      block_vx_negated <= -7'($signed(plan_vx));
+      block_vy_negated <= -6'($signed(plan_vy));
+      for (int e = 0; e < 2; e++) begin
+        column_base[0][e] <= $signed({1'b0, plan_bx, 4'h0}) + 13'(16 * e);
+        column_base[1][e] <= $signed({1'b0, plan_bx, 4'h0}) + 13'(16 * e) + 13'(2 * $signed(plan_vx));
+        row_base[0][e] <= $signed({1'b0, plan_by, 4'h0}) + 13'(16 * e);
+        row_base[1][e] <= $signed({1'b0, plan_by, 4'h0}) + 13'(16 * e) + 13'(2 * $signed(plan_vy));
+      end
     end
     if (plan_state == PLAN_PRODUCT) begin
       for (int i = 0; i < 2; i++) begin
-        product_x[i] <= $signed({1'b0, instant[i]}) * block_vx;
-        product_y[i] <= $signed({1'b0, instant[i]}) * block_vy;
+        product_x_high[i] <= $signed({1'b0, instant[i][7:4]}) * block_vx_negated;
+        product_x_low[i] <= $signed({1'b0, instant[i][3:0]}) * block_vx_negated;
+        product_y_high[i] <= $signed({1'b0, instant[i][7:4]}) * block_vy_negated;
+        product_y_low[i] <= $signed({1'b0, instant[i][3:0]}) * block_vy_negated;
       end
     end
     if (plan_state == PLAN_OFFSET) begin
-      low_x <= ($signed(offset_x[0][15:8]) < $signed(offset_x[1][15:8])) ? offset_x[0][15:8] : offset_x[1][15:8];
-      high_x <= ($signed(offset_x[0][15:8]) < $signed(offset_x[1][15:8])) ? offset_x[1][15:8] : offset_x[0][15:8];
-      low_y <= ($signed(offset_y[0][15:8]) < $signed(offset_y[1][15:8])) ? offset_y[0][15:8] : offset_y[1][15:8];
-      high_y <= ($signed(offset_y[0][15:8]) < $signed(offset_y[1][15:8])) ? offset_y[1][15:8] : offset_y[0][15:8];
+      for (int i = 0; i < 2; i++) begin
+        whole_x[i] <= offset_x[i][14:7];
+        whole_y[i] <= offset_y[i][14:7];
+      end
+    end
+    if (plan_state == PLAN_ORDER) begin
+      low_x <= (whole_x[0] < whole_x[1]) ? whole_x[0] : whole_x[1];
+      high_x <= (whole_x[0] < whole_x[1]) ? whole_x[1] : whole_x[0];
+      low_y <= (whole_y[0] < whole_y[1]) ? whole_y[0] : whole_y[1];
+      high_y <= (whole_y[0] < whole_y[1]) ? whole_y[1] : whole_y[0];
     end
   end
 
-  // Frame A spans x + ix to x + 16 + ix over both instants, frame B the same
-  // moved by 2v; both are clamped like the samples.
   logic signed [12:0] edge_column [2][2];
   logic signed [12:0] edge_row [2][2];
   logic [11:0]        column_clamped [2][2];
@@ -158,12 +187,33 @@ module fetch_color (
   logic [11:0]        new_row_low [2];
   logic [11:0]        new_row_high [2];
 
+  // An edge adds the signed whole offset to the low byte of its base, and
+  // its upper bits move by at most one either way, chosen by the carry.
+  function automatic logic signed [12:0] moved_edge(input logic signed [12:0] base, input logic signed [7:0] offset);
+    logic [8:0] low;
+    logic [4:0] high;
+    low = {1'b0, base[7:0]} + {1'b0, offset};
+    case ({low[8], offset[7]})
+      2'b10: high = base[12:8] + 5'd1;
+      2'b01: high = base[12:8] - 5'd1;
+      default: high = base[12:8];
+    endcase
+    return {high, low[7:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (plan_state == PLAN_EDGE) begin
+      for (int f = 0; f < 2; f++) begin
+        edge_column[f][0] <= moved_edge(column_base[f][0], low_x);
+        edge_column[f][1] <= moved_edge(column_base[f][1], high_x);
+        edge_row[f][0] <= moved_edge(row_base[f][0], low_y);
+        edge_row[f][1] <= moved_edge(row_base[f][1], high_y);
+      end
+    end
+  end
+
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      edge_column[f][0] = $signed({1'b0, block_bx, 4'h0}) + 13'(low_x) + (f == 1 ? 13'(2 * block_vx) : 13'sd0);
-      edge_column[f][1] = $signed({1'b0, block_bx, 4'h0}) + 13'sd16 + 13'(high_x) + (f == 1 ? 13'(2 * block_vx) : 13'sd0);
-      edge_row[f][0] = $signed({1'b0, block_stripe, 4'h0}) + 13'(low_y) + (f == 1 ? 13'(2 * block_vy) : 13'sd0);
-      edge_row[f][1] = $signed({1'b0, block_stripe, 4'h0}) + 13'sd16 + 13'(high_y) + (f == 1 ? 13'(2 * block_vy) : 13'sd0);
       for (int e = 0; e < 2; e++) begin
         if (edge_column[f][e] < 0) begin
           column_clamped[f][e] = '0;
@@ -219,39 +269,44 @@ module fetch_color (
   logic [1:0] span_ok_q;
   logic       wait_settled;
 
+  // An empty pair holds the highest low bound and the lowest high bound, so
+  // that the gather needs no valid bits.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       pair_any[p] <= entry_valid[2*p] || entry_valid[2*p+1];
       for (int f = 0; f < 2; f++) begin
-        if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_low[2*p][f] < entry_beat_low[2*p+1][f])) begin
-          pair_low[p][f] <= entry_beat_low[2*p][f];
+        if (!entry_valid[2*p] && !entry_valid[2*p+1]) begin
+          pair_low[p][f] <= '1;
+          pair_high[p][f] <= '0;
         end else begin
-          pair_low[p][f] <= entry_beat_low[2*p+1][f];
-        end
-        if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_high[2*p][f] > entry_beat_high[2*p+1][f])) begin
-          pair_high[p][f] <= entry_beat_high[2*p][f];
-        end else begin
-          pair_high[p][f] <= entry_beat_high[2*p+1][f];
+          if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_low[2*p][f] < entry_beat_low[2*p+1][f])) begin
+            pair_low[p][f] <= entry_beat_low[2*p][f];
+          end else begin
+            pair_low[p][f] <= entry_beat_low[2*p+1][f];
+          end
+          if (entry_valid[2*p] && (!entry_valid[2*p+1] || entry_beat_high[2*p][f] > entry_beat_high[2*p+1][f])) begin
+            pair_high[p][f] <= entry_beat_high[2*p][f];
+          end else begin
+            pair_high[p][f] <= entry_beat_high[2*p+1][f];
+          end
         end
       end
     end
   end
 
+  logic [8:0] half_low [2][2];
+  logic [8:0] half_high [2][2];
   logic [8:0] gather_low [2];
   logic [8:0] gather_high [2];
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      gather_low[f] = '1;
-      gather_high[f] = '0;
-      for (int p = 0; p < 4; p++) begin
-        if (pair_any[p] && pair_low[p][f] < gather_low[f]) begin
-          gather_low[f] = pair_low[p][f];
-        end
-        if (pair_any[p] && pair_high[p][f] > gather_high[f]) begin
-          gather_high[f] = pair_high[p][f];
-        end
+      for (int h = 0; h < 2; h++) begin
+        half_low[f][h] = (pair_low[2*h][f] < pair_low[2*h+1][f]) ? pair_low[2*h][f] : pair_low[2*h+1][f];
+        half_high[f][h] = (pair_high[2*h][f] > pair_high[2*h+1][f]) ? pair_high[2*h][f] : pair_high[2*h+1][f];
       end
+      gather_low[f] = (half_low[f][0] < half_low[f][1]) ? half_low[f][0] : half_low[f][1];
+      gather_high[f] = (half_high[f][0] > half_high[f][1]) ? half_high[f][0] : half_high[f][1];
     end
   end
 
@@ -316,11 +371,13 @@ module fetch_color (
   // Requests
 
   // Each request takes three steps (its address, its length and the offer),
-  // so that no step holds more than one adder or compare.
+  // so that no step holds more than one adder or compare. The row product
+  // comes from the two nibbles of the width, summed in the next step.
   typedef enum logic [2:0] {
     REQUEST_IDLE,
     REQUEST_LOAD,
     REQUEST_PRODUCT,
+    REQUEST_SUM,
     REQUEST_BASE,
     REQUEST_ADDRESS,
     REQUEST_LENGTH,
@@ -330,14 +387,23 @@ module fetch_color (
   request_state_t request_state;
   logic [2:0]     request_pointer;
   logic [3:0]     request_waiting;
+  logic [3:0]     request_waiting_kept;
+  logic [3:0]     request_waiting_less;
   logic           request_frame;
   logic [11:0]    request_row;
   logic [11:0]    request_row_high;
   logic [8:0]     request_beat;
   logic [8:0]     request_beat_low;
   logic [8:0]     request_beat_high;
+  logic [15:0]    request_row_high_product;
+  logic [15:0]    request_row_low_product;
   logic [19:0]    request_row_product;
+  logic [8:0]     request_sum_low;
+  logic [7:0]     request_sum_high;
+  logic [7:0]     request_sum_high_carried;
+  logic [31:0]    request_frame_base;
   logic [31:0]    request_row_address;
+  logic [31:0]    request_next_row_address;
   logic [31:0]    request_address;
   logic [8:0]     request_remaining;
   logic [7:0]     request_to_boundary;
@@ -347,7 +413,14 @@ module fetch_color (
   logic           request_row_end;
   logic           request_block_done;
 
+  // The row product's sum forms its upper half for both carries of the
+  // lower half.
+  assign request_sum_low = {1'b0, request_row_high_product[7:0]} + {1'b0, request_row_low_product[11:4]};
+  assign request_sum_high = request_row_high_product[15:8] + {4'd0, request_row_low_product[15:12]};
+  assign request_sum_high_carried = request_row_high_product[15:8] + {4'd0, request_row_low_product[15:12]} + 8'd1;
   assign request_to_boundary = 8'd128 - {1'b0, request_address[11:5]};
+  assign request_waiting_kept = admit ? request_waiting + 4'd1 : request_waiting;
+  assign request_waiting_less = admit ? request_waiting : request_waiting - 4'd1;
   assign request_block_done = request_state == REQUEST_OFFER && rd_req_ready && request_row_end && request_row_last && request_frame;
 
   always_comb begin
@@ -367,7 +440,7 @@ module fetch_color (
       request_waiting <= '0;
       rd_req_valid <= 1'b0;
     end else begin
-      request_waiting <= request_waiting + 4'(admit) - 4'(request_block_done);
+      request_waiting <= request_block_done ? request_waiting_less : request_waiting_kept;
       case (request_state)
         REQUEST_IDLE: begin
           if (request_waiting != '0) begin
@@ -378,6 +451,9 @@ module fetch_color (
           request_state <= REQUEST_PRODUCT;
         end
         REQUEST_PRODUCT: begin
+          request_state <= REQUEST_SUM;
+        end
+        REQUEST_SUM: begin
           request_state <= REQUEST_BASE;
         end
         REQUEST_BASE: begin
@@ -408,7 +484,12 @@ module fetch_color (
   end
 
   // The row address is formed once for each frame of a block and then stepped
-  // by one frame row.
+  // by one frame row. The next row's address follows it a cycle behind, and
+  // an offer comes at least two cycles after the row address changed.
+  always_ff @(posedge clk) begin
+    request_next_row_address <= request_row_address + {18'd0, row_blocks, 6'd0};
+  end
+
   always_ff @(posedge clk) begin
     case (request_state)
       REQUEST_IDLE: begin
@@ -420,12 +501,17 @@ module fetch_color (
         request_beat <= entry_beat_low[request_pointer][request_frame];
         request_beat_low <= entry_beat_low[request_pointer][request_frame];
         request_beat_high <= entry_beat_high[request_pointer][request_frame];
+        request_frame_base <= request_frame ? frame_b_base : frame_a_base;
       end
       REQUEST_PRODUCT: begin
-        request_row_product <= 20'(request_row) * 20'(row_blocks);
+        request_row_high_product <= request_row * row_blocks[7:4];
+        request_row_low_product <= request_row * row_blocks[3:0];
+      end
+      REQUEST_SUM: begin
+        request_row_product <= {request_sum_low[8] ? request_sum_high_carried : request_sum_high, request_sum_low[7:0], request_row_low_product[3:0]};
       end
       REQUEST_BASE: begin
-        request_row_address <= (request_frame ? frame_b_base : frame_a_base) + {6'd0, request_row_product, 6'd0};
+        request_row_address <= request_frame_base + {6'd0, request_row_product, 6'd0};
       end
       REQUEST_ADDRESS: begin
         request_address <= request_row_address + {18'd0, request_beat, 5'd0};
@@ -445,7 +531,7 @@ module fetch_color (
           end else if (!request_row_last) begin
             request_beat <= request_beat_low;
             request_row <= request_row + 12'd1;
-            request_row_address <= request_row_address + {18'd0, row_blocks, 6'd0};
+            request_row_address <= request_next_row_address;
           end else begin
             request_frame <= 1'b1;
           end
@@ -455,78 +541,13 @@ module fetch_color (
   end
 
   // Beats
+  // A beat is placed in the cycle after its pulse, from a registered pulse and
+  // from copies of the entry it belongs to, and reaches the windows a cycle
+  // later. Its data stays in beat_data_q until then, since beats come at most
+  // every second cycle.
 
-  logic [2:0]  return_pointer;
-  logic        return_fresh;
-  logic        return_frame;
-  logic [11:0] return_row;
-  logic [8:0]  return_beat;
-  logic        beat_frame;
-  logic [11:0] beat_row;
-  logic [8:0]  beat_column;
-  logic        beat_row_end;
-  logic        beat_frame_end;
-  logic        beat_last;
-  logic        beat_last_q;
-
-  always_comb begin
-    if (return_fresh) begin
-      beat_frame = 1'b0;
-      beat_row = entry_row_low[return_pointer][0];
-      beat_column = entry_beat_low[return_pointer][0];
-    end else begin
-      beat_frame = return_frame;
-      beat_row = return_row;
-      beat_column = return_beat;
-    end
-    beat_row_end = beat_column == entry_beat_high[return_pointer][beat_frame];
-    beat_frame_end = beat_row_end && beat_row == entry_row_high[return_pointer][beat_frame];
-    beat_last = beat_frame_end && beat_frame;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || pass_abort || pass_start) begin
-      return_pointer <= '0;
-      return_fresh <= 1'b1;
-      color_wr_valid <= '0;
-      beat_last_q <= 1'b0;
-      color_block_written <= 1'b0;
-    end else begin
-      color_wr_valid[0] <= rd_beat_valid && !beat_frame;
-      color_wr_valid[1] <= rd_beat_valid && beat_frame;
-      beat_last_q <= rd_beat_valid && beat_last;
-      color_block_written <= beat_last_q;
-      if (rd_beat_valid) begin
-        return_fresh <= beat_last;
-        if (beat_last) begin
-          return_pointer <= return_pointer + 3'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rd_beat_valid) begin
-      if (beat_frame_end) begin
-        return_frame <= 1'b1;
-        return_row <= entry_row_low[return_pointer][1];
-        return_beat <= entry_beat_low[return_pointer][1];
-      end else if (beat_row_end) begin
-        return_frame <= beat_frame;
-        return_row <= beat_row + 12'd1;
-        return_beat <= entry_beat_low[return_pointer][beat_frame];
-      end else begin
-        return_frame <= beat_frame;
-        return_row <= beat_row;
-        return_beat <= beat_column + 9'd1;
-      end
-    end
-  end
-
-  // beat to the windows
   logic        beat_clk;
-  logic [11:0] beat_row_q;
-  logic [11:0] beat_col_q;
+  logic        beat_valid_q;
   logic [255:0] beat_data_q;
 
   clock_gate u_clock_gate (
@@ -537,9 +558,99 @@ module fetch_color (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_row_q <= beat_row;
-    beat_col_q <= {beat_column, 3'd0};
     beat_data_q <= rd_beat_data;
+  end
+
+  logic [2:0]  return_pointer;
+  logic        return_fresh;
+  logic        return_frame;
+  logic [11:0] return_row;
+  logic [8:0]  return_beat;
+  logic [8:0]  return_beat_low [2];
+  logic [8:0]  return_beat_high [2];
+  logic [11:0] return_row_low [2];
+  logic [11:0] return_row_high [2];
+  logic        beat_frame;
+  logic [11:0] beat_row;
+  logic [8:0]  beat_column;
+  logic        beat_row_end;
+  logic        beat_frame_end;
+  logic        beat_last;
+  logic        beat_last_q;
+
+  // The copies follow the pointer a cycle late, in time for the next beat.
+  always_ff @(posedge clk) begin
+    return_beat_low <= entry_beat_low[return_pointer];
+    return_beat_high <= entry_beat_high[return_pointer];
+    return_row_low <= entry_row_low[return_pointer];
+    return_row_high <= entry_row_high[return_pointer];
+  end
+
+  always_comb begin
+    if (return_fresh) begin
+      beat_frame = 1'b0;
+      beat_row = return_row_low[0];
+      beat_column = return_beat_low[0];
+    end else begin
+      beat_frame = return_frame;
+      beat_row = return_row;
+      beat_column = return_beat;
+    end
+    beat_row_end = beat_column == return_beat_high[beat_frame];
+    beat_frame_end = beat_row_end && beat_row == return_row_high[beat_frame];
+    beat_last = beat_frame_end && beat_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_abort || pass_start) begin
+      beat_valid_q <= 1'b0;
+      return_pointer <= '0;
+      return_fresh <= 1'b1;
+      color_wr_valid <= '0;
+      beat_last_q <= 1'b0;
+      color_block_written <= 1'b0;
+    end else begin
+      beat_valid_q <= rd_beat_valid;
+      color_wr_valid[0] <= beat_valid_q && !beat_frame;
+      color_wr_valid[1] <= beat_valid_q && beat_frame;
+      beat_last_q <= beat_valid_q && beat_last;
+      color_block_written <= beat_last_q;
+      if (beat_valid_q) begin
+        return_fresh <= beat_last;
+        if (beat_last) begin
+          return_pointer <= return_pointer + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid_q) begin
+      if (beat_frame_end) begin
+        return_frame <= 1'b1;
+        return_row <= return_row_low[1];
+        return_beat <= return_beat_low[1];
+      end else if (beat_row_end) begin
+        return_frame <= beat_frame;
+        return_row <= beat_row + 12'd1;
+        return_beat <= return_beat_low[beat_frame];
+      end else begin
+        return_frame <= beat_frame;
+        return_row <= beat_row;
+        return_beat <= beat_column + 9'd1;
+      end
+    end
+  end
+
+  // beat to the windows
+  logic [11:0] beat_row_q;
+  logic [11:0] beat_col_q;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid_q) begin
+      beat_row_q <= beat_row;
+      beat_col_q <= {beat_column, 3'd0};
+    end
   end
 
   assign color_wr_row[0] = beat_row_q;

@@ -7,7 +7,9 @@
 // fetch write that would meet the read in a bank.
 module lane_control #(
   parameter int LANES = 4,
-  parameter int FILTER_SLOTS = 16
+  // One slot for each cycle from an issue to its pop in the split filter,
+  // through the window and the lanes, so that quads issue every cycle.
+  parameter int FILTER_SLOTS = 18
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -190,7 +192,7 @@ module lane_control #(
 
   // Block parameters
 
-  logic [15:0] votes_waiting;
+  logic [9:0]  votes_waiting;
   logic        read_busy;
   logic        reads_done;
   logic [2:0]  read_pipe;
@@ -199,7 +201,13 @@ module lane_control #(
   logic        next_load;
   logic        params_load;
 
-  assign row_read = active && !read_busy && !next_valid && !reads_done && votes_waiting != 16'd0;
+  logic [9:0]  votes_waiting_kept;
+  logic [9:0]  votes_waiting_less;
+
+  // At most two stripes of votes wait, 510, so ten bits hold the count.
+  assign row_read = active && !read_busy && !next_valid && !reads_done && votes_waiting != '0;
+  assign votes_waiting_kept = hold_move ? votes_waiting + 10'd1 : votes_waiting;
+  assign votes_waiting_less = hold_move ? votes_waiting : votes_waiting - 10'd1;
   assign row_read_select = read_stripe[0];
 
   always_ff @(posedge clk) begin
@@ -218,7 +226,7 @@ module lane_control #(
         read_bx <= '0;
         read_stripe <= '0;
       end else begin
-        votes_waiting <= votes_waiting + 16'(hold_move) - 16'(row_read);
+        votes_waiting <= row_read ? votes_waiting_less : votes_waiting_kept;
         if (row_read) begin
           if (read_bx == last_bx) begin
             read_bx <= '0;
@@ -250,20 +258,33 @@ module lane_control #(
   end
 
   // products of both instants
+  // The offsets need -t*v, so the vector is negated as it is read, and each
+  // product is formed from the high and low nibbles of t, which are summed
+  // with the next stage's adds.
   logic [15:0]        read_word;
+  logic signed [6:0]  read_vx_negated;
+  logic signed [5:0]  read_vy_negated;
   logic               word_valid;
   logic               product_valid;
   logic signed [5:0]  word_vx;
   logic signed [4:0]  word_vy;
-  logic signed [14:0] product_x_q [2];
-  logic signed [14:0] product_y_q [2];
-  logic [12:0]        product_weight_q [2];
+  logic [4:0]         word_weight;
+  logic [15:0]        read_data;
+  logic signed [10:0] product_x_high_q [2];
+  logic signed [10:0] product_x_low_q [2];
+  logic signed [10:0] product_y_high_q [2];
+  logic signed [10:0] product_y_low_q [2];
+  logic [8:0]         weight_high_q [2];
+  logic [8:0]         weight_low_q [2];
+  logic [4:0]         weight_rest_q [2];
   logic [7:0]         instant [2];
   logic signed [5:0]  vx_q;
   logic signed [4:0]  vy_q;
 
+  assign read_data = vote_row_rdata[read_row_q[2]][15:0];
   assign word_vx = read_word[5:0];
   assign word_vy = read_word[10:6];
+  assign word_weight = read_word[15:11];
   assign instant[0] = t0;
   assign instant[1] = t1;
 
@@ -279,13 +300,19 @@ module lane_control #(
 
   always_ff @(posedge control_clk) begin
     if (read_pipe[2]) begin
-      read_word <= vote_row_rdata[read_row_q[2]][15:0];
+      read_word <= read_data;
+      read_vx_negated <= -7'($signed(read_data[5:0]));
+      read_vy_negated <= -6'($signed(read_data[10:6]));
     end
     if (word_valid) begin
       for (int i = 0; i < 2; i++) begin
-        product_x_q[i] <= $signed({1'b0, instant[i]}) * word_vx;
-        product_y_q[i] <= $signed({1'b0, instant[i]}) * word_vy;
-        product_weight_q[i] <= {8'd0, read_word[15:11]} * {5'd0, instant[i]} + (instant[i][7] ? {5'd16 - read_word[15:11], 8'd0} : 13'd0);
+        product_x_high_q[i] <= $signed({1'b0, instant[i][7:4]}) * read_vx_negated;
+        product_x_low_q[i] <= $signed({1'b0, instant[i][3:0]}) * read_vx_negated;
+        product_y_high_q[i] <= $signed({1'b0, instant[i][7:4]}) * read_vy_negated;
+        product_y_low_q[i] <= $signed({1'b0, instant[i][3:0]}) * read_vy_negated;
+        weight_high_q[i] <= word_weight * instant[i][7:4];
+        weight_low_q[i] <= word_weight * instant[i][3:0];
+        weight_rest_q[i] <= instant[i][7] ? 5'd16 - word_weight : 5'd0;
       end
       vx_q <= word_vx;
       vy_q <= word_vy;
@@ -293,8 +320,11 @@ module lane_control #(
   end
 
   // offsets, -t*2v in sixteenths of a sixteenth
-  logic signed [15:0] offset_x [2];
-  logic signed [15:0] offset_y [2];
+  logic signed [14:0] offset_x [2];
+  logic signed [14:0] offset_y [2];
+  logic signed [14:0] moved_x [2];
+  logic signed [14:0] moved_y [2];
+  logic [12:0]        weight [2];
   logic signed [7:0]  next_ix_a [2];
   logic signed [7:0]  next_iy_a [2];
   logic signed [7:0]  next_ix_b [2];
@@ -305,23 +335,28 @@ module lane_control #(
 
   assign params_load = product_valid;
 
+  // Offsets are kept at half scale, so bit 7 is the first whole pixel. The
+  // frame B offset adds 2v there inside the same sum.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      offset_x[i] = -(16'(product_x_q[i]) <<< 1);
-      offset_y[i] = -(16'(product_y_q[i]) <<< 1);
+      offset_x[i] = {product_x_high_q[i], 4'd0} + 15'(product_x_low_q[i]);
+      offset_y[i] = {product_y_high_q[i], 4'd0} + 15'(product_y_low_q[i]);
+      moved_x[i] = {product_x_high_q[i], 4'd0} + 15'(product_x_low_q[i]) + {vx_q[5], vx_q, 8'd0};
+      moved_y[i] = {product_y_high_q[i], 4'd0} + 15'(product_y_low_q[i]) + {{2{vy_q[4]}}, vy_q, 8'd0};
+      weight[i] = {weight_high_q[i], 4'd0} + {4'd0, weight_low_q[i]} + {weight_rest_q[i], 8'd0};
     end
   end
 
   always_ff @(posedge control_clk) begin
     if (params_load) begin
       for (int i = 0; i < 2; i++) begin
-        next_ix_a[i] <= offset_x[i][15:8];
-        next_iy_a[i] <= offset_y[i][15:8];
-        next_ix_b[i] <= offset_x[i][15:8] + 8'(2 * vx_q);
-        next_iy_b[i] <= offset_y[i][15:8] + 8'(2 * vy_q);
-        next_fx[i] <= offset_x[i][7:4];
-        next_fy[i] <= offset_y[i][7:4];
-        next_alpha[i] <= product_weight_q[i][12:4];
+        next_ix_a[i] <= offset_x[i][14:7];
+        next_iy_a[i] <= offset_y[i][14:7];
+        next_ix_b[i] <= moved_x[i][14:7];
+        next_iy_b[i] <= moved_y[i][14:7];
+        next_fx[i] <= offset_x[i][6:3];
+        next_fy[i] <= offset_y[i][6:3];
+        next_alpha[i] <= weight[i][12:4];
       end
     end
   end
@@ -533,10 +568,14 @@ module lane_control #(
   logic [1:0]           write_valid_q;
   logic [1:0]           write_pair_q [2];
   logic [1:0]           write_meets;
-  logic [15:0]          blocks_ready;
+  logic [3:0]           blocks_ready;
   logic [SLOT_BITS-1:0] outstanding;
   logic                 block_ok;
   logic                 slot_ok;
+  logic [3:0]           blocks_ready_kept;
+  logic [3:0]           blocks_ready_less;
+  logic [SLOT_BITS-1:0] outstanding_kept;
+  logic [SLOT_BITS-1:0] outstanding_more;
 
   // A beat seen here now writes its bank pair in the cycle that a read issued
   // now reaches the banks. The read misses the pair only when the pair is the
@@ -557,9 +596,17 @@ module lane_control #(
     end
   end
 
-  assign block_ok = !s2_flags[0] || blocks_ready != 16'd0;
+  // fetch_color keeps at most eight blocks in flight, so four bits hold the
+  // count of blocks written and not yet started.
+  assign block_ok = !s2_flags[0] || blocks_ready != '0;
   assign slot_ok = outstanding < SLOT_BITS'(FILTER_SLOTS);
   assign issue = active && s2_valid && block_ok && slot_ok && write_meets == 2'b00;
+
+  // counts for both outcomes of issue, which settles late
+  assign blocks_ready_kept = color_block_written ? blocks_ready + 4'd1 : blocks_ready;
+  assign blocks_ready_less = color_block_written ? blocks_ready : blocks_ready - 4'd1;
+  assign outstanding_kept = filter_taken ? outstanding - 1'b1 : outstanding;
+  assign outstanding_more = filter_taken ? outstanding : outstanding + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_abort) begin
@@ -572,12 +619,12 @@ module lane_control #(
         blocks_ready <= '0;
         stripes_finished <= '0;
       end else begin
-        blocks_ready <= blocks_ready + 16'(color_block_written) - 16'(issue && s2_flags[0]);
+        blocks_ready <= (issue && s2_flags[0]) ? blocks_ready_less : blocks_ready_kept;
         if (issue && s2_flags[2]) begin
           stripes_finished <= stripes_finished + 8'd1;
         end
       end
-      outstanding <= outstanding + SLOT_BITS'(issue) - SLOT_BITS'(filter_taken);
+      outstanding <= issue ? outstanding_more : outstanding_kept;
       lanes_block_finished <= issue && s2_flags[1];
     end
   end

@@ -27,7 +27,6 @@ module panel_fifo (
   logic [7:0] write_ptr;
   logic [7:0] write_gray;
   logic [7:0] read_gray_sync;
-  logic [7:0] read_bin;
   logic       flush_req;
   logic [1:0] zero_step;
   logic       ack_sync;
@@ -45,11 +44,12 @@ module panel_fifo (
   logic [63:0] half_0_rdata;
   logic [63:0] half_1_rdata;
 
+  // Each bit is the parity of the bits above it, formed as its own tree
+  // rather than down a chain.
   function automatic logic [7:0] gray_to_bin(input logic [7:0] gray);
     logic [7:0] bin;
-    bin[7] = gray[7];
-    for (int i = 6; i >= 0; i--) begin
-      bin[i] = bin[i+1] ^ gray[i];
+    for (int i = 0; i < 8; i++) begin
+      bin[i] = ^(gray >> i);
     end
     return bin;
   endfunction
@@ -124,11 +124,29 @@ module panel_fifo (
     .q   (want_sync)
   );
 
-  always_ff @(posedge clk) begin
-    read_bin <= gray_to_bin(read_gray_sync);
-  end
+  // Free entries are registered, from the pointers they will have: 128
+  // ahead of the read pointer is the read pointer with its top bit flipped,
+  // and the write pointer's step is chosen last, since the write comes late
+  // from the read port.
+  logic [7:0] read_bin_next;
+  logic [7:0] read_limit;
+  logic [7:0] free_kept;
+  logic [7:0] free_written;
 
-  assign free_entries = 8'd128 - (write_ptr - read_bin);
+  assign read_bin_next = gray_to_bin(read_gray_sync);
+  assign read_limit = {~read_bin_next[7], read_bin_next[6:0]};
+  assign free_kept = read_limit - write_ptr;
+  assign free_written = read_limit + ~write_ptr;
+
+  always_ff @(posedge clk) begin
+    if (flush_req && ack_sync) begin
+      free_entries <= read_limit;
+    end else if (write_enable && write_ready) begin
+      free_entries <= free_written;
+    end else begin
+      free_entries <= free_kept;
+    end
+  end
 
   // Panel side
   sync_bit u_req_sync (

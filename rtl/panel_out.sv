@@ -124,11 +124,12 @@ module panel_out (
     end
   end
 
-  // Outputs are low from the first clock of a reset.
-  assign panel_hsync = hsync_stage[2] & rst_n;
-  assign panel_vsync = vsync_stage[2] & rst_n;
-  assign panel_valid = valid_stage[2] & rst_n;
-  assign panel_phase = phase_stage[2] & rst_n;
+  // Outputs come straight from registers, which the synchronized reset
+  // clears, so no path runs from the reset pin to an output.
+  assign panel_hsync = hsync_stage[2];
+  assign panel_vsync = vsync_stage[2];
+  assign panel_valid = valid_stage[2];
+  assign panel_phase = phase_stage[2];
   assign panel_data = panel_valid ? fifo_data[119:0] : 120'd0;
 
 endmodule

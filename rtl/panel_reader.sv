@@ -40,14 +40,16 @@ module panel_reader (
   logic        two_beats;
   logic [17:0] request_beats;
   logic        accept;
-  logic        accepted;
-  logic        room;
+  logic        asking;
   logic [6:0]  in_flight;
-  logic [8:0]  reserved;
+  logic [7:0]  in_flight_ahead;
+  logic [6:0]  in_flight_less;
+  logic [6:0]  in_flight_next;
+  logic [7:0]  in_flight_ahead_next;
   logic        restart;
   logic        start;
 
-  logic        beat;
+  logic        beat_arrived;
   logic        first_pending;
   logic [6:0]  first_countdown;
   logic        first_phase;
@@ -63,7 +65,7 @@ module panel_reader (
   assign request_beats = two_beats ? 18'd2 : 18'd1;
   assign rd_req_addr = {request_beat, 5'd0};
   assign rd_req_len = {3'd0, two_beats};
-  assign rd_req_valid = running & room & ~accepted & fifo_ready & rd_port_ready;
+  assign rd_req_valid = asking & fifo_ready & rd_port_ready;
   assign accept = rd_req_valid & rd_req_ready;
 
   assign restart = ~rd_port_ready | ~fifo_ready;
@@ -109,25 +111,51 @@ module panel_reader (
   assign reading_set = current_set;
 
   // Space in the FIFO
-  // The room flag is one cycle old, so the cycle after an accepted request
-  // asks for nothing.
-  assign reserved = {1'b0, in_flight, 1'b0} + {8'd0, second_pending};
-
+  // The room check is one cycle old, so the cycle after an accepted request
+  // asks for nothing. A request needs two entries for each beat in flight,
+  // one for a second entry still to come and four for itself; in_flight_ahead
+  // runs two beats ahead of in_flight to cover the last. The check, the run
+  // state and the last accept are folded into one register, so that the read
+  // port sees the request straight from a flop.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= 1'b0;
-      accepted <= 1'b0;
+    if (!rst_n || restart) begin
+      asking <= 1'b0;
     end else begin
-      room <= {1'b0, fifo_free} >= reserved + 9'd4;
-      accepted <= accept;
+      asking <= (running | start) & ~accept & ({1'b0, fifo_free} >= {in_flight_ahead, second_pending});
     end
+  end
+
+  // Counts for every outcome of the request and the beat, which both come
+  // late from the read port
+  always_comb begin
+    in_flight_less = in_flight - 7'd1;
+    case ({accept, rd_beat_valid})
+      2'b10: begin
+        in_flight_next = two_beats ? in_flight + 7'd2 : in_flight + 7'd1;
+        in_flight_ahead_next = two_beats ? in_flight_ahead + 8'd2 : in_flight_ahead + 8'd1;
+      end
+      2'b11: begin
+        in_flight_next = two_beats ? in_flight + 7'd1 : in_flight;
+        in_flight_ahead_next = two_beats ? in_flight_ahead + 8'd1 : in_flight_ahead;
+      end
+      2'b01: begin
+        in_flight_next = in_flight_less;
+        in_flight_ahead_next = in_flight_ahead - 8'd1;
+      end
+      default: begin
+        in_flight_next = in_flight;
+        in_flight_ahead_next = in_flight_ahead;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !rd_port_ready) begin
       in_flight <= 7'd0;
+      in_flight_ahead <= 8'd2;
     end else begin
-      in_flight <= in_flight + (accept ? request_beats[6:0] : 7'd0) - (rd_beat_valid ? 7'd1 : 7'd0);
+      in_flight <= in_flight_next;
+      in_flight_ahead <= in_flight_ahead_next;
     end
   end
 
@@ -143,8 +171,11 @@ module panel_reader (
 
   // Beats
   // Beats of client 0 return in request order, so the first beat of a phase
-  // is found by counting the beats requested ahead of it.
-  assign beat = rd_beat_valid & ~discarding & ~restart;
+  // is found by counting the beats requested ahead of it. The bookkeeping
+  // below follows beat_arrived, which leaves out the restart that comes late
+  // from the FIFO and the port: a restart clears the pending flags, and every
+  // value it lets through is reloaded before its next use.
+  assign beat_arrived = rd_beat_valid & ~discarding;
   assign beat_first = first_pending & (first_countdown == 7'd0);
   assign beat_phase = beat_first ? first_phase : arrival_phase;
 
@@ -153,10 +184,10 @@ module panel_reader (
       first_pending <= 1'b0;
       second_pending <= 1'b0;
     end else begin
-      second_pending <= beat;
+      second_pending <= beat_arrived;
       if (accept && phase_begin) begin
         first_pending <= 1'b1;
-      end else if (beat && beat_first) begin
+      end else if (beat_arrived && beat_first) begin
         first_pending <= 1'b0;
       end
     end
@@ -164,15 +195,15 @@ module panel_reader (
 
   always_ff @(posedge clk) begin
     if (accept && phase_begin) begin
-      first_countdown <= in_flight - (rd_beat_valid ? 7'd1 : 7'd0);
+      first_countdown <= rd_beat_valid ? in_flight_less : in_flight;
       first_phase <= request_phase;
-    end else if (beat && first_pending && !beat_first) begin
+    end else if (beat_arrived && first_pending && !beat_first) begin
       first_countdown <= first_countdown - 7'd1;
     end
-    if (beat && beat_first) begin
+    if (beat_arrived && beat_first) begin
       arrival_phase <= first_phase;
     end
-    if (beat) begin
+    if (beat_arrived) begin
       second_phase <= beat_phase;
     end
   end
@@ -181,7 +212,9 @@ module panel_reader (
   // The beat stays on rd_beat_data in the cycle after its pulse, because the
   // fabric register behind it holds for a whole fabric cycle, so the second
   // entry is written straight from it.
-  assign fifo_write = beat | second_pending;
+  // The FIFO takes a write only while it is ready, so the write leaves out the
+  // FIFO's own ready, which would otherwise run there and back in a cycle.
+  assign fifo_write = (beat_arrived & rd_port_ready) | second_pending;
 
   always_comb begin
     if (second_pending) begin

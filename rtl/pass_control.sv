@@ -213,6 +213,15 @@ module pass_control (
   end
 
   // Plane size in beats, BW*BH*8
+  // The sum forms its upper half for both carries of the lower half.
+  logic [9:0] plane_low;
+  logic [8:0] plane_high;
+  logic [8:0] plane_high_carried;
+
+  assign plane_low = {1'b0, plane_beats[8:0]} + {1'b0, multiplicand[8:0]};
+  assign plane_high = plane_beats[17:9] + multiplicand[17:9];
+  assign plane_high_carried = plane_beats[17:9] + multiplicand[17:9] + 9'd1;
+
   always_ff @(posedge clk) begin
     if (take) begin
       multiplier <= shadow_height_blocks;
@@ -222,7 +231,7 @@ module pass_control (
       multiplier <= multiplier >> 1;
       multiplicand <= multiplicand << 1;
       if (multiplier[0]) begin
-        plane_beats <= plane_beats + multiplicand;
+        plane_beats <= {plane_low[9] ? plane_high_carried : plane_high, plane_low[8:0]};
       end
     end
   end

@@ -7,7 +7,9 @@
 // subframe row straight from the quads instead of from the line buffer.
 module split_filter #(
   parameter int LANES = 4,
-  parameter int FILTER_SLOTS = 16
+  // One slot for each cycle from an issue to its pop in the split filter,
+  // through the window and the lanes, so that quads issue every cycle.
+  parameter int FILTER_SLOTS = 18
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -220,18 +222,24 @@ module split_filter #(
 
   // Emission stage
 
+  // Sources of a corner: the quad, the pixels around it and the edge repeats
+  localparam int SOURCES = 9;
+  localparam int UP_LEFT = 4;
+  localparam int UP_RIGHT = 5;
+  localparam int DOWN_LEFT = 6;
+  localparam int EDGE_UP = 7;
+  localparam int EDGE_LEFT = 8;
+
   logic        stage_valid;
   logic [4:0]  stage_mask;
   logic [4:0]  stage_kind;
-  logic [29:0] stage_pixel [4];
-  logic [29:0] stage_up_left;
-  logic [29:0] stage_up_right;
-  logic [29:0] stage_down_left;
-  logic [29:0] stage_edge_up;
-  logic [29:0] stage_edge_left;
+  logic [29:0] stage_source [SOURCES];
+  logic [29:0] quad_source [SOURCES];
   logic [10:0] stage_row;
   logic [10:0] stage_col;
+  logic [10:0] quad_row;
   logic [4:0]  quad_mask;
+  logic [4:0]  quad_kind;
   logic        quad_inside;
 
   // emissions: 0 phase 0, 1 phase 1 up and left, 2 last column, 3 last row, 4 corner
@@ -247,20 +255,54 @@ module split_filter #(
       quad_mask[3] = final_stripe && position_quad == 3'd7 && !first_pair;
       quad_mask[4] = final_stripe && position_quad == 3'd7 && final_pair;
     end
+    quad_kind = quad_mask & -quad_mask;
   end
 
-  // The kind in hand is kept one-hot beside the mask, so that the pixel
-  // multiplexer needs no priority logic in front of the adders.
-  logic [4:0] emit_kind;
-  logic [4:0] mask_after;
-  logic       output_free;
-  logic       emit;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      quad_source[p] = quad[p];
+    end
+    quad_source[UP_LEFT] = (position_quad == 3'd0) ? line_left : left_bottom_q;
+    quad_source[UP_RIGHT] = (position_quad == 3'd0) ? line_right : above_bl_q;
+    quad_source[DOWN_LEFT] = right_top[position_quad];
+    quad_source[EDGE_UP] = (position_quad == 3'd0) ? line_extra : above_br_q;
+    quad_source[EDGE_LEFT] = right_bottom[position_quad];
+  end
 
-  assign output_free = !sub_valid || sub_ready;
+  assign quad_row = 11'({position_stripe, position_quad});
+
+  logic [4:0]  kind_after;
+  logic [4:0]  mask_after;
+  logic        output_free;
+  logic        emit;
+  logic [29:0] corner_q [4];
+  logic [10:0] corner_row_q;
+  logic [10:0] corner_col_q;
+
   assign emit = stage_valid && output_free;
-  assign emit_kind = stage_kind;
   assign mask_after = stage_mask & ~stage_kind;
+  assign kind_after = mask_after & -mask_after;
   assign stage_free = !stage_valid || (emit && mask_after == '0);
+
+  // The four corners of the next emission are picked a cycle ahead, from a
+  // new quad or from the stage, so that the adders start from registers.
+  logic [4:0]  pick_kind [2];
+  logic [29:0] pick_source [2][SOURCES];
+  logic [29:0] picked [2][4];
+
+  assign pick_kind[0] = quad_kind;
+  assign pick_kind[1] = kind_after;
+  assign pick_source[0] = quad_source;
+  assign pick_source[1] = stage_source;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      picked[n][0] = ({30{pick_kind[n][0]}} & pick_source[n][TL]) | ({30{pick_kind[n][1]}} & pick_source[n][UP_LEFT]) | ({30{pick_kind[n][2]}} & pick_source[n][EDGE_UP]) | ({30{pick_kind[n][3]}} & pick_source[n][EDGE_LEFT]) | ({30{pick_kind[n][4]}} & pick_source[n][BR]);
+      picked[n][1] = ({30{pick_kind[n][0]}} & pick_source[n][TR]) | ({30{pick_kind[n][1]}} & pick_source[n][UP_RIGHT]) | ({30{pick_kind[n][2]}} & pick_source[n][EDGE_UP]) | ({30{pick_kind[n][3]}} & pick_source[n][EDGE_LEFT]) | ({30{pick_kind[n][4]}} & pick_source[n][BR]);
+      picked[n][2] = ({30{pick_kind[n][0]}} & pick_source[n][BL]) | ({30{pick_kind[n][1]}} & pick_source[n][DOWN_LEFT]) | ({30{pick_kind[n][2]}} & pick_source[n][TR]) | ({30{pick_kind[n][3]}} & pick_source[n][BL]) | ({30{pick_kind[n][4]}} & pick_source[n][BR]);
+      picked[n][3] = ({30{pick_kind[n][0]}} & pick_source[n][BR]) | ({30{pick_kind[n][1]}} & pick_source[n][TL]) | ({30{pick_kind[n][2]}} & pick_source[n][TR]) | ({30{pick_kind[n][3]}} & pick_source[n][BL]) | ({30{pick_kind[n][4]}} & pick_source[n][BR]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_abort) begin
@@ -270,24 +312,26 @@ module split_filter #(
     end else if (take_quad) begin
       stage_valid <= quad_mask != '0;
       stage_mask <= quad_mask;
-      stage_kind <= quad_mask & -quad_mask;
+      stage_kind <= quad_kind;
     end else if (emit) begin
       stage_valid <= mask_after != '0;
       stage_mask <= mask_after;
-      stage_kind <= mask_after & -mask_after;
+      stage_kind <= kind_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_quad) begin
-      stage_pixel <= quad;
-      stage_up_left <= (position_quad == 3'd0) ? line_left : left_bottom_q;
-      stage_up_right <= (position_quad == 3'd0) ? line_right : above_bl_q;
-      stage_down_left <= right_top[position_quad];
-      stage_edge_up <= (position_quad == 3'd0) ? line_extra : above_br_q;
-      stage_edge_left <= right_bottom[position_quad];
-      stage_row <= 11'({position_stripe, position_quad});
+      stage_source <= quad_source;
+      stage_row <= quad_row;
       stage_col <= position_pair;
+      corner_q <= picked[0];
+      corner_row_q <= quad_row - 11'(quad_kind[1] | quad_kind[2]);
+      corner_col_q <= position_pair - 11'(quad_kind[1] | quad_kind[3]);
+    end else if (emit) begin
+      corner_q <= picked[1];
+      corner_row_q <= stage_row - 11'(kind_after[1] | kind_after[2]);
+      corner_col_q <= stage_col - 11'(kind_after[1] | kind_after[3]);
     end
   end
 
@@ -398,48 +442,72 @@ module split_filter #(
   );
 
   // Subframe pixels
+  // Each sum takes two registered steps, pairs of corners and then the
+  // whole, before a four-entry output queue. The emission stage thus runs on
+  // registered state alone, and sub_ready only moves the queue's read side.
+  // An emission needs room for itself and for both sums on their way.
+  localparam int OUT_ENTRIES = 4;
 
-  logic [29:0] corner [4];
+  logic [10:0] pair_sum [3][2];
+  logic [10:0] pair_sum_q [3][2];
+  logic [23:0] pair_item_q;
+  logic        pair_valid_q;
   logic [11:0] channel_sum [3];
-  logic [10:0] emit_row;
-  logic [10:0] emit_col;
-  logic        emit_last;
+  logic [53:0] sum_item_q;
+  logic        sum_valid_q;
+  logic [53:0] out_entry [OUT_ENTRIES];
+  logic [1:0]  out_write;
+  logic [1:0]  out_read;
+  logic [2:0]  out_count;
+  logic        out_take;
+  logic        sub_last;
 
   always_comb begin
-    corner[0] = ({30{emit_kind[0]}} & stage_pixel[TL]) | ({30{emit_kind[1]}} & stage_up_left) | ({30{emit_kind[2]}} & stage_edge_up) | ({30{emit_kind[3]}} & stage_edge_left) | ({30{emit_kind[4]}} & stage_pixel[BR]);
-    corner[1] = ({30{emit_kind[0]}} & stage_pixel[TR]) | ({30{emit_kind[1]}} & stage_up_right) | ({30{emit_kind[2]}} & stage_edge_up) | ({30{emit_kind[3]}} & stage_edge_left) | ({30{emit_kind[4]}} & stage_pixel[BR]);
-    corner[2] = ({30{emit_kind[0]}} & stage_pixel[BL]) | ({30{emit_kind[1]}} & stage_down_left) | ({30{emit_kind[2]}} & stage_pixel[TR]) | ({30{emit_kind[3]}} & stage_pixel[BL]) | ({30{emit_kind[4]}} & stage_pixel[BR]);
-    corner[3] = ({30{emit_kind[0]}} & stage_pixel[BR]) | ({30{emit_kind[1]}} & stage_pixel[TL]) | ({30{emit_kind[2]}} & stage_pixel[TR]) | ({30{emit_kind[3]}} & stage_pixel[BL]) | ({30{emit_kind[4]}} & stage_pixel[BR]);
-    emit_row = stage_row - 11'(emit_kind[1] | emit_kind[2]);
-    emit_col = stage_col - 11'(emit_kind[1] | emit_kind[3]);
-    emit_last = emit_kind[4];
     for (int ch = 0; ch < 3; ch++) begin
-      channel_sum[ch] = 12'(corner[0][10*ch +: 10]) + 12'(corner[1][10*ch +: 10]) + 12'(corner[2][10*ch +: 10]) + 12'(corner[3][10*ch +: 10]) + 12'd2;
+      pair_sum[ch][0] = 11'(corner_q[0][10*ch +: 10]) + 11'(corner_q[1][10*ch +: 10]);
+      pair_sum[ch][1] = 11'(corner_q[2][10*ch +: 10]) + 11'(corner_q[3][10*ch +: 10]);
+      channel_sum[ch] = 12'(pair_sum_q[ch][0]) + 12'(pair_sum_q[ch][1]) + 12'd2;
     end
   end
 
-  logic sub_last;
+  assign output_free = out_count + {2'd0, pair_valid_q} + {2'd0, sum_valid_q} < 3'(OUT_ENTRIES);
+  assign out_take = sub_valid && sub_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_abort) begin
-      sub_valid <= 1'b0;
-      sub_last <= 1'b0;
-    end else if (output_free) begin
-      sub_valid <= stage_valid;
-      sub_last <= stage_valid && emit_last;
+      pair_valid_q <= 1'b0;
+      sum_valid_q <= 1'b0;
+      out_count <= '0;
+      out_write <= '0;
+      out_read <= '0;
+    end else begin
+      pair_valid_q <= emit;
+      sum_valid_q <= pair_valid_q;
+      out_count <= out_count + 3'(sum_valid_q) - 3'(out_take);
+      if (sum_valid_q) begin
+        out_write <= out_write + 2'd1;
+      end
+      if (out_take) begin
+        out_read <= out_read + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      sub_phase <= !emit_kind[0];
-      sub_row <= emit_row;
-      sub_col <= emit_col;
-      for (int ch = 0; ch < 3; ch++) begin
-        sub_pixel[10*ch +: 10] <= channel_sum[ch][11:2];
-      end
+      pair_sum_q <= pair_sum;
+      pair_item_q <= {stage_kind[4], !stage_kind[0], corner_row_q, corner_col_q};
+    end
+    if (pair_valid_q) begin
+      sum_item_q <= {pair_item_q, channel_sum[2][11:2], channel_sum[1][11:2], channel_sum[0][11:2]};
+    end
+    if (sum_valid_q) begin
+      out_entry[out_write] <= sum_item_q;
     end
   end
+
+  assign sub_valid = out_count != 3'd0;
+  assign {sub_last, sub_phase, sub_row, sub_col, sub_pixel} = out_entry[out_read];
 
   // done from the cycle after the pass's last pixel is taken
   always_ff @(posedge clk) begin

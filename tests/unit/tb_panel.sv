@@ -232,8 +232,16 @@ module tb_panel;
     end
   endtask
 
+  // The outputs come from registers, so they are low from the first panel
+  // edge inside the reset.
+  int reset_edges = 0;
+
+  always @(posedge clk_panel) begin
+    reset_edges <= rst_panel_n ? 0 : reset_edges + 1;
+  end
+
   always @(negedge clk_panel) begin
-    if (!rst_panel_n) begin
+    if (!rst_panel_n && reset_edges > 0) begin
       if (panel_valid || panel_hsync || panel_vsync || panel_phase || panel_data != '0) begin
         fail("panel outputs active in reset");
       end
