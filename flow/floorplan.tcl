@@ -128,7 +128,7 @@ set index 0
 set fifo_count [llength $macros(panel_fifo)]
 foreach name $macros(panel_fifo) {
   lassign [size_of $name] fifo_width fifo_height
-  put $name [expr {$right - ($fifo_count - $index) * ($fifo_width + $gap) + $gap}] $bottom R0
+  put $name [expr {$right - ($fifo_count - $index) * ($fifo_width + $fifo_channel) + $fifo_channel}] $bottom R0
   incr index
 }
 

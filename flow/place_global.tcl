@@ -11,5 +11,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Setup repair against the placed wires, before the rows are legalized
+repair_timing -setup
+
 write_db $build/3_place_global.odb
 write_def $build/3_place_global.def

@@ -15,6 +15,8 @@ set grid_halo 1.0
 set luma_side_channel 16.0
 set vector_channel 6.0
 set center_channel 12.0
+# The eastern FIFO half's pins face the back of the western one, so their channel is wide enough for the pins to rise
+set fifo_channel 16.0
 
 # Macro groups by master and instance name
 set groups {

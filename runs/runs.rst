@@ -72,7 +72,17 @@ with routing, which no run has reached yet.
      - n/a
      - 111,864
      - 59,587
+   * - 05
+     - timing fixes, setup repair
+     - placement
+     - +10.7
+     - 0
+     - -6.9 (fabric)
+     - n/a
+     - n/a
+     - 124,655
+     - 61,584
 
 Cells are synthesized cells (area includes the 42,888 um2 of macros).
 Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
-`03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_.
+`03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_, `05 <05_timing_closed_at_placement.rst>`_.
