@@ -122,3 +122,22 @@ scan_shift_bad: $(BACKEND)/6_final.odb
 	@echo "shift simulation fails on a broken chain 5 as expected"
 
 backend_checks: check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad
+
+# Router violations and negative slack in the routed layout
+check_routed: $(BACKEND)/6_final.odb
+	scripts/check_routed $(BACKEND_REPORTS)/6_final_drc.rpt $(BACKEND_REPORTS)/6_final_timing.txt | tee $(BACKEND_REPORTS)/check_routed.txt
+
+check_routed_bad:
+	@mkdir -p $(BACKEND_REPORTS)
+	@if scripts/check_routed tests/cases/routed_bad/drc.rpt tests/cases/routed_bad/timing.txt > $(BACKEND_REPORTS)/check_routed_bad.txt; then \
+	  echo "the routed layout check passed a bad layout"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/check_routed_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/routed_bad/expected.txt
+	@echo "routed layout check fails on tests/cases/routed_bad as expected"
+
+# CI: the whole back end, each check held to signoff/pending, each bad case failing
+backend_ci: gds layout_picture
+	scripts/pending_gate clock_tree -- $(MAKE) --no-print-directory check_clock_tree
+	scripts/pending_gate cells -- $(MAKE) --no-print-directory check_cells
+	scripts/pending_gate scan_shift -- $(MAKE) --no-print-directory scan_shift
+	scripts/pending_gate routed -- $(MAKE) --no-print-directory check_routed
+	$(MAKE) --no-print-directory check_clock_tree_bad check_cells_bad scan_shift_bad check_routed_bad

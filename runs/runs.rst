@@ -5,8 +5,10 @@ Each row is one run of the flow that decided something. Slacks are in ps at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates, the SDC's uncertainty
 and ideal clocks, after placement with scan flops. The memories have a
 typical view only, so every figure on a path through a macro is an
-estimate. Hold is not repaired before the clock tree. Overflow and DRC come
-with routing, which no run has reached yet.
+estimate. Hold is not repaired before the clock tree. From run 10 on the
+figures are the back end's: slacks after routing on extracted parasitics,
+hold at FF, overflow against the router's 25% reserve, and the router's
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,60 @@ with routing, which no run has reached yet.
      - n/a
      - 124,655
      - 61,584
+   * - 10
+     - run 04's layout
+     - scan stitch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31,306 flops
+     - n/a
+   * - 11
+     - same
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,093 clock cells
+     - n/a
+   * - 12
+     - same
+     - repair after the tree
+     - -301.6
+     - -124,047
+     - +7.1
+     - 0
+     - n/a
+     - 136,310
+     - 21,874
+   * - 13
+     - same
+     - detailed route
+     - -323.4
+     - -102,959
+     - -18.2
+     - 348 edges
+     - 716
+     - 141,693
+     - 22,237
+   * - 14
+     - run 05's layout
+     - detailed route
+     - -7.9
+     - -7.9
+     - -2.0
+     - 347 edges
+     - 704
+     - 157,037
+     - n/a
 
-Cells are synthesized cells (area includes the 42,888 um2 of macros).
+Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
+macros) and placed standard cells from run 12 on (area without macros).
 Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
-`03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_, `05 <05_timing_closed_at_placement.rst>`_.
+`03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_, `05 <05_timing_closed_at_placement.rst>`_, `10 <10_scan_chains.rst>`_,
+`11 <11_clock_tree.rst>`_, `12 <12_hold_delay_cells.rst>`_, `13 <13_first_route.rst>`_,
+`14 <14_route_timing_met.rst>`_.
