@@ -191,12 +191,14 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: AXI over the middle half of the north edge, the panel low on the east edge, the rest at the middle of the south edge
+# Pins: AXI over the middle half of the north edge, the panel on the south part of the east edge, the rest at the middle of the south edge
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
 set_io_pin_constraint -pin_names [port_names axi_*] -region top:[expr {$die_width / 4}]-[expr {3 * $die_width / 4}]
-set_io_pin_constraint -pin_names [port_names panel_*] -region right:[expr {$core_margin}]-[expr {$core_margin + $panel_pin_span}]
+# The panel pins start above the FIFO, whose own pins crowd M4 in the corner
+set panel_pin_low [expr {$bottom + $fifo_height + $macro_channel}]
+set_io_pin_constraint -pin_names [port_names panel_*] -region right:$panel_pin_low-[expr {$panel_pin_low + $panel_pin_span}]
 set_io_pin_constraint -pin_names [port_names {clk_* rst_* ring_* scan_* test_mode}] \
   -region bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
