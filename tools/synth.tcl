@@ -32,7 +32,12 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort high
+# Inner stages, when asked for, guide the equivalence check and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -effort high -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize -effort high
+}
 report_results > $reports/synth_results.txt
 report_design_area > $reports/synth_area.txt
 report_cell_usage > $reports/synth_cells.txt

@@ -1,0 +1,7 @@
+# How the design checks call the team's tools
+
+# Four-state reset simulation: tools/reset_sim.sh FILES.f [OPTION...]
+RESET_SIM = tools/reset_sim.sh
+
+# Equivalence of a netlist with the RTL: tools/equivalence.sh NETLIST STAGES WORK SOURCE...
+EQUIVALENCE = tools/equivalence.sh
