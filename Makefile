@@ -115,10 +115,14 @@ early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def
 
 signoff_quick:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-ci: signoff_quick flow early check_floorplan check_floorplan_bad
+ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci
+
+# CI's share of the design checks: the routed netlist's equivalence takes too long for CI and is run by hand
+verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad
 
 clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include flow/verify.mk

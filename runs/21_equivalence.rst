@@ -87,15 +87,20 @@ stages from a synthesis of the same RTL by the current script:
        with registers paired by name or behaviour, among them
        ``axi_arvalid`` and ``axi_awvalid``
    * - stages of the synthesis that made the netlist, 900 s budget
-     - ROUTED2_EXIT
-     - ROUTED2_TIME
-     - ROUTED2_OUTCOME
+     - 1
+     - 13 min (792 s in the checker, 3.5 GB)
+     - NOT-EQUIVALENT on ``ring_out_valid``, with a witness of 34
+       frames that the checker marks incomplete and that leans on a race
+       between clock edges (``$race`` = 1); 11,406 registers without
+       partner
 
 The routed netlist has 131,828 compare points against 74,593 in the
 synthesized one. The checker points at copies and cloned clock gates;
 which of the scan flops, lockup latches, clock tree cells or hold cells
-keep it from pairing the registers is not yet known. No difference was
-shown and none was ruled out: the routed netlist is not proved.
+keep it from pairing the registers is not yet known. The difference on
+``ring_out_valid`` needs edges of two clocks at once and is not yet shown
+to be a fault of the layout; run 13 already times a path from
+``rst_ring_n`` to that port. The routed netlist is not proved.
 
 A fresh back end on the current RTL stopped at scan stitching: "chain
 ending on u_ring_node.u_error_sync.stage_1$_DFF_P_ could not be
