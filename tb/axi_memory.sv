@@ -75,6 +75,9 @@ module axi_memory (
   bit     first_cycle_ready = 1;
   int     read_errors = 0;
   int     write_errors = 0;
+  bit     panel_hold = 0;
+  int     w_hold_at = 0;
+  int     w_hold_cycles = 0;
   int unsigned rng = 32'h1234_5678;
 
   // Buffer sets and forbidden write ranges
@@ -109,6 +112,7 @@ module axi_memory (
   longint       responses [$];
   int           current;
   int           stall_left;
+  int           w_hold = 0;
   bit           rst_seen_low = 0;
 
   function automatic int unsigned random_next();
@@ -206,7 +210,7 @@ module axi_memory (
     for (int j = 0; j < k; j++)
       if (reads[j].id == reads[k].id)
         return 0;
-    return reads[k].due <= cycle;
+    return reads[k].due <= cycle && !(panel_hold && reads[k].id == 0);
   endfunction
 
   // Pick the burst of the next read beat, panel refills first and then the oldest
@@ -311,6 +315,7 @@ module axi_memory (
       responses.delete();
       current = -1;
       stall_left = 0;
+      w_hold = 0;
       arready <= 0;
       awready <= 0;
       wready <= 0;
@@ -444,6 +449,10 @@ module axi_memory (
       end
 
       // Ready signals and the write response
+      if (w_hold_at > 0 && write_beats >= w_hold_at) begin
+        w_hold = w_hold_cycles;
+        w_hold_at = 0;
+      end
       if (rst_seen_low && first_cycle_ready) begin
         arready <= 1;
         awready <= 1;
@@ -451,8 +460,9 @@ module axi_memory (
       end else begin
         arready <= !chance(ar_gap_pct) && reads.size() < 256;
         awready <= !chance(aw_gap_pct) && writes.size() < 4;
-        if (stall_left > 0) begin
-          stall_left--;
+        if (stall_left > 0 || w_hold > 0) begin
+          stall_left -= stall_left > 0;
+          w_hold -= w_hold > 0;
           wready <= 0;
         end else begin
           wready <= writes.size() > 0 && !chance(w_gap_pct);

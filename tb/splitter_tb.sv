@@ -550,10 +550,16 @@ module splitter_tb;
   // A repeated pass runs while the first one is on display
   task automatic run_refill();
     int next;
+    int cuts;
+    int unsigned status;
+    realtime limit;
     start_run();
     play(timing_words, -1, next);
     plan_repeat(1);
     wait_active_shown(3 * frame_ns);
+    // WREADY held low for a while in the repeated pass, so the filter fills
+    memory.w_hold_at = memory.write_beats + 256;
+    memory.w_hold_cycles = 2000;
     commit_and_wait();
     wait_shown(0, 6 * frame_ns);
     check_status('h3F, 'h02);
@@ -561,6 +567,24 @@ module splitter_tb;
     $display("FIGURE refills_at_cap %0d", memory.refills_at_cap);
     if (memory.refills_at_cap == 0)
       fail("no panel refill was issued during an active line with the non-panel reads at their cap");
+
+    // Underrun: refill data held from an active line until valid drops
+    wait_active_shown(3 * frame_ns);
+    cuts = panel.cut_frames;
+    panel.allow_cut($realtime + 2 * frame_ns, ORDER_ANY, 0);
+    memory.panel_hold = 1;
+    limit = $realtime + frame_ns;
+    while (panel.cut_frames == cuts && $realtime < limit)
+      @(posedge clk_panel);
+    memory.panel_hold = 0;
+    if (panel.cut_frames == cuts) begin
+      fail("panel_valid stayed high through a frame with the refill data held");
+      finish_run();
+    end
+    $display("bench: panel underrun at %0.3f ns", $realtime);
+    wait_status('h10, 'h10, 2000, "underrun bit not set after the panel ran dry", status);
+    wait_shown(0, 6 * frame_ns);
+    check_status('h3F, 'h12);
   endtask
 
   // Core reset with a pass in flight and the panel showing
