@@ -11,7 +11,9 @@ to the panel at 1080p and 240 Hz. The ports, memory layouts and registers are
 in the interface specification (the page Splitter interface).
 
 The block is one flat level, top module ``splitter``, in ASAP7 at a core
-clock of 1.475 GHz.
+clock of 1.475 GHz. It is built with two lanes (``LANES`` = 2), the count
+that came nearest the planned size at the first synthesis; two lanes make at
+most 2 pixels a cycle, above the 1.35 that 4K at 120 Hz needs.
 
 Operation
 ---------
@@ -288,8 +290,8 @@ Budgets
      - Figure
    * - Core cycles in a 120 Hz frame (1.475 GHz / 120)
      - 12,291,667
-   * - Lane cycles for both instants of a 4K pair, 4 lanes (2 x 3840 x 2160 / 4)
-     - 4,147,200 (34%)
+   * - Lane cycles for both instants of a 4K pair, 2 lanes (2 x 3840 x 2160 / 2)
+     - 8,294,400 (67%)
    * - Matcher cycles (32,400 blocks x 14)
      - 453,600 (4%)
    * - AXI read capacity a frame (32 bytes at 737.5 MHz / 120)
