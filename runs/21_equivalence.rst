@@ -105,3 +105,13 @@ to be a fault of the layout; run 13 already times a path from
 A fresh back end on the current RTL stopped at scan stitching: "chain
 ending on u_ring_node.u_error_sync.stage_1$_DFF_P_ could not be
 reordered". The placement before it ran.
+
+Routed netlist of run 15
+------------------------
+
+After run 15 made a routed netlist of the current RTL, ``make
+equivalence_routed`` ran on it with the stages of the current synthesis::
+
+    FAIL no answer for build/backend/6_final.v (1341 s)
+
+It stays out of CI and open in ``signoff/pending``.
