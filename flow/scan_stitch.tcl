@@ -117,6 +117,14 @@ foreach chain $chains {
     incr moved
     incr position -1
   }
+  # Two first stages at the end only trade places above, so those go to the
+  # head of the chain instead, where scan_in feeds them
+  set turns 0
+  while {$turns < [llength $chain] && [regexp $scan_first_stage_pattern [[lindex $chain end 0] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    incr moved
+    incr turns
+  }
   if {[regexp $scan_first_stage_pattern [[lindex $chain end 0] getName]]} {
     error "chain ending on [[lindex $chain end 0] getName] could not be reordered"
   }
