@@ -73,7 +73,9 @@ First round
      - No offset. Macros are balanced with the flops and share the last
        clock buffer with their input registers; macro hold is met with
        delay cells.
-     - hold at SS and FF after the clock tree (not run yet)
+     - run 15: hold met at SS and FF in both modes after routing (flow's
+       timing), hold cells 4.23% of the standard-cell area; core skew
+       73.9 ps is still open
    * - R7
      - An unaligned candidate needs 16 words but one frame had 8
        single-port banks, so a direction got half a SAD a cycle.
@@ -93,7 +95,8 @@ First round
      - medium
      - The color arrays stand alone at full height; the luma macros move
        to the south of the center band.
-     - floorplan run and the floorplan check (runs/)
+     - run 05 and the floorplan check (macro halos, legal placement, pin
+       sides)
    * - R10
      - The top's M8 and M9 mesh alone drops 2.7 to 4.5%, so a block signed
        off at 3% breaks the limit.
@@ -105,7 +108,8 @@ First round
      - medium
      - About 510 ps of logic a stage; the color-to-lane wire is a stage of
        its own.
-     - placed timing at SS (runs/)
+     - run 05: placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty, core clock +10.7 ps
    * - R12
      - The last phase-1 row and column need a line and a column that do not
        exist.
