@@ -42,7 +42,7 @@ export PLATFORM TOP BUILD REPORTS
 export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-.PHONY: all synth floorplan scan place place_global report picture flow early signoff_quick check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
 all: flow
 
 # Content stamps: a stage reruns only when the content of its inputs or settings changes
@@ -122,7 +122,20 @@ ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci veri
 # CI's share of the design checks: the routed netlist's equivalence takes too long for CI and is run by hand
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad
 
+# Everything from the RTL to the GDS and views, then the sign-off command in both modes and every project check.
+# Each check runs even when one before it fails, and any failure fails the target.
+SIGNOFF_JOBS ?= 2
+PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
+  scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad
+
+signoff: gds layout_picture views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
+include flow/views.mk
 include flow/verify.mk
