@@ -23,6 +23,13 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
+# Modules kept whole when SYNTH_KEEP_HIERARCHY names them (a trial: kept reset synchronizers,
+# so that the test-mode bypass is not folded into the reset logic of the registers); the
+# netlist is then written flat. Off by default.
+set keep_modules {}
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)]} { set keep_modules $::env(SYNTH_KEEP_HIERARCHY) }
+if {[llength $keep_modules]} { set_keep_hierarchy -ports {*}$keep_modules }
+
 set options {-ignore_assertions}
 foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl -top $top {*}$options {*}$sources
@@ -42,4 +49,8 @@ report_results > $reports/synth_results.txt
 report_design_area > $reports/synth_area.txt
 report_cell_usage > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt
-write_netlist $netlist
+if {[llength $keep_modules]} {
+  write_netlist -flat $netlist
+} else {
+  write_netlist $netlist
+}
