@@ -52,7 +52,10 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(STAMPS)/synth.sum: STAGE_SETTINGS = LANES=$(LANES) TOP=$(TOP) LIBS=$(LIBERTY_FILES)
+# SYNTH_KEEP_HIERARCHY (empty by default) names modules that synthesis keeps whole
+SYNTH_KEEP_HIERARCHY ?=
+export SYNTH_KEEP_HIERARCHY
+$(STAMPS)/synth.sum: STAGE_SETTINGS = LANES=$(LANES) TOP=$(TOP) LIBS=$(LIBERTY_FILES) KEEP=$(SYNTH_KEEP_HIERARCHY)
 $(STAMPS)/synth.sum: $(SYNTH_FILES) design.json tools/synth.tcl constraints/func.sdc
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(REPORTS)
