@@ -102,7 +102,8 @@ First round
        off at 3% breaks the limit.
      - medium
      - The block is signed off at 1% and the top gets 2%.
-     - static IR drop at 1% on the routed block (not run yet)
+     - run 22, sign-off ``ir``: 1.90% on VDD and 1.13% on VSS at the panel
+       FIFO, so the 1% share is missed and stays open
    * - R11
      - The logic budget a stage was 40 ps too generous.
      - medium

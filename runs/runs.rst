@@ -154,10 +154,20 @@ violations.
      - 704
      - n/a
      - n/a
+   * - 22
+     - kept reset synchronizers (trial)
+     - whole sign-off
+     - -1.0 (sign-off -30.2)
+     - -1.0
+     - -3.8
+     - n/a
+     - 711
+     - 156,093
+     - 24,760
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
 Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_, `05 <05_timing_closed_at_placement.rst>`_, `10 <10_scan_chains.rst>`_,
 `11 <11_clock_tree.rst>`_, `12 <12_hold_delay_cells.rst>`_, `13 <13_first_route.rst>`_,
-`14 <14_route_timing_met.rst>`_, `15 <15_timing_met_after_route.rst>`_, `16 <16_fifo_keepout.rst>`_.
+`14 <14_route_timing_met.rst>`_, `15 <15_timing_met_after_route.rst>`_, `16 <16_fifo_keepout.rst>`_, `22 <22_whole_signoff.rst>`_.
