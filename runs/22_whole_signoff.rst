@@ -96,8 +96,11 @@ The failing items' lines::
                (x 435.9 and 460.1 um, y 2 to 15 um) on M4 to M6, e.g. VSS to _038447_ on M4 at
                435.949 2.220 um
 
-``drc`` and ``mutants`` were still running when this record was written
-(228 of 231 DRC windows done); their results are not in this record.
+Then ``OPEN mutants`` (21 of 30 caught, 70% against 85%, as listed) at
+10,253 s and ``PASS drc`` (3 of 3) at 10,278 s. Verdict: ``SIGNOFF FAIL``,
+20 checks passed; failed: crossings, routing, ir, lvs, slack, electrical,
+constrained, record; open: mutants. Scan shift through all 16 chains of
+this routed netlist passed (project script).
 
 Diagnosis
 ---------
