@@ -191,6 +191,23 @@ def moving_scene(canvas, objects, frame, top, left, height, width):
     return image
 
 
+def last_field_row_matters(case, pass_index):
+    """Whether the pass's writes change when the last block row of its VEC_IN field reads as zero vectors."""
+    outcomes = []
+    for cleared in (False, True):
+        memory = sm.Memory(sm.MEMORY_SIZE)
+        for label, words in case.contents.items():
+            memory.write_words(case.regions[label], words)
+        for index, registers in enumerate(case.passes[:pass_index + 1]):
+            settings = sm.PassSettings.from_registers(registers)
+            if cleared and index == pass_index:
+                across, down = settings.blocks_across, settings.blocks_down
+                memory.write_words(settings.vec_in + 4 * across * (down - 1), [0] * across)
+            result = sm.run_pass(memory, settings, index % 2)
+        outcomes.append([(address, [int(word) for word in words]) for address, words in result.writes])
+    return outcomes[0] != outcomes[1]
+
+
 # Cases
 
 def case_still():
@@ -285,14 +302,20 @@ def case_noise():
 
 def case_temporal():
     case = Case("temporal", "two passes over three frames; the second takes the first's field as "
-                "temporal candidates, with new bases, instants and vote settings", 128, 48)
+                "temporal candidates, with new bases, instants and vote settings; 17 block rows, so the "
+                "second pass reads its field in 17 requests, and a band along the bottom edge whose "
+                "temporal candidates in the last block row change the result", 128, 272)
     case.misalign = 0x1A0
     rng = np.random.RandomState(505)
-    background = ((4, 2), natural_texture(rng, 120, 220))
+    background = ((4, 2), natural_texture(rng, 344, 220))
     ball = natural_texture(rng, 18, 26, fine=40)
     objects = [(ball, (70, 10), (-10, 6))]
+    band = natural_texture(rng, 32, 260, fine=30)
+    band_motion = -12
     for k in range(3):
-        case.add_frame(f"f{k}", moving_scene(background, objects, k, 40, 40, 48, 128))
+        image = moving_scene(background, objects, k, 40, 40, 272, 128)
+        image[272 - 32:] = crop(band, 0, 60 - k * band_motion, 32, 128)
+        case.add_frame(f"f{k}", image)
     unread_field(case, rng)
     case.add_field("vectors 0", np.zeros(case.blocks, dtype=np.int64))
     case.add_field("vectors 1", np.zeros(case.blocks, dtype=np.int64))
@@ -302,6 +325,7 @@ def case_temporal():
     case.add_pass("f0", "f1", "vectors in", "vectors 0", "set 0", "set 1 first", t0=128, t1=200)
     case.add_pass("f1", "f2", "vectors 0", "vectors 1", "set 0", "set 1",
                   t0=40, t1=255, tsim=3, tlow=10, temporal=True)
+    assert last_field_row_matters(case, 1), "temporal: the last row of pass 1's field changes nothing"
     return case
 
 
