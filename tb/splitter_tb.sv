@@ -585,6 +585,29 @@ module splitter_tb;
     wait_status('h10, 'h10, 2000, "underrun bit not set after the panel ran dry", status);
     wait_shown(0, 6 * frame_ns);
     check_status('h3F, 'h12);
+
+    // Neither a panel reset nor a ring reset clears the underrun bit. The ring
+    // reset comes while the panel is held, which then takes its timing again.
+    @(negedge clk_panel);
+    rst_panel_n = 0;
+    panel.allow_cut(0, ORDER_PHASE0, 0);
+    repeat (20)
+      @(negedge clk_panel);
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    ring.idle(12);
+    rst_ring_n = 1;
+    ring.idle(8);
+    ring.reset_model();
+    ring.resync();
+    $display("bench: panel and ring resets released at %0.3f ns", $realtime);
+    check_status('h10, 'h10);
+    for (int i = 0; i < timing_words; i++)
+      write_setting(ring.script[i][23:16], ring.script[i][15:0]);
+    @(negedge clk_panel);
+    rst_panel_n = 1;
+    wait_shown(0, 6 * frame_ns);
+    check_status('h3F, 'h12);
   endtask
 
   // Core reset with a pass in flight and the panel showing
