@@ -6,6 +6,8 @@
     "rtl/memories/fakeram7_256x34.sv",
     "rtl/memories/fakeregfile_128x64.sv",
     "rtl/memories/ICGx1_ASAP7_75t_L.sv",
+    "rtl/memories/AO22x1_ASAP7_75t_L.sv",
+    "rtl/memories/INVx1_ASAP7_75t_L.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x34.sv",
