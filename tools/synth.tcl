@@ -35,9 +35,15 @@ foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Clock gates of the RTL stay even where their enable is constant
+# Clock gates of the RTL stay even where their enable is constant, and so do
+# the reset synchronizers' bypass cells (an inverter and an AND-OR each), so
+# that the test-mode bypass keeps the structure the RTL gives it
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
+set bypass [concat [get_cells -hierarchical -quiet -filter "ref_name =~ AO22x1_ASAP7_75t_L"] \
+                   [get_cells -hierarchical -quiet -filter "ref_name =~ INVx1_ASAP7_75t_L"]]
+if {[llength $bypass] != 8} { error "expected 8 reset bypass cells (4 synchronizers), found [llength $bypass]" }
+set_dont_touch $bypass
 
 # Inner stages, when asked for, guide the equivalence check and leave the netlist as it is
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
