@@ -7,6 +7,26 @@ source flow/scenes.tcl
 source $platform/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Register-file pin columns closed on M5: a via on one of their pins spreads M4 onto the macro's own rail
+# 24 nm behind it, so the router has to reach each pin on M4 from outside
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set access_layer [$tech findLayer $pin_access_layer]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_access_masters} { continue }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} { lappend pins [$iterm getBBox] }
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]]
+  set outline [$inst getBBox]
+  set reach [expr {round($pin_access_reach * $dbu)}]
+  odb::dbObstruction_create $block $access_layer [expr {$x_low - $reach}] [$outline yMin] \
+    [expr {$x_high + $reach}] [$outline yMax]
+}
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 

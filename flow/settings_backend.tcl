@@ -40,6 +40,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+# Masters whose M4 edge pins stand 24 nm in front of their own rails, and the width closed on each side of the pins
+set pin_access_masters {fakeregfile_128x64}
+set pin_access_layer M5
+set pin_access_reach 0.048
 set detail_route_iterations 64
 
 # Fill
