@@ -63,6 +63,16 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 # Same reason as the bound above: scan_en has no timing relation with the functional clocks.
 set_false_path -hold -from [get_ports scan_en]
 
+# Scan data outside shift
+# scan_in and scan_out carry data only while scan_en is high, which the functional mode never has, so the tester's shift at 100 MHz bounds them at half a test period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in[*]]
+# Same reason as the bound above: scan_in has no timing relation with the functional clocks.
+set_false_path -hold -from [get_ports scan_in[*]]
+# Same reason as the bound on scan_in: the chains' last flops reach scan_out only through their own clock.
+set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out[*]]
+# Same reason as the bound above: the tester strobes scan_out on its own clock.
+set_false_path -hold -to [get_ports scan_out[*]]
+
 # Resets
 set resets [get_ports {rst_core_n rst_fabric_n rst_panel_n rst_ring_n}]
 # Resets are asynchronous at the pins and enter through two-flop synchronizers, so their arrival only needs a bound of one core period.
