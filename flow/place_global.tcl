@@ -5,6 +5,9 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# A buffer at every port that switches, also where synthesis joined the port to logic
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -timing_driven -density $place_density
 

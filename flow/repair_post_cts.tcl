@@ -13,7 +13,7 @@ define_scene func_slow -mode func -liberty $::env(SLOW_LIBERTY_FILES)
 estimate_parasitics -placement
 
 # Setup and electrical repair at the slow corner
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 report_worst_slack -max -digits 1
 
@@ -49,7 +49,7 @@ unset_dont_use [get_lib_cells BUF*]
 set_dont_use $dont_use
 
 # Delay cells that landed on wide nets are too weak for them: slew and load repair sizes them up
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Legal rows for the new cells
 set_placement_padding -global -left $place_pad -right $place_pad

@@ -12,17 +12,18 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congesti
 
 estimate_parasitics -global_routing
 
-# Hold again on the routes, which moved the fast corner most; the delay cells are booked to every scene
+# Setup, then hold again on the routes, which moved the fast corner most; the delay cells are booked to every scene
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_passes
 set_dont_use [get_lib_cells BUF*]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use $dont_use
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 file copy -force $build/4_3_hold_buffers.txt $build/hold_buffers.txt

@@ -30,10 +30,13 @@ set clock_max_slew 50
 set macro_clock_inputs {clk * wclk w* rclk r*}
 
 # Repair after the tree
-set setup_margin 0
+set setup_margin 20
 set setup_passes 4
 set hold_buffer_percent 20
-set hold_margin 5
+set hold_margin 12
+set route_setup_margin 10
+# Slew limits seen on extracted wires run up to 3% over the estimate at placement
+set slew_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing: M1 only for pin access, so that the cells' own M1 stays clear; M8 and M9 belong to the top's grid
