@@ -95,9 +95,9 @@ reason = "reset pin into its domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.shadow_*"]
+from = ["u_ring_node.shadow_*", "u_ring_node.base_halves*"]
 to = ["u_pass_control.*"]
-reason = "settings held in the ring domain from COMMIT until the core's acknowledgement, and taken by the core under a clock gate that the synchronized commit toggle opens"
+reason = "settings held in the ring domain from COMMIT until the core's acknowledgement (the shadow registers and the base-address halves behind the shadow base outputs share one write guard), and taken by the core under a clock gate that the synchronized commit toggle opens"
 
 [[crossing]]
 scheme = "static"
