@@ -69,8 +69,14 @@ $(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route_detail.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/5_2_route.log flow/route_detail.tcl > /dev/null
 route_detail: $(BACKEND)/5_2_route.odb
 
+# Timing repair on the routed, extracted wires
+$(BACKEND_STAMPS)/eco.sum: $(BACKEND)/5_2_route.odb flow/eco.tcl tools/routed_repair.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sum
+	$(BACKEND_STEP) $(BACKEND_LOGS)/5_3_eco.log flow/eco.tcl > /dev/null
+eco: $(BACKEND)/5_3_eco.odb
+
 # Fill, final database, netlist and timing at both corners
-$(BACKEND_STAMPS)/finish.sum: $(BACKEND)/5_2_route.odb flow/finish.tcl flow/report_clock_tree.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND_STAMPS)/finish.sum: $(BACKEND)/5_3_eco.odb flow/finish.tcl flow/report_clock_tree.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(BACKEND)/6_final.odb: $(BACKEND_STAMPS)/finish.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/6_1_finish.log flow/finish.tcl > /dev/null
 	$(foreach corner,slow fast,STAGE=6_final CORNER=$(corner) PARASITICS=extracted \

@@ -1,6 +1,6 @@
 # Fill, the final database, DEF and netlist, then timing on extracted parasitics in every scene
 source flow/load_corners.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 filler_placement $fill_cells
 global_connect

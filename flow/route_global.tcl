@@ -26,8 +26,8 @@ set_dont_use $dont_use
 repair_design -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-file copy -force $build/4_3_hold_buffers.txt $build/hold_buffers.txt
-set booked [open $build/hold_buffers.txt a]
+file copy -force $build/4_3_hold_buffers.txt $build/5_1_hold_buffers.txt
+set booked [open $build/5_1_hold_buffers.txt a]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     puts $booked "[$inst getName] [[$inst getMaster] getName] all routed"

@@ -39,4 +39,6 @@ set panel_pin_span 60.0
 set place_density 0.70
 set place_pad 0
 set port_buffer BUFx2_ASAP7_75t_L
+# Slew limits seen on extracted wires run up to 4% over the estimate at placement
+set slew_margin 10
 set dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}

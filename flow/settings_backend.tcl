@@ -35,8 +35,6 @@ set setup_passes 4
 set hold_buffer_percent 20
 set hold_margin 12
 set route_setup_margin 10
-# Slew limits seen on extracted wires run up to 3% over the estimate at placement
-set slew_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing: M1 only for pin access, so that the cells' own M1 stays clear; M8 and M9 belong to the top's grid
@@ -44,6 +42,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
 set detail_route_iterations 64
+
+# Repair on the routed wires
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
