@@ -35,6 +35,11 @@ foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Late cell delays 5% over the layout's derate leave room for the clock tree's skew and the real
+# wires: with the layout's own derate, adders were built as ripple chains that missed by 13 ps
+# once the capture clock came 40 ps early
+set_timing_derate -late 1.10 -cell_delay
+
 # Clock gates of the RTL stay even where their enable is constant, and so do
 # the reset synchronizers' bypass cells (an inverter and an AND-OR each), so
 # that the test-mode bypass keeps the structure the RTL gives it
