@@ -106,6 +106,7 @@ module axi_memory (
   realtime last_subframe_write = -1;
   int     subframe_write_beats = 0;
   int     b_count = 0;
+  int     luma_beats = 0;
 
   read_burst_t  reads [$];
   write_burst_t writes [$];
@@ -373,6 +374,8 @@ module axi_memory (
         burst = reads[current];
         if (burst.id != 0)
           nonpanel_outstanding--;
+        if (burst.id == 1)
+          luma_beats++;
         burst.beat++;
         if (burst.beat > burst.len) begin
           reads.delete(current);

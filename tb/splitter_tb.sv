@@ -668,10 +668,12 @@ module splitter_tb;
     int next;
     int unsigned status;
     int reads_before;
+    int pass_luma_beats;
     longint released;
     bit taken;
     start_run();
     play(timing_words, -1, next);
+    pass_luma_beats = memory.luma_beats;
     plan_repeat(1);
     wait_active_shown(3 * frame_ns);
 
@@ -708,9 +710,53 @@ module splitter_tb;
     memory.read_errors = 1;
     memory.write_errors = 1;
     commit_and_wait();
+    sweep_aborts(pass_luma_beats);
     wait_shown(0, 6 * frame_ns);
     check_status('h2F, 'h2A);
     check_memory();
+  endtask
+
+  // A fabric reset at each fabric cycle of a window in the matcher's last
+  // block row, which begins once the pass has read all its luma, and a whole
+  // pass after each. Without gaps the window moves by two core cycles a step,
+  // so it covers two 14-cycle block periods.
+  localparam int SWEEP_FIRST = 16;
+  localparam int SWEEP_STEPS = 14;
+
+  task automatic sweep_aborts(int pass_luma_beats);
+    int unsigned status;
+    int target;
+    int first_beat;
+    bit taken;
+    realtime limit;
+    set_memory(100, 0, 0);
+    deadline += SWEEP_STEPS * 2 * (pass_ns + 4 * frame_ns);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      target = pass_count % 2;
+      memory.forbid_base = set_base[1 - target];
+      first_beat = memory.luma_beats;
+      commit(1, taken);
+      limit = $realtime + pass_ns + 3 * frame_ns;
+      while (memory.luma_beats < first_beat + pass_luma_beats) begin
+        if ($realtime > limit) begin
+          fail($sformatf("sweep step %0d: %0d of %0d luma beats read", step, memory.luma_beats - first_beat,
+                         pass_luma_beats));
+          finish_run();
+        end
+        @(posedge clk_fabric);
+      end
+      repeat (SWEEP_FIRST + step)
+        @(posedge clk_fabric);
+      @(negedge clk_fabric);
+      rst_fabric_n = 0;
+      panel.allow_cut($realtime + 2 * frame_ns, ORDER_ANY, 0);
+      repeat (12)
+        @(negedge clk_fabric);
+      rst_fabric_n = 1;
+      wait_status('h05, 'h00, 2000, $sformatf("sweep step %0d: core not idle after the fabric reset", step), status);
+      commit_and_wait();
+    end
+    $display("bench: %0d fabric resets swept, each followed by a whole pass, done at %0.3f ns", SWEEP_STEPS, $realtime);
   endtask
 
   // Panel reset while showing, then a ring reset in the middle of a pass
