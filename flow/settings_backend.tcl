@@ -30,10 +30,11 @@ set clock_max_slew 50
 set macro_clock_inputs {clk * wclk w* rclk r*}
 
 # Repair after the tree
-set setup_margin 0
+set setup_margin 20
 set setup_passes 4
 set hold_buffer_percent 20
-set hold_margin 5
+set hold_margin 12
+set route_setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing: M1 only for pin access, so that the cells' own M1 stays clear; M8 and M9 belong to the top's grid
@@ -45,6 +46,10 @@ set pin_access_masters {fakeregfile_128x64}
 set pin_access_layer M5
 set pin_access_reach 0.048
 set detail_route_iterations 64
+
+# Repair on the routed wires
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
