@@ -158,9 +158,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # Input buffer beside the port
   set in_net [$in_port getNet]
-  # Port buffers are put in by hand, so later repair would take them out as it does its own: kept by dont_touch
   set buffer [odb::dbInst_create $block $scan_buffer "scan_in_buffer_$chain"]
-  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_$chain\_buffered"]
   [$buffer findITerm Y] connect $previous
@@ -219,7 +217,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       odb::dbInst_destroy $driver
     }
     set driver [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$chain"]
-    $driver setDoNotTouch 1
     [$driver findITerm A] connect $previous
     [$driver findITerm Y] connect $out_net
     set pin_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
@@ -233,6 +230,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach line $detail { puts $listing "  $line" }
 }
 close $listing
+
+# Port buffers are put in by hand, so later repair would take them out as it does its own: kept by dont_touch
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set buffers [list [$block findInst "scan_in_buffer_$chain"]]
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend buffers [$iterm getInst] }
+  }
+  if {[llength $buffers] != 2 || "NULL" in $buffers} { error "chain $chain lacks a port buffer" }
+  foreach inst $buffers { $inst setDoNotTouch 1 }
+}
 
 # Flops that lost their loop net keep no dangling nets
 foreach net [$block getNets] {
