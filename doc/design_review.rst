@@ -73,9 +73,10 @@ First round
      - No offset. Macros are balanced with the flops and share the last
        clock buffer with their input registers; macro hold is met with
        delay cells.
-     - run 15: hold met at SS and FF in both modes after routing (flow's
-       timing), hold cells 4.23% of the standard-cell area; core skew
-       73.9 ps is still open
+     - run 23, sign-off ``slack``: hold met at every corner in both modes,
+       worst +7.3 ps at FF at a color macro's write data; run 24: hold
+       cells 5.33% of the standard-cell area; core skew 70.7 ps is still
+       open
    * - R7
      - An unaligned candidate needs 16 words but one frame had 8
        single-port banks, so a direction got half a SAD a cycle.
@@ -102,8 +103,9 @@ First round
        off at 3% breaks the limit.
      - medium
      - The block is signed off at 1% and the top gets 2%.
-     - run 22, sign-off ``ir``: 1.90% on VDD and 1.13% on VSS at the panel
-       FIFO, so the 1% share is missed and stays open
+     - run 24, sign-off ``ir``: 0.88% on VDD and 0.90% on VSS, with M7
+       straps at 5.4 um and the register files' own M5 straps at 1.35 um
+       (run 22 read 1.90% and 1.13% on the sparser grid)
    * - R11
      - The logic budget a stage was 40 ps too generous.
      - medium

@@ -37,7 +37,8 @@ What the top must provide
        rising edge at the block's pins. All clocks enter at the middle of
        the south edge
    * - Supply
-     - The top's M8 straps cross the block's M7 straps at least every
+     - The block's supply pins are M7 straps in VDD and VSS pairs at a
+       5.4 um pitch. The top's M8 straps cross them at least every
        20 um for each rail. The top's grid may drop at most 2% of the supply
        at the block's M7 pins; the block itself is signed off at 1%
    * - Settings ring
