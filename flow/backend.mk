@@ -83,7 +83,8 @@ $(BACKEND)/6_final.odb: $(BACKEND_STAMPS)/finish.sum
 	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_1_clock_tree_$(corner).log flow/report_clock_tree.tcl > /dev/null;)
 finish: $(BACKEND)/6_final.odb
 
-# GDS merged with the cells' and memories' layouts
+# GDS merged with the cells' and memories' layouts; any Python with the klayout module serves
+PYTHON_EXE ?= python3
 $(BACKEND)/6_final.gds: $(BACKEND)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BACKEND)/6_final.def $@ $(PLATFORM) $(MEMORIES) > $(BACKEND_LOGS)/6_2_gds.log
 gds: $(BACKEND)/6_final.gds
