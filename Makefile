@@ -114,8 +114,6 @@ check_floorplan_bad:
 	@while read -r line; do grep -qF -- "$$line" $(REPORTS)/check_floorplan_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
 	@echo "floorplan check fails on tests/cases/floorplan_bad as expected"
 
-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def
 
 signoff_quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci

@@ -69,6 +69,11 @@ $(BACKEND)/5_2_route.odb: $(BACKEND_STAMPS)/route_detail.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/5_2_route.log flow/route_detail.tcl > /dev/null
 route_detail: $(BACKEND)/5_2_route.odb
 
+# Early sign-off on the placed layout with its scan chains: the functional mode's
+# bounds on scan_in and scan_out match no path before the chains are stitched
+early: $(BACKEND)/4_1_scan.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BACKEND)/4_1_scan.def
+
 # Timing repair on the routed, extracted wires
 $(BACKEND_STAMPS)/eco.sum: $(BACKEND)/5_2_route.odb flow/eco.tcl tools/routed_repair.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(BACKEND)/5_3_eco.odb: $(BACKEND_STAMPS)/eco.sum
