@@ -85,3 +85,8 @@ Project checks
 The core skew still runs between the earliest color macro clock pins
 (258 ps) and the split filter's line-store registers (329 ps). It stays
 open in ``signoff/pending``.
+
+CI on a clean clone of commit 13c81fa with an empty home folder (``.ci/run``)
+passed in 27.7 minutes. Its routed layout gave the flow's timing table above
+exactly, and the same hold-cell and SLVT figures. Its sign-off mutants item
+read 24 of 30 (80%) and control 18 of 20.
