@@ -5,6 +5,7 @@ kind = "block"
 kit = "asap7"
 
 # planned about 85,000 placed cells; the ceiling is twice that estimate
+# (the frozen RTL synthesizes to about 122,000 cells at two lanes, within it)
 cells = 170000
 
 # 3% per rail is shared with the top's M8 and M9 grid: 1% here, 2% for the top
@@ -90,3 +91,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1350
+
+# Outline at RTL freeze: 62% utilization on a 2:1 die, 470.88 x 235.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 111000
