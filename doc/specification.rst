@@ -90,8 +90,9 @@ The cost of a candidate is
 
 plus a penalty: 0 for candidates 0, 1, 2 and 4, 8 for candidate 3 and 32
 for candidate 5. The candidate with the lowest cost wins, and a tie goes to
-the lower index. The winner's vector and its SAD (without the penalty) are
-kept for the vote, and the vector pair is written to the vector field.
+the lower index. The winner's vector is kept for the vote, and the vector
+pair is written to the vector field. The winner's SAD is not kept, because
+no later step reads it.
 
 The update comes from a 16-bit Galois LFSR, loaded with 0xACE1 at the start
 of every pass and stepped once after every block (``s = (s >> 1) ^ (s[0] ?
@@ -124,6 +125,59 @@ where ``|.|`` is the sum of the absolute components and ``[.]`` is 1 when
 true. The block's vector is ``F`` if ``support(F) >= support(G)``, else
 ``G``. Its consistency score ``c`` is the support of the chosen vector
 (0 to 18), and its blend weight is ``w = clamp(2*c - TLOW, 0, 16)``.
+
+Fetch budget
+~~~~~~~~~~~~
+
+The color fetch reads a rectangle of each frame for every block, and its
+size grows with the vector. At the largest vectors a block needs up to 780
+beats against 102 in a still scene, so a field of such vectors, or one
+that alternates from block to block as noise can give, would need far more
+than the R channel carries. The vote therefore holds each stripe to a
+budget of ``P = 128`` beats a block on average.
+
+For a vector ``v`` and instant ``t``, let ``ix(t) = floor(-t*vx / 128)`` and
+``iy(t) = floor(-t*vy / 128)``, the whole offsets of the lanes' samples
+into frame A. With ``lx`` and ``hx`` the lower and the higher of ``ix(T0)``
+and ``ix(T1)``, and ``ly`` and ``hy`` likewise, a block's rectangle has
+``rows(v) = 17 + hy - ly`` rows, and its cost is
+
+``cost(v) = rows(v) * (beats(lx, hx) + beats(lx + 2*vx, hx + 2*vx))``
+
+where ``beats(a, b) = floor((16 + b) / 8) - floor(a / 8) + 1`` counts the
+8-pixel beats of a row in one frame (frame A, then frame B moved by
+``2v``). When a block has the same final vector as the block to its left in
+the same stripe, its rectangles are the left block's moved by 16 columns,
+and the fetch reads only the last two beats of each row, so its cost is
+``shared(v) = 4 * rows(v)``. Both figures are taken before the fetch clamps
+the rectangles to the frame, so a block never reads more than its cost. The
+zero vector costs 102 at any ``T0`` and ``T1``, and 68 when shared.
+
+The vote keeps a credit ``C`` for the stripe in hand, set to 0 before its
+first block. For each block in raster order it adds ``P`` to ``C`` and then
+takes the first of these whose cost is at most ``C``:
+
+#. the block's own vector and weight, as above,
+#. the final vector of the block to its left in the same stripe, with
+   weight 0 (for the first block of a stripe, the zero vector),
+#. the zero vector with weight 0.
+
+It then takes that cost from ``C``. The cost of a choice is ``shared(v)``
+when ``v`` equals the left block's final vector, and ``cost(v)`` otherwise.
+The third choice always fits, because ``C`` is at least ``P`` after the
+addition, so a stripe of ``BW`` blocks never reads more than ``128*BW`` color
+beats, and ``C`` stays between 0 and ``128*BW``.
+
+A block that takes the second or third choice is a fallback block. Its
+weight is 0 because the vote measured consistency for another vector, so the
+lanes show the nearer frame's sample along the fallback vector. In a smooth
+pan the blocks share their rectangles and fall back only at the largest
+vertical vectors. In a field that changes from block to block, the second
+choice lets a fallback block repeat its left neighbour's vector at the
+shared cost. The budget changes only the vote's results. The vector field
+that the pass writes holds the matcher's winners as before, so the next
+pair's temporal candidates never see a fallback. A pass abort or a core
+reset clears ``C`` with the rest of the vote.
 
 Lanes
 -----
@@ -212,8 +266,13 @@ different banks.
 
 For each block the fetch reads, from each frame, the rectangle that both
 instants' samples of the block need (after clamping), in whole 8-pixel
-beats. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 + 2 = 74
-columns, and lies in lines ``16m-22`` to ``16m+38``, so the 64-line window
+beats, except that a block whose vector equals that of the block to its
+left in the same stripe reads only the beats beyond the left block's last
+beat in each row (at least one beat a row, so that no rectangle is empty at
+the right edge of the frame). The columns it skips are already in the
+window, because the left block's rectangle lies within the span that
+admits this one. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 +
+2 = 74 columns, and lies in lines ``16m-22`` to ``16m+38``, so the 64-line window
 never holds two rows of one stripe at one line. A block is in flight from the
 start of its fetch until the lanes have finished it. A block's fetch starts
 only when its rectangles and those of every block in flight lie within 128
@@ -305,6 +364,14 @@ carries 2.5 pixels a cycle when the R channel is busy. Luma takes 60 beats
 for every 32 columns of a block row (2 frames x 30 rows). Non-panel reads
 hold at most 240 beats outstanding, which at the assumed 400 ns read latency
 (590 core cycles, 295 fabric cycles) keeps the R channel 81% busy.
+
+The fetch budget ``P`` follows from these figures. At 1.35 pixels a cycle a
+block (512 output pixels) has 379 core cycles, or 190 fabric cycles, in
+which the non-panel reads can move at most 0.81 x 190 = 154 beats. Luma
+takes 15 of them (60 beats for each of the 60 slots of a 4K block row,
+spread over its 240 blocks), and the vector field less than one, which
+leaves 138 beats for color. ``P = 128`` keeps 7% of that for gaps between
+requests.
 
 The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
 refill is two beats and is issued when four entries are free, counting
