@@ -362,7 +362,9 @@ read or write to an address not listed is answered with data 0 (refused).
      - T1
      - RW
      - 192
-     - Instant of subframe 1, bits 7:0
+     - Instant of subframe 1, bits 7:0. The fetch budget is derived for
+       ``|T1 - T0|`` up to 174 (specification, Fetch budget); a larger
+       difference is accepted but large vectors then fall back on most blocks
    * - 0x24
      - VOTE
      - RW

@@ -148,25 +148,35 @@ where ``beats(a, b) = floor((16 + b) / 8) - floor(a / 8) + 1`` counts the
 8-pixel beats of a row in one frame (frame A, then frame B moved by
 ``2v``). When a block has the same final vector as the block to its left in
 the same stripe, its rectangles are the left block's moved by 16 columns,
-and the fetch reads only the last two beats of each row, so its cost is
-``shared(v) = 4 * rows(v)``. Both figures are taken before the fetch clamps
-the rectangles to the frame, so a block never reads more than its cost. The
-zero vector costs 102 at any ``T0`` and ``T1``, and 68 when shared.
+and the fetch reads at most two new beats in each row of each frame (see
+Windows), so its cost is ``shared(v) = 4 * rows(v)``. Both figures are taken
+before the fetch clamps the rectangles to the frame, so a block never reads
+more than its cost. The zero vector costs 102 at any ``T0`` and ``T1``, and
+68 when shared. The budget is derived for ``|T1 - T0|`` up to 174. Beyond
+that a shared block at ``|vy| = 11`` costs more than ``P`` (156 at ``T0`` = 0
+and ``T1`` = 255), and large fields fall back on most blocks.
 
-The vote keeps a credit ``C`` for the stripe in hand, set to 0 before its
-first block. For each block in raster order it adds ``P`` to ``C`` and then
-takes the first of these whose cost is at most ``C``:
+The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 652``
+before its first block. For each block in raster order it adds ``P`` to
+``C`` and then takes the first of these whose charge is at most ``C``:
 
 #. the block's own vector and weight, as above,
 #. the final vector of the block to its left in the same stripe, with
    weight 0 (for the first block of a stripe, the zero vector),
 #. the zero vector with weight 0.
 
-It then takes that cost from ``C``. The cost of a choice is ``shared(v)``
-when ``v`` equals the left block's final vector, and ``cost(v)`` otherwise.
-The third choice always fits, because ``C`` is at least ``P`` after the
-addition, so a stripe of ``BW`` blocks never reads more than ``128*BW`` color
-beats, and ``C`` stays between 0 and ``128*BW``.
+It then takes that charge from ``C``. The charge of a choice is its cost,
+``shared(v)`` when ``v`` equals the left block's final vector and
+``cost(v)`` otherwise, but never less than ``F = 89``. The floor is there
+because a cheap block is bound by the lanes, not the fetch, so the R channel
+time it leaves unused cannot be spent by a later block (Budgets derives
+``F``). The third choice always fits, because ``C`` is at least ``P`` after
+the addition and no charge exceeds 102 for the zero vector. A stripe of
+``BW`` blocks therefore never reads more than ``652 + 128*BW`` color beats,
+which is 130.7 a block at ``BW`` = 240, and ``C`` stays between 0 and
+``652 + 128*BW``. The advance ``C0`` is the largest cost (780) less ``P``, so
+that the first block of a stripe can take any vector, and a smooth pan does
+not fall back at the left edge of the picture.
 
 A block that takes the second or third choice is a fallback block. Its
 weight is 0 because the vote measured consistency for another vector, so the
@@ -266,17 +276,18 @@ different banks.
 
 For each block the fetch reads, from each frame, the rectangle that both
 instants' samples of the block need (after clamping), in whole 8-pixel
-beats, except that a block whose vector equals that of the block to its
-left in the same stripe reads only the beats beyond the left block's last
-beat in each row (at least one beat a row, so that no rectangle is empty at
-the right edge of the frame). The columns it skips are already in the
-window, because the left block's rectangle lies within the span that
-admits this one. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 +
+beats. A block whose vector equals that of the block to its left in the
+same stripe reads, in each row of each frame, only the beats after the left
+block's last clamped beat, and where there are none (at the right edge of
+the frame) the row's last beat inside the frame. The columns it skips were
+written by the run of blocks with the same vector, and no other color write
+comes between them and this block. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 +
 2 = 74 columns, and lies in lines ``16m-22`` to ``16m+38``, so the 64-line window
 never holds two rows of one stripe at one line. A block is in flight from the
 start of its fetch until the lanes have finished it. A block's fetch starts
-only when its rectangles and those of every block in flight lie within 128
-consecutive columns, so no beat replaces data that the lanes still need. At
+only when its full rectangles (not the shared part) and those of every block
+in flight lie within 16 consecutive beats of each frame (128 columns, counted
+in whole beats), so no beat replaces data that the lanes still need. At
 the turn of a stripe the fetch waits until the lanes have finished the
 stripe.
 
@@ -371,7 +382,14 @@ which the non-panel reads can move at most 0.81 x 190 = 154 beats. Luma
 takes 15 of them (60 beats for each of the 60 slots of a 4K block row,
 spread over its 240 blocks), and the vector field less than one, which
 leaves 138 beats for color. ``P = 128`` keeps 7% of that for gaps between
-requests.
+requests, and the advance ``C0`` adds 2.7 beats a block at full width.
+
+The floor ``F`` is what the fetch can move while the lanes are busy with one
+block anyway. Two lanes take 256 core cycles (128 fabric cycles) for a
+block's 512 pixels, in which the non-panel reads move 0.81 x 128 = 104
+beats, and luma takes 15 of them, which leaves 89. A still block costs 68
+when shared, so without the floor a long still run would bank credit that a
+later run of large vectors spends as fetch time the stripe does not have.
 
 The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
 refill is two beats and is issued when four entries are free, counting
