@@ -46,7 +46,7 @@ $(BACKEND)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sum
 scan_stitch: $(BACKEND)/4_1_scan.odb
 
 # Clock trees
-$(BACKEND_STAMPS)/cts.sum: $(BACKEND)/4_1_scan.odb flow/cts.tcl $(BACKEND_SETTINGS) constraints/func.sdc
+$(BACKEND_STAMPS)/cts.sum: $(BACKEND)/4_1_scan.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SETTINGS) constraints/func.sdc
 $(BACKEND)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/4_2_cts.log flow/cts.tcl > /dev/null
 cts: $(BACKEND)/4_2_cts.odb
@@ -125,10 +125,10 @@ check_cells_bad:
 
 # Shift through every chain of the final netlist
 scan_shift: $(BACKEND)/6_final.odb
-	VERILATE="$(VERILATE)" scripts/scan_shift/run $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift | tee $(BACKEND_REPORTS)/scan_shift.txt
+	VERILATE="$(VERILATE)" scripts/scan_shift/run $(BACKEND)/6_final.v $(BACKEND)/scan_chains_ordered.txt $(BACKEND)/scan_shift | tee $(BACKEND_REPORTS)/scan_shift.txt
 
 scan_shift_bad: $(BACKEND)/6_final.odb
-	@if VERILATE="$(VERILATE)" scripts/scan_shift/run --break-chain 5 $(BACKEND)/6_final.v $(BACKEND)/scan_chains.txt $(BACKEND)/scan_shift_bad > $(BACKEND_REPORTS)/scan_shift_bad.txt; then \
+	@if VERILATE="$(VERILATE)" scripts/scan_shift/run --break-chain 5 $(BACKEND)/6_final.v $(BACKEND)/scan_chains_ordered.txt $(BACKEND)/scan_shift_bad > $(BACKEND_REPORTS)/scan_shift_bad.txt; then \
 	  echo "the shift simulation passed a broken chain"; exit 1; fi
 	@grep -q "chain 5 .*FAIL" $(BACKEND_REPORTS)/scan_shift_bad.txt || { echo "chain 5 not reported broken"; exit 1; }
 	@echo "shift simulation fails on a broken chain 5 as expected"

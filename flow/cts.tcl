@@ -262,33 +262,38 @@ foreach entry $macro_buffers {
 }
 close $tuning
 
-# The fabric tree is delayed at its root until its registers' mean arrival meets the core's, because
-# fabric-to-core registers are timed on the same edge for hold
+# Late trees are delayed at their roots until their registers' mean arrival meets the core's. The fabric
+# needs it because fabric-to-core registers are timed on the same edge for hold, the ring and the panel
+# because the test clock drives every tree in shift, where their crossings into the core are timed too.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign $clock_balance late_clock reference_clock
-set root_net [[$block findBTerm $late_clock] getNet]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set pin_box [lindex [[lindex [[$block findBTerm $late_clock] getBPins] 0] getBoxes] 0]
-set added 0
-while {$added < 12 && [mean_arrival $reference_clock] - [mean_arrival $late_clock] > $clock_balance_tolerance} {
-  set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_$added"]
-  set net [odb::dbNet_create $block "clknet_balance_$added"]
-  $net setSigType CLOCK
-  foreach iterm [$root_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+foreach pair $clock_balance {
+  lassign $pair late_clock reference_clock
+  set root_net [[$block findBTerm $late_clock] getNet]
+  set pin_box [lindex [[lindex [[$block findBTerm $late_clock] getBPins] 0] getBoxes] 0]
+  set added 0
+  while {$added < $clock_balance_buffers && [mean_arrival $reference_clock] - [mean_arrival $late_clock] > $clock_balance_tolerance} {
+    set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_${late_clock}_$added"]
+    set net [odb::dbNet_create $block "clknet_balance_${late_clock}_$added"]
+    $net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
   }
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 3 * $dbu}]
-  $buffer setPlacementStatus PLACED
-  detailed_placement
-  estimate_parasitics -placement
-  incr added
+  puts [format "%s delayed by %d buffers: mean arrival %.1f ps against %.1f ps on %s" $late_clock $added \
+    [mean_arrival $late_clock] [mean_arrival $reference_clock] $reference_clock]
 }
-puts [format "%s delayed by %d buffers: mean arrival %.1f ps against %.1f ps on %s" $late_clock $added \
-  [mean_arrival $late_clock] [mean_arrival $reference_clock] $reference_clock]
+
+source flow/scan_reorder.tcl
 
 # Clock cells of this stage
 report_clock_skew -digits 1 > $reports/4_2_cts_skew.txt

@@ -41,7 +41,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_passes
 set_dont_use [get_lib_cells BUF*]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use $dont_use
 repair_design -slew_margin $slew_margin

@@ -7,6 +7,8 @@ set scan_domain_groups {{clk_core clk_fabric} {clk_panel} {clk_ring}}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_band_height 2.16
+# Shift paths into a flop clocked later than its feeder need delay; at 5 ps of SS skew the step stays under the hold margin at FF
+set scan_order_window 5
 # A chain may not end on the first stage of a synchronizer (sync_bit stage_1, reset_sync stages[0])
 set scan_first_stage_pattern {\.stage_1\$|\.stages\\?\[0\\?\]\$}
 
@@ -18,7 +20,8 @@ set clock_gates_barred {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
 set macro_register_reach 40
 set macro_level_bias 2
-set clock_balance {clk_fabric clk_core}
+set clock_balance {{clk_fabric clk_core} {clk_ring clk_core} {clk_panel clk_core}}
+set clock_balance_buffers 16
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 8
 # Wire estimates before routing follow the extraction rules: on a routed layout they came within -3 to +11 ps
@@ -36,6 +39,8 @@ set setup_margin 20
 set setup_passes 4
 set hold_buffer_percent 20
 set hold_margin 12
+# On global routes the estimate came within 2.5 ps of extraction (run 25), so only ends under the routed repair's margin get cells there
+set route_hold_margin 5
 set route_setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
