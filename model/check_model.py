@@ -80,6 +80,27 @@ def check_vote():
     expect("edge vote", (edge.vector, edge.consistency, edge.weight), ((2, 1), 8, 12))
 
 
+def check_fetch_cost():
+    # zero vector: 17 rows of 3 beats in each frame
+    expect("cost of the zero vector", sm.fetch_cost((0, 0), 64, 192), 102)
+    expect("shared zero vector", sm.shared_cost((0, 0), 64, 192), 68)
+
+    # (14, 11) at 64 and 192: ix -7 and -21, iy -6 and -17, so 28 rows of 5 + 5 beats
+    expect("cost of (14, 11)", sm.fetch_cost((14, 11), 64, 192), 280)
+
+
+def check_budget(wrong):
+    # At 0 and 255, (0, 11) spans 39 rows: cost 234, shared 156. Credits after each block are
+    # 26, 86, 146 (the left block's zero vector), 40, 12 (the left block's (0, 11)) and 38 (zero vector).
+    own = [((0, 0), 16), ((0, 0), 16), ((0, 11), 12), ((0, 11), 10), ((14, -11), 8), ((14, -11), 6)]
+    if wrong:
+        own[3] = ((0, 10), 10)
+    votes = [sm.VoteResult(vector, 0, weight, 0, 0) for vector, weight in own]
+    final = [(v.vector, v.weight, v.choice) for v in sm.budget_stripe(votes, 0, 255)]
+    expect("budget", final, [((0, 0), 16, sm.OWN), ((0, 0), 16, sm.OWN), ((0, 0), 0, sm.LEFT_VECTOR),
+                             ((0, 11), 10, sm.OWN), ((0, 11), 0, sm.LEFT_VECTOR), ((0, 0), 0, sm.ZERO_VECTOR)])
+
+
 def check_phase1_edge():
     # 4 x 4 t1 result with red 10y + x; the last phase-1 row reads line 3 twice
     image = [[(10 * y + x, 0, 0) for x in range(4)] for y in range(4)]
@@ -102,6 +123,8 @@ def main():
     check_bilinear()
     check_blend()
     check_vote()
+    check_fetch_cost()
+    check_budget(wrong)
     check_phase1_edge()
     check_vector_word()
 
@@ -111,6 +134,11 @@ def main():
         check_sad(True)
         if len(failures) == found:
             failures.append("a wrong SAD input went unnoticed")
+        else:
+            del failures[found:]
+        check_budget(True)
+        if len(failures) == found:
+            failures.append("a wrong budget input went unnoticed")
         else:
             del failures[found:]
 

@@ -470,21 +470,16 @@ def write_info(path, case, results):
         ("VEC_OUT", address("vec_out")),
         ("OUT_SET0", per_pass(lambda s, r: f"0x{s.out_set[0]:08X}")),
         ("OUT_SET1", per_pass(lambda s, r: f"0x{s.out_set[1]:08X}")),
+        ("fallbacks", per_pass(lambda s, r: sm.fallback_blocks(r.votes))),
     ]
     entries += [(name, value) for name, value in zip(("H_ACTIVE", "H_TOTAL", "V_ACTIVE", "V_TOTAL"),
                                                      panel_timing(case).values())]
     path.write_text("".join(f"{key} = {value}\n" for key, value in entries))
 
 
-def matcher_word(result, m, bx):
-    forward, backward = result.forward[m][bx], result.backward[m][bx]
-    sads = {r.direction: r.sad for r in result.match_records if r.m == m and r.bx == bx}
-    return (sads[sm.BACKWARD] << 48) | (sads[sm.FORWARD] << 32) | sm.encode_vector_word(forward, backward)
-
-
 def vote_word(vote):
     vx, vy = vote.vector
-    return (vote.consistency << 24) | (vote.weight << 16) | ((vy & 0x1F) << 6) | (vx & 0x3F)
+    return (vote.choice << 24) | (vote.weight << 16) | ((vy & 0x1F) << 6) | (vx & 0x3F)
 
 
 def lane_words(image):
@@ -528,17 +523,16 @@ def generate(case, root):
                     for k, (p, h, subframe) in enumerate(shown)], digits=30)
 
     across, down = case.width // 16, case.height // 16
-    write_sections(folder / "matcher.hex", "per block: backward SAD 63:48, forward SAD 47:32, vector word 31:0",
-                   [(f"pass {k}", [matcher_word(r, m, bx) for m in range(down) for bx in range(across)])
-                    for k, r in enumerate(results)], digits=16)
-    write_sections(folder / "vote.hex", "per block: score 28:24, weight 20:16, vy 10:6, vx 5:0",
+    write_sections(folder / "matcher.hex", "per block: the vector word as written to VEC_OUT",
+                   [(f"pass {k}", r.vector_words) for k, r in enumerate(results)], digits=8)
+    write_sections(folder / "vote.hex", "per block: budget choice 25:24, weight 20:16, vy 10:6, vx 5:0",
                    [(f"pass {k}", [vote_word(v) for row in r.votes for v in row])
                     for k, r in enumerate(results)], digits=8)
     for name, attribute in (("lanes_t0.hex", "lanes_t0"), ("lanes_t1.hex", "lanes_t1")):
         write_sections(folder / name, "4K pixels before the split filter, raster order",
                        [(f"pass {k}", lane_words(getattr(r, attribute))) for k, r in enumerate(results)],
                        digits=8)
-    return folder
+    return folder, results
 
 
 def main():
@@ -553,9 +547,11 @@ def main():
         case = build()
         if args.cases and case.name not in args.cases:
             continue
-        folder = generate(case, root)
+        folder, results = generate(case, root)
         kib = sum(f.stat().st_size for f in folder.iterdir()) // 1024
-        print(f"{case.name}: {case.width} x {case.height}, {len(case.passes)} pass(es), {kib} KiB")
+        fallbacks = " ".join(str(sm.fallback_blocks(r.votes)) for r in results)
+        print(f"{case.name}: {case.width} x {case.height}, {len(case.passes)} pass(es), {kib} KiB, "
+              f"fallback blocks {fallbacks} of {case.blocks} a pass")
 
 
 if __name__ == "__main__":

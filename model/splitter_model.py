@@ -1,7 +1,7 @@
 """Bit-exact reference model of the splitter: passes, buffer sets and display order."""
 
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -21,6 +21,11 @@ UPDATE_DX = (1, -1, 2, -2)
 UPDATE_DY = (0, 1, 0, -1)
 
 BLOCK = 8
+
+# Color beats a block that the vote lets each stripe read on average
+FETCH_BUDGET = 128
+
+OWN, LEFT_VECTOR, ZERO_VECTOR = range(3)
 
 # Register addresses
 REG_ID = 0x00
@@ -217,7 +222,6 @@ class MatchRecord:
     costs: list
     winner: int
     vector: tuple
-    sad: int
 
 
 def candidate_vectors(winners, previous, m, bx, blocks_across, temporal, update):
@@ -246,7 +250,7 @@ def match_block(reference, search, winners, previous, m, bx, direction, state, s
         if costs[index] < costs[winner]:
             winner = index
 
-    return MatchRecord(m, bx, direction, state, clamped, costs, winner, clamped[winner], sads[winner])
+    return MatchRecord(m, bx, direction, state, clamped, costs, winner, clamped[winner])
 
 
 def run_matcher(luma_a, luma_b, field_in, settings):
@@ -299,11 +303,13 @@ def support(vector, forward, backward, around, tsim):
 
 @dataclass
 class VoteResult:
+    """The vote of one block. Vector and weight are final; choice says which of the budget's three it took."""
     vector: tuple
     consistency: int
     weight: int
     support_forward: int
     support_backward: int
+    choice: int = OWN
 
 
 def vote_block(forward, backward, m, bx, settings):
@@ -322,9 +328,58 @@ def vote_block(forward, backward, m, bx, settings):
     return VoteResult(vector, consistency, weight, support_f, support_g)
 
 
+def row_beats(low, high):
+    """8-pixel beats of one frame row from low to 16 + high, relative to the block origin."""
+    return (16 + high) // 8 - low // 8 + 1
+
+
+def fetch_rows(vector, t0, t1):
+    whole_y = [(-t * vector[1]) >> 7 for t in (t0, t1)]
+    return 17 + max(whole_y) - min(whole_y)
+
+
+def fetch_cost(vector, t0, t1):
+    """Beats of both frames' rectangles before the clamp to the frame."""
+    vx = vector[0]
+    whole_x = [(-t * vx) >> 7 for t in (t0, t1)]
+    low, high = min(whole_x), max(whole_x)
+    beats = row_beats(low, high) + row_beats(low + 2 * vx, high + 2 * vx)
+    return fetch_rows(vector, t0, t1) * beats
+
+
+def shared_cost(vector, t0, t1):
+    """Beats of a block that repeats its left neighbour's vector: the last two of each row."""
+    return 4 * fetch_rows(vector, t0, t1)
+
+
+def budget_stripe(votes, t0, t1):
+    """Final vectors and weights of one stripe under the fetch budget."""
+    credit = 0
+    left = None
+    final = []
+    for vote in votes:
+        credit += FETCH_BUDGET
+        options = ((OWN, vote.vector, vote.weight),
+                   (LEFT_VECTOR, left if left is not None else (0, 0), 0),
+                   (ZERO_VECTOR, (0, 0), 0))
+        for choice, vector, weight in options:
+            cost = shared_cost(vector, t0, t1) if vector == left else fetch_cost(vector, t0, t1)
+            if cost <= credit:
+                break
+        credit -= cost
+        left = vector
+        final.append(replace(vote, vector=vector, weight=weight, choice=choice))
+    return final
+
+
 def run_vote(forward, backward, settings):
-    return [[vote_block(forward, backward, m, bx, settings) for bx in range(settings.blocks_across)]
+    return [budget_stripe([vote_block(forward, backward, m, bx, settings) for bx in range(settings.blocks_across)],
+                          settings.t0, settings.t1)
             for m in range(settings.blocks_down)]
+
+
+def fallback_blocks(votes):
+    return sum(vote.choice != OWN for row in votes for vote in row)
 
 
 # Lanes
@@ -562,12 +617,12 @@ def check_case(case_dir):
 def print_match_trace(case_dir):
     """Every candidate of every block, for finding where a matcher first differs."""
     _, results = run_case(case_dir)
-    print("pass m bx dir lfsr | vx vy cost of candidates 0 to 5 | winner vx vy sad")
+    print("pass m bx dir lfsr | vx vy cost of candidates 0 to 5 | winner vx vy")
     for index, result in enumerate(results):
         for r in result.match_records:
             candidates = "  ".join(f"{v[0]:3d} {v[1]:3d} {c:5d}" for v, c in zip(r.candidates, r.costs))
             print(f"{index} {r.m:3d} {r.bx:3d} {r.direction} {r.lfsr:04X} | {candidates} | "
-                  f"{r.winner} {r.vector[0]:3d} {r.vector[1]:3d} {r.sad:5d}")
+                  f"{r.winner} {r.vector[0]:3d} {r.vector[1]:3d}")
 
 
 def main(arguments):

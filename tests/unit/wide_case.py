@@ -45,7 +45,7 @@ def main():
     # output folder, by default build/unit/cases
     out = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "unit" / "cases"
     out.mkdir(parents=True, exist_ok=True)
-    folder = gc.generate(case_wide(), out)
+    folder, _ = gc.generate(case_wide(), out)
     print(f"wrote {folder}")
 
 
