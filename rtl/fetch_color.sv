@@ -1,10 +1,13 @@
 // Color fetch planner: fills both color windows block by block, in raster order.
 // For each block we take the bounding rectangle of the samples that both instants
 // need in each frame, widened to whole beats, and read it row by row with
-// requests that stop at 4 KB boundaries. A block starts only when the rectangles
-// of every block in flight, its own included, lie within 128 columns of each
-// window, and the first block of a stripe waits for the lanes to finish the
-// previous stripe. Returning beats are placed by walking the same rectangles.
+// requests that stop at 4 KB boundaries. A block with the same vector as the
+// block to its left reads only the beats of each row beyond the left block's
+// last one, since the window already holds the rest. A block starts only when
+// the full rectangles of every block in flight, its own included, lie within
+// 128 columns of each window, and the first block of a stripe waits for the
+// lanes to finish the previous stripe. Returning beats are placed by walking
+// the rectangles as read.
 module fetch_color (
   input  logic              clk,
   input  logic              rst_n,
@@ -73,6 +76,7 @@ module fetch_color (
     PLAN_ORDER,
     PLAN_EDGE,
     PLAN_RANGE,
+    PLAN_SHARE,
     PLAN_WAIT
   } plan_state_t;
 
@@ -96,6 +100,8 @@ module fetch_color (
   logic signed [12:0] row_base [2][2];
   logic [7:0]         instant [2];
   logic               admit;
+  logic [10:0]        left_vector;
+  logic               block_shared;
 
   assign instant[0] = t0;
   assign instant[1] = t1;
@@ -131,6 +137,9 @@ module fetch_color (
           plan_state <= PLAN_RANGE;
         end
         PLAN_RANGE: begin
+          plan_state <= PLAN_SHARE;
+        end
+        PLAN_SHARE: begin
           plan_state <= PLAN_WAIT;
         end
         default: begin
@@ -143,10 +152,14 @@ module fetch_color (
   end
 
   // Frame A spans x + ix to x + 16 + ix over both instants, frame B the same
-  // moved by 2v; both are clamped like the samples.
+  // moved by 2v; both are clamped like the samples. Plans come in raster
+  // order, so the plan before is the left block unless this one starts a
+  // stripe.
   always_ff @(posedge clk) begin
     if (plan_valid && plan_ready) begin
       block_stripe <= plan_by;
+      block_shared <= (plan_bx != 8'd0) && ({plan_vy, plan_vx} == left_vector);
+      left_vector <= {plan_vy, plan_vx};
       block_vx_negated <= -7'($signed(plan_vx));
       block_vy_negated <= -6'($signed(plan_vy));
       for (int e = 0; e < 2; e++) begin
@@ -244,11 +257,33 @@ module fetch_color (
     end
   end
 
+  // First beat read in each row: past the left block's last beat when the
+  // rectangles are shared, but never past the block's own last beat. The
+  // admission check keeps the full rectangle.
+  logic [9:0] left_beat_next [2];
+  logic [8:0] new_read_low [2];
+
+  always_ff @(posedge clk) begin
+    if (plan_state == PLAN_SHARE) begin
+      for (int f = 0; f < 2; f++) begin
+        if (!block_shared || {1'b0, new_beat_low[f]} > left_beat_next[f]) begin
+          new_read_low[f] <= new_beat_low[f];
+        end else if (left_beat_next[f] > {1'b0, new_beat_high[f]}) begin
+          new_read_low[f] <= new_beat_high[f];
+        end else begin
+          new_read_low[f] <= left_beat_next[f][8:0];
+        end
+        left_beat_next[f] <= {1'b0, new_beat_high[f]} + 10'd1;
+      end
+    end
+  end
+
   // Blocks in flight
 
   logic [DEPTH-1:0] entry_valid;
   logic [8:0]       entry_beat_low [DEPTH][2];
   logic [8:0]       entry_beat_high [DEPTH][2];
+  logic [8:0]       entry_read_low [DEPTH][2];
   logic [11:0]      entry_row_low [DEPTH][2];
   logic [11:0]      entry_row_high [DEPTH][2];
   logic [2:0]       tail;
@@ -362,6 +397,7 @@ module fetch_color (
     if (admit) begin
       entry_beat_low[tail] <= new_beat_low;
       entry_beat_high[tail] <= new_beat_high;
+      entry_read_low[tail] <= new_read_low;
       entry_row_low[tail] <= new_row_low;
       entry_row_high[tail] <= new_row_high;
       flight_stripe <= block_stripe;
@@ -498,8 +534,8 @@ module fetch_color (
       REQUEST_LOAD: begin
         request_row <= entry_row_low[request_pointer][request_frame];
         request_row_high <= entry_row_high[request_pointer][request_frame];
-        request_beat <= entry_beat_low[request_pointer][request_frame];
-        request_beat_low <= entry_beat_low[request_pointer][request_frame];
+        request_beat <= entry_read_low[request_pointer][request_frame];
+        request_beat_low <= entry_read_low[request_pointer][request_frame];
         request_beat_high <= entry_beat_high[request_pointer][request_frame];
         request_frame_base <= request_frame ? frame_b_base : frame_a_base;
       end
@@ -580,7 +616,7 @@ module fetch_color (
 
   // The copies follow the pointer a cycle late, in time for the next beat.
   always_ff @(posedge clk) begin
-    return_beat_low <= entry_beat_low[return_pointer];
+    return_beat_low <= entry_read_low[return_pointer];
     return_beat_high <= entry_beat_high[return_pointer];
     return_row_low <= entry_row_low[return_pointer];
     return_row_high <= entry_row_high[return_pointer];

@@ -27,15 +27,11 @@ module lane_control #(
   input  logic [5:0]       vote_vx,
   input  logic [4:0]       vote_vy,
   input  logic [4:0]       vote_weight,
-  input  logic [4:0]       vote_score,
   output logic [1:0]       vote_row_ce,
   output logic [1:0]       vote_row_we,
   output logic [1:0][7:0]  vote_row_addr,
-  output logic [1:0][33:0] vote_row_wdata,
-  // Only the vector, the weight and the score are kept in a row word.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0][33:0] vote_row_rdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0][15:0] vote_row_wdata,
+  input  logic [1:0][15:0] vote_row_rdata,
   output logic             plan_valid,
   input  logic             plan_ready,
   output logic [7:0]       plan_bx,
@@ -113,7 +109,6 @@ module lane_control #(
   logic [5:0]  hold_vx;
   logic [4:0]  hold_vy;
   logic [4:0]  hold_weight;
-  logic [4:0]  hold_score;
   logic [7:0]  intake_bx;
   logic [7:0]  intake_stripe;
   logic [7:0]  stripes_finished;
@@ -166,7 +161,6 @@ module lane_control #(
       hold_vx <= vote_vx;
       hold_vy <= vote_vy;
       hold_weight <= vote_weight;
-      hold_score <= vote_score;
     end
     if (hold_move) begin
       plan_bx <= hold_bx;
@@ -186,7 +180,7 @@ module lane_control #(
       vote_row_ce[r] = (row_read && row_read_select == 1'(r)) || (hold_move && hold_by[0] == 1'(r));
       vote_row_we[r] = hold_move && hold_by[0] == 1'(r);
       vote_row_addr[r] = (row_read && row_read_select == 1'(r)) ? read_bx : hold_bx;
-      vote_row_wdata[r] = {13'd0, hold_score, hold_weight, hold_vy, hold_vx};
+      vote_row_wdata[r] = {hold_weight, hold_vy, hold_vx};
     end
   end
 
@@ -281,7 +275,7 @@ module lane_control #(
   logic signed [5:0]  vx_q;
   logic signed [4:0]  vy_q;
 
-  assign read_data = vote_row_rdata[read_row_q[2]][15:0];
+  assign read_data = vote_row_rdata[read_row_q[2]];
   assign word_vx = read_word[5:0];
   assign word_vy = read_word[10:6];
   assign word_weight = read_word[15:11];

@@ -30,8 +30,8 @@ module matcher (
   output logic [5:0]     match_row_ce,
   output logic [5:0]     match_row_we,
   output logic [47:0]    match_row_addr,
-  output logic [203:0]   match_row_wdata,
-  input  logic [203:0]   row_rdata,
+  output logic [65:0]    match_row_wdata,
+  input  logic [65:0]    row_rdata,
   output logic [7:0]     matcher_rows_done,
   input  logic [7:0]     vote_rows_done,
 
@@ -154,7 +154,6 @@ module matcher (
   logic [21:0]        temporal_held;
   logic               temporal_full;
   logic [10:0]        winner_vector [2];
-  logic [13:0]        winner_sad [2];
   logic signed [6:0]  update_x [2];
   logic signed [5:0]  update_y [2];
   logic               first_column;
@@ -638,10 +637,7 @@ module matcher (
   // compare
   // A tie keeps the lower index, because candidates arrive in index order.
   logic [14:0] best_cost [2];
-  logic [2:0]  best_index [2];
   logic [10:0] best_vector [2];
-  logic [14:0] winner_cost [2];
-  logic [2:0]  winner_index [2];
   logic        take;
   logic        block_result;
 
@@ -652,26 +648,12 @@ module matcher (
       if (cost_valid && int'(cost_direction) == d) begin
         if (take) begin
           best_cost[d] <= cost;
-          best_index[d] <= cost_index;
           best_vector[d] <= cost_vector;
         end
         if (cost_index == 3'd5) begin
           winner_vector[d] <= take ? cost_vector : best_vector[d];
-          winner_cost[d] <= take ? cost : best_cost[d];
-          winner_index[d] <= take ? cost_index : best_index[d];
         end
       end
-    end
-  end
-
-  // winner SAD without its penalty
-  always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      case (winner_index[d])
-        3'd3: winner_sad[d] = 14'(winner_cost[d] - 15'd8);
-        3'd5: winner_sad[d] = 14'(winner_cost[d] - 15'd32);
-        default: winner_sad[d] = 14'(winner_cost[d]);
-      endcase
     end
   end
 
@@ -734,13 +716,13 @@ module matcher (
         match_row_ce[r] <= 1'b1;
         match_row_we[r] <= 1'b1;
         match_row_addr[8 * r +: 8] <= result_x;
-        match_row_wdata[34 * r +: 34] <= {9'd0, winner_sad[0], winner_vector[0]};
+        match_row_wdata[11 * r +: 11] <= winner_vector[0];
       end
       if (block_result && r == int'(result_backward)) begin
         match_row_ce[r] <= 1'b1;
         match_row_we[r] <= 1'b1;
         match_row_addr[8 * r +: 8] <= result_x;
-        match_row_wdata[34 * r +: 34] <= {9'd0, winner_sad[1], winner_vector[1]};
+        match_row_wdata[11 * r +: 11] <= winner_vector[1];
       end
     end
     if (!rst_n) begin
@@ -925,9 +907,9 @@ module matcher (
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       case (above_row[3])
-        2'd1: above_returned[d] = row_rdata[34 * (3 * d + 1) +: 11];
-        2'd2: above_returned[d] = row_rdata[34 * (3 * d + 2) +: 11];
-        default: above_returned[d] = row_rdata[34 * (3 * d) +: 11];
+        2'd1: above_returned[d] = row_rdata[11 * (3 * d + 1) +: 11];
+        2'd2: above_returned[d] = row_rdata[11 * (3 * d + 2) +: 11];
+        default: above_returned[d] = row_rdata[11 * (3 * d) +: 11];
       endcase
     end
   end

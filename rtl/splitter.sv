@@ -399,16 +399,16 @@ module splitter #(
   logic [5:0]       match_row_ce;
   logic [5:0]       match_row_we;
   logic [47:0]      match_row_addr;
-  logic [203:0]     match_row_wdata;
+  logic [65:0]      match_row_wdata;
   logic [5:0]       motion_row_ce;
   logic [5:0]       motion_row_we;
   logic [47:0]      motion_row_addr;
-  logic [203:0]     motion_row_wdata;
+  logic [65:0]      motion_row_wdata;
   logic [1:0]       vote_row_ce;
   logic [1:0]       vote_row_we;
   logic [1:0][7:0]  vote_row_addr;
-  logic [1:0][33:0] vote_row_wdata;
-  logic [271:0]     row_rdata;
+  logic [1:0][15:0] vote_row_wdata;
+  logic [97:0]      row_rdata;
   logic [7:0]       matcher_rows_done;
   logic [7:0]       vote_rows_done;
 
@@ -451,7 +451,7 @@ module splitter #(
     .match_row_we      (match_row_we),
     .match_row_addr    (match_row_addr),
     .match_row_wdata   (match_row_wdata),
-    .row_rdata         (row_rdata[203:0]),
+    .row_rdata         (row_rdata[65:0]),
     .matcher_rows_done (matcher_rows_done),
     .vote_rows_done    (vote_rows_done),
     .temporal_valid    (temporal_valid),
@@ -473,7 +473,6 @@ module splitter #(
   logic [5:0] vote_vx;
   logic [4:0] vote_vy;
   logic [4:0] vote_weight;
-  logic [4:0] vote_score;
 
   vote u_vote (
     .clk               (clk_core),
@@ -483,6 +482,8 @@ module splitter #(
     .pass_abort        (pass_abort),
     .width_blocks      (width_blocks),
     .height_blocks     (height_blocks),
+    .t0                (t0),
+    .t1                (t1),
     .tsim              (tsim),
     .tlow              (tlow),
     .matcher_rows_done (matcher_rows_done),
@@ -495,15 +496,14 @@ module splitter #(
     .row_we            (motion_row_we),
     .row_addr          (motion_row_addr),
     .row_wdata         (motion_row_wdata),
-    .row_rdata         (row_rdata[203:0]),
+    .row_rdata         (row_rdata[65:0]),
     .vote_valid        (vote_valid),
     .vote_ready        (vote_ready),
     .vote_bx           (vote_bx),
     .vote_by           (vote_by),
     .vote_vx           (vote_vx),
     .vote_vy           (vote_vy),
-    .vote_weight       (vote_weight),
-    .vote_score        (vote_score)
+    .vote_weight       (vote_weight)
   );
 
   // Lane control and the color windows
@@ -540,12 +540,11 @@ module splitter #(
     .vote_vx              (vote_vx),
     .vote_vy              (vote_vy),
     .vote_weight          (vote_weight),
-    .vote_score           (vote_score),
     .vote_row_ce          (vote_row_ce),
     .vote_row_we          (vote_row_we),
     .vote_row_addr        (vote_row_addr),
     .vote_row_wdata       (vote_row_wdata),
-    .vote_row_rdata       (row_rdata[271:204]),
+    .vote_row_rdata       (row_rdata[97:66]),
     .plan_valid           (plan_valid),
     .plan_ready           (plan_ready),
     .plan_bx              (plan_bx),

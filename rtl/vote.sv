@@ -1,10 +1,12 @@
 // Forward-backward consistency vote over the 3 x 3 neighbourhood of every block.
-// Row m is read one column a cycle from the six matcher rows (m-1, m and m+1
+// Row m is read one column at a time from the six matcher rows (m-1, m and m+1
 // in both directions) once the matcher has finished row m+1, and a window of
 // three columns feeds a four-stage pipeline that counts the support of F and
-// G and sets the block's vector, score and weight. The matcher's own accesses
-// to the vector rows pass through here and always win, and a vote read that
-// meets one of them waits a cycle.
+// G and sets the block's vector and weight. The fetch budget then works out
+// the color beats of that vector and keeps it, or falls back to the left
+// block's vector or the zero vector, so that a stripe reads at most 128
+// beats a block. The matcher's own accesses to the vector rows pass through
+// here and always win, and a vote read that meets one of them waits a cycle.
 module vote (
   input  logic          clk,
   input  logic          rst_n,
@@ -13,6 +15,8 @@ module vote (
   input  logic          pass_abort,
   input  logic [7:0]    width_blocks,
   input  logic [7:0]    height_blocks,
+  input  logic [7:0]    t0,
+  input  logic [7:0]    t1,
   input  logic [3:0]    tsim,
   input  logic [5:0]    tlow,
 
@@ -22,13 +26,13 @@ module vote (
   input  logic [5:0]    match_row_ce,
   input  logic [5:0]    match_row_we,
   input  logic [47:0]   match_row_addr,
-  input  logic [203:0]  match_row_wdata,
+  input  logic [65:0]   match_row_wdata,
 
   output logic [5:0]    row_ce,
   output logic [5:0]    row_we,
   output logic [47:0]   row_addr,
-  output logic [203:0]  row_wdata,
-  input  logic [203:0]  row_rdata,
+  output logic [65:0]   row_wdata,
+  input  logic [65:0]   row_rdata,
 
   output logic          vote_valid,
   input  logic          vote_ready,
@@ -36,13 +40,16 @@ module vote (
   output logic [7:0]    vote_by,
   output logic [5:0]    vote_vx,
   output logic [4:0]    vote_vy,
-  output logic [4:0]    vote_weight,
-  output logic [4:0]    vote_score
+  output logic [4:0]    vote_weight
 );
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] WAIT = 2'd1;
   localparam logic [1:0] RUN = 2'd2;
+
+  // A block's budget takes eleven cycles from its support counts to the
+  // result queue, and the next block must not reach it before then.
+  localparam logic [3:0] READ_GAP = 4'd11;
 
   // clock gate
   logic       unit_clk;
@@ -119,8 +126,10 @@ module vote (
     end
   end
 
+  logic [3:0] read_wait;
+
   assign collision = |(request_rows & match_row_ce);
-  assign request_done = request_valid & ~collision;
+  assign request_done = request_valid & ~collision & (read_wait == 4'd0);
   assign request_load = (~request_valid | request_done) & (phase == RUN) & ((step == 9'd0) | (credit != 4'd0));
 
   // vector-row ports
@@ -186,32 +195,22 @@ module vote (
   assign column_slot[1] = tag_slot[3];
   assign column_slot[2] = (tag_slot[3] == 2'd2) ? 2'd0 : tag_slot[3] + 2'd1;
 
-  // the vote uses the vectors alone, not the SADs beside them
-  logic unused_sad_bits;
-
-  always_comb begin
-    unused_sad_bits = 1'b0;
-    for (int r = 0; r < 6; r++) begin
-      unused_sad_bits = unused_sad_bits ^ (^row_rdata[34 * r + 11 +: 23]);
-    end
-  end
-
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       logic [10:0] forward_word;
       logic [10:0] backward_word;
       case (column_slot[r])
         2'd1: begin
-          forward_word = row_rdata[34 +: 11];
-          backward_word = row_rdata[34 * 4 +: 11];
+          forward_word = row_rdata[11 +: 11];
+          backward_word = row_rdata[11 * 4 +: 11];
         end
         2'd2: begin
-          forward_word = row_rdata[34 * 2 +: 11];
-          backward_word = row_rdata[34 * 5 +: 11];
+          forward_word = row_rdata[11 * 2 +: 11];
+          backward_word = row_rdata[11 * 5 +: 11];
         end
         default: begin
           forward_word = row_rdata[0 +: 11];
-          backward_word = row_rdata[34 * 3 +: 11];
+          backward_word = row_rdata[11 * 3 +: 11];
         end
       endcase
       column_x[r][0] = forward_word[5:0];
@@ -347,10 +346,13 @@ module vote (
   end
 
   // choice and weight
+  // The negated vectors for the budget are formed beside the compare.
   logic              choose_forward;
   logic [4:0]        score;
   logic signed [6:0] weight_raw;
   logic [4:0]        weight;
+  logic signed [6:0] negated_x [2];
+  logic signed [5:0] negated_y [2];
 
   assign choose_forward = (support[0] >= support[1]);
   assign score = choose_forward ? support[0] : support[1];
@@ -364,16 +366,203 @@ module vote (
     end else begin
       weight = 5'(weight_raw);
     end
+    for (int c = 0; c < 2; c++) begin
+      negated_x[c] = -7'($signed(support_x[c]));
+      negated_y[c] = -6'($signed(support_y[c]));
+    end
+  end
+
+  // Fetch budget
+  // The block's own vector is held here while its cost settles through the
+  // steps below, one adder, compare or small product a step, so that no step
+  // carries a copy of the block. Reads are spaced so that the next block
+  // arrives only after the decision.
+  logic signed [5:0] own_x;
+  logic signed [4:0] own_y;
+  logic signed [6:0] own_x_negated;
+  logic signed [5:0] own_y_negated;
+  logic [4:0]        own_weight;
+  logic [7:0]        own_bx;
+  logic [7:0]        own_by;
+  logic [7:0]        instant [2];
+  logic [3:0]        result_valid;
+  logic [9:0]        budget_valid;
+
+  assign instant[0] = t0;
+  assign instant[1] = t1;
+
+  always_ff @(posedge unit_clk) begin
+    if (result_valid[3]) begin
+      own_x <= choose_forward ? support_x[0] : support_x[1];
+      own_y <= choose_forward ? support_y[0] : support_y[1];
+      own_x_negated <= choose_forward ? negated_x[0] : negated_x[1];
+      own_y_negated <= choose_forward ? negated_y[0] : negated_y[1];
+      own_weight <= weight;
+      own_bx <= support_bx;
+      own_by <= support_by;
+    end
+  end
+
+  // products -t*v from the nibbles of t, then their sums
+  logic signed [10:0] product_x_high [2];
+  logic signed [10:0] product_x_low [2];
+  logic signed [10:0] product_y_high [2];
+  logic signed [10:0] product_y_low [2];
+  logic signed [14:0] offset_x [2];
+  logic signed [14:0] offset_y [2];
+  logic signed [7:0]  whole_x [2];
+  logic signed [7:0]  whole_y [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      offset_x[i] = {product_x_high[i], 4'd0} + 15'(product_x_low[i]);
+      offset_y[i] = {product_y_high[i], 4'd0} + 15'(product_y_low[i]);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      product_x_high[i] <= $signed({1'b0, instant[i][7:4]}) * own_x_negated;
+      product_x_low[i] <= $signed({1'b0, instant[i][3:0]}) * own_x_negated;
+      product_y_high[i] <= $signed({1'b0, instant[i][7:4]}) * own_y_negated;
+      product_y_low[i] <= $signed({1'b0, instant[i][3:0]}) * own_y_negated;
+      whole_x[i] <= offset_x[i][14:7];
+      whole_y[i] <= offset_y[i][14:7];
+    end
+  end
+
+  // Rectangle in the block's own frame A coordinates, and frame B moved by 2v
+  logic signed [7:0] low_x;
+  logic signed [7:0] high_x;
+  logic signed [7:0] low_y;
+  logic signed [7:0] high_y;
+  logic signed [8:0] moved_low_x;
+  logic signed [8:0] moved_high_x;
+  logic signed [7:0] low_x_q;
+  logic signed [7:0] high_x_q;
+  logic [5:0]        span_y;
+
+  always_ff @(posedge unit_clk) begin
+    low_x <= (whole_x[0] < whole_x[1]) ? whole_x[0] : whole_x[1];
+    high_x <= (whole_x[0] < whole_x[1]) ? whole_x[1] : whole_x[0];
+    low_y <= (whole_y[0] < whole_y[1]) ? whole_y[0] : whole_y[1];
+    high_y <= (whole_y[0] < whole_y[1]) ? whole_y[1] : whole_y[0];
+    moved_low_x <= 9'(low_x) + {{2{own_x[5]}}, own_x, 1'b0};
+    moved_high_x <= 9'(high_x) + {{2{own_x[5]}}, own_x, 1'b0};
+    low_x_q <= low_x;
+    high_x_q <= high_x;
+    span_y <= 6'(high_y - low_y);
+  end
+
+  // A row of one frame spans floor(high / 8) - floor(low / 8) + 3 beats.
+  // Both frames together take 6 to 20, so five bits hold the sum.
+  logic [4:0] beats_sum;
+  logic [4:0] beats;
+  logic [5:0] rows;
+
+  assign beats_sum = 5'd6 + 5'(high_x_q >>> 3) - 5'(low_x_q >>> 3) + 5'(moved_high_x >>> 3) - 5'(moved_low_x >>> 3);
+
+  always_ff @(posedge unit_clk) begin
+    beats <= beats_sum;
+    rows <= 6'd17 + span_y;
+  end
+
+  // cost = rows * beats, from two partial products
+  logic [8:0] part_low;
+  logic [6:0] part_high;
+  logic [5:0] rows_q;
+  logic [9:0] own_cost;
+
+  always_ff @(posedge unit_clk) begin
+    part_low <= rows * beats[2:0];
+    part_high <= rows * beats[4:3];
+    rows_q <= rows;
+    own_cost <= 10'(part_low) + {part_high, 3'b000};
+  end
+
+  // The left block's final vector and its rows, and the stripe's credit
+  logic [10:0] left_vector;
+  logic [5:0]  left_rows;
+  logic        left_zero;
+  logic [14:0] fetch_credit;
+  logic        first_block;
+  logic        same_as_left;
+
+  assign first_block = (own_bx == 8'd0);
+  assign same_as_left = !first_block && ({own_y, own_x} == left_vector);
+
+  // costs of the three choices against the credit with this block's share
+  logic [9:0]         choice_cost [3];
+  logic [14:0]        credit_in;
+  logic               own_zero;
+  logic signed [15:0] remainder [3];
+
+  always_ff @(posedge unit_clk) begin
+    choice_cost[0] <= same_as_left ? {2'b00, rows_q, 2'b00} : own_cost;
+    choice_cost[1] <= first_block ? 10'd102 : {2'b00, left_rows, 2'b00};
+    choice_cost[2] <= (!first_block && left_zero) ? 10'd68 : 10'd102;
+    credit_in <= (first_block ? 15'd0 : fetch_credit) + 15'd128;
+    own_zero <= ({own_y, own_x} == 11'd0);
+    for (int k = 0; k < 3; k++) begin
+      remainder[k] <= $signed({1'b0, credit_in}) - $signed({6'd0, choice_cost[k]});
+    end
+  end
+
+  // decision: the first choice that the credit covers
+  logic [1:0]  choice;
+  logic [10:0] final_vector;
+  logic [4:0]  final_weight;
+  logic        budget_done;
+
+  assign budget_done = budget_valid[9];
+
+  always_comb begin
+    if (!remainder[0][15]) begin
+      choice = 2'd0;
+      final_vector = {own_y, own_x};
+      final_weight = own_weight;
+    end else if (!remainder[1][15]) begin
+      choice = 2'd1;
+      final_vector = first_block ? 11'd0 : left_vector;
+      final_weight = 5'd0;
+    end else begin
+      choice = 2'd2;
+      final_vector = 11'd0;
+      final_weight = 5'd0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (budget_done) begin
+      fetch_credit <= 15'(remainder[choice]);
+      left_vector <= final_vector;
+      case (choice)
+        2'd0: begin
+          left_rows <= rows_q;
+          left_zero <= own_zero;
+        end
+        2'd1: begin
+          left_rows <= first_block ? 6'd17 : left_rows;
+          left_zero <= first_block | left_zero;
+        end
+        default: begin
+          left_rows <= 6'd17;
+          left_zero <= 1'b1;
+        end
+      endcase
+    end
+    if (!rst_n || pass_abort) begin
+      fetch_credit <= 15'd0;
+    end
   end
 
   // result queue
-  logic [36:0] result_queue [8];
+  logic [31:0] result_queue [8];
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;
   logic        queue_pop;
-  logic [36:0] queue_entry;
-  logic [3:0]  result_valid;
+  logic [31:0] queue_entry;
 
   assign queue_pop = vote_valid & vote_ready;
   assign queue_entry = result_queue[queue_head];
@@ -383,14 +572,10 @@ module vote (
   assign vote_vx = queue_entry[21:16];
   assign vote_vy = queue_entry[26:22];
   assign vote_weight = queue_entry[31:27];
-  assign vote_score = queue_entry[36:32];
 
   always_ff @(posedge unit_clk) begin
-    if (result_valid[3]) begin
-      result_queue[queue_tail] <= {score, weight,
-                                   choose_forward ? support_y[0] : support_y[1],
-                                   choose_forward ? support_x[0] : support_x[1],
-                                   support_by, support_bx};
+    if (budget_done) begin
+      result_queue[queue_tail] <= {final_weight, final_vector, own_by, own_bx};
     end
   end
 
@@ -398,17 +583,21 @@ module vote (
   always_ff @(posedge unit_clk) begin
     tag_valid <= {tag_valid[2:1], request_done};
     result_valid <= {result_valid[2:0], tag_valid[3] & tag_block[3]};
+    budget_valid <= {budget_valid[8:0], result_valid[3]};
     if (request_done) begin
       request_valid <= 1'b0;
+      read_wait <= READ_GAP - 4'd1;
+    end else if (read_wait != 4'd0) begin
+      read_wait <= read_wait - 4'd1;
     end
 
-    if (result_valid[3]) begin
+    if (budget_done) begin
       queue_tail <= queue_tail + 3'd1;
     end
     if (queue_pop) begin
       queue_head <= queue_head + 3'd1;
     end
-    queue_count <= queue_count + {3'd0, result_valid[3]} - {3'd0, queue_pop};
+    queue_count <= queue_count + {3'd0, budget_done} - {3'd0, queue_pop};
     credit <= credit + {3'd0, queue_pop} - {3'd0, request_load & (step != 9'd0)};
 
     if (phase == WAIT && row_go) begin
@@ -444,6 +633,8 @@ module vote (
       request_valid <= 1'b0;
       tag_valid <= 3'd0;
       result_valid <= 4'd0;
+      budget_valid <= 10'd0;
+      read_wait <= 4'd0;
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
       queue_count <= 4'd0;

@@ -32,14 +32,13 @@ module lanes_tb;
   logic [5:0] vote_vx;
   logic [4:0] vote_vy;
   logic [4:0] vote_weight;
-  logic [4:0] vote_score;
 
   // unit wiring
   logic [1:0]        vote_row_ce;
   logic [1:0]        vote_row_we;
   logic [1:0][7:0]   vote_row_addr;
-  logic [1:0][33:0]  vote_row_wdata;
-  logic [1:0][33:0]  vote_row_rdata;
+  logic [1:0][15:0]  vote_row_wdata;
+  logic [1:0][15:0]  vote_row_rdata;
   logic              plan_valid;
   logic              plan_ready;
   logic [7:0]        plan_bx;
@@ -131,7 +130,6 @@ module lanes_tb;
     .vote_vx              (vote_vx),
     .vote_vy              (vote_vy),
     .vote_weight          (vote_weight),
-    .vote_score           (vote_score),
     .vote_row_ce          (vote_row_ce),
     .vote_row_we          (vote_row_we),
     .vote_row_addr        (vote_row_addr),
@@ -161,7 +159,9 @@ module lanes_tb;
     .lanes_done           (lanes_done)
   );
 
-  sram_256x34 u_row_6 (
+  sram_256x34 #(
+    .WIDTH (16)
+  ) u_row_6 (
     .clk   (clk),
     .ce    (vote_row_ce[0]),
     .we    (vote_row_we[0]),
@@ -170,7 +170,9 @@ module lanes_tb;
     .rdata (vote_row_rdata[0])
   );
 
-  sram_256x34 u_row_7 (
+  sram_256x34 #(
+    .WIDTH (16)
+  ) u_row_7 (
     .clk   (clk),
     .ce    (vote_row_ce[1]),
     .we    (vote_row_we[1]),
@@ -340,7 +342,6 @@ module lanes_tb;
       vote_vx <= votes[vote_base + vote_next][5:0];
       vote_vy <= votes[vote_base + vote_next][10:6];
       vote_weight <= votes[vote_base + vote_next][20:16];
-      vote_score <= votes[vote_base + vote_next][28:24];
       vote_next <= vote_next + 1;
     end
   end

@@ -20,6 +20,8 @@ module matcher_tb;
   logic [31:0] luma_b_base;
   logic [31:0] vec_in_base;
   logic [31:0] vec_out_base;
+  logic [7:0]  t0;
+  logic [7:0]  t1;
   logic [3:0]  tsim;
   logic [5:0]  tlow;
   logic        temporal_on;
@@ -65,12 +67,12 @@ module matcher_tb;
   logic [5:0]    match_row_ce;
   logic [5:0]    match_row_we;
   logic [47:0]   match_row_addr;
-  logic [203:0]  match_row_wdata;
+  logic [65:0]   match_row_wdata;
   logic [5:0]    vote_row_ce;
   logic [5:0]    vote_row_we;
   logic [47:0]   vote_row_addr;
-  logic [203:0]  vote_row_wdata;
-  logic [271:0]  row_rdata;
+  logic [65:0]   vote_row_wdata;
+  logic [97:0]   row_rdata;
   logic [7:0]    matcher_rows_done;
   logic [7:0]    vote_rows_done;
 
@@ -88,7 +90,6 @@ module matcher_tb;
   logic [5:0]    vote_vx;
   logic [4:0]    vote_vy;
   logic [4:0]    vote_weight;
-  logic [4:0]    vote_score;
 
   read_server u_server (
     .clk               (clk),
@@ -197,7 +198,7 @@ module matcher_tb;
     .match_row_we      (match_row_we),
     .match_row_addr    (match_row_addr),
     .match_row_wdata   (match_row_wdata),
-    .row_rdata         (row_rdata[203:0]),
+    .row_rdata         (row_rdata[65:0]),
     .matcher_rows_done (matcher_rows_done),
     .vote_rows_done    (vote_rows_done),
     .temporal_valid    (temporal_valid),
@@ -219,6 +220,8 @@ module matcher_tb;
     .pass_abort        (pass_abort),
     .width_blocks      (width_blocks),
     .height_blocks     (height_blocks),
+    .t0                (t0),
+    .t1                (t1),
     .tsim              (tsim),
     .tlow              (tlow),
     .matcher_rows_done (matcher_rows_done),
@@ -231,15 +234,14 @@ module matcher_tb;
     .row_we            (vote_row_we),
     .row_addr          (vote_row_addr),
     .row_wdata         (vote_row_wdata),
-    .row_rdata         (row_rdata[203:0]),
+    .row_rdata         (row_rdata[65:0]),
     .vote_valid        (vote_valid),
     .vote_ready        (vote_ready),
     .vote_bx           (vote_bx),
     .vote_by           (vote_by),
     .vote_vx           (vote_vx),
     .vote_vy           (vote_vy),
-    .vote_weight       (vote_weight),
-    .vote_score        (vote_score)
+    .vote_weight       (vote_weight)
   );
 
   // rows 6 and 7 belong to the lanes and stay idle here
@@ -248,12 +250,12 @@ module matcher_tb;
     .row_ce    ({2'b00, vote_row_ce}),
     .row_we    ({2'b00, vote_row_we}),
     .row_addr  ({16'd0, vote_row_addr}),
-    .row_wdata ({68'd0, vote_row_wdata}),
+    .row_wdata ({32'd0, vote_row_wdata}),
     .row_rdata (row_rdata)
   );
 
   // expected results
-  logic [63:0] matcher_expected [0:4095];
+  logic [31:0] matcher_expected [0:4095];
   logic [31:0] vote_expected [0:4095];
   logic [31:0] ring [0:255];
   logic [15:0] registers [0:255];
@@ -262,6 +264,7 @@ module matcher_tb;
   int  pass_first = 0;
   int  vec_count = 0;
   int  vote_count = 0;
+  int  fallbacks = 0;
   int  write_count [2];
   int  blocks;
   longint cycle = 0;
@@ -302,51 +305,68 @@ module matcher_tb;
     end
   end
 
-  // winners with their SADs as written to the vector rows
+  // winners as written to the vector rows
   always @(posedge clk) begin
     for (int r = 0; r < 6; r++) begin
       if (rst_n && vote_row_ce[r] && vote_row_we[r]) begin
         int direction;
         int index;
-        logic [33:0] word;
+        logic [10:0] word;
         logic [10:0] vector_expected;
-        logic [13:0] sad_expected;
         direction = r / 3;
         index = write_count[direction];
-        word = vote_row_wdata[34 * r +: 34];
+        word = vote_row_wdata[11 * r +: 11];
         if (direction == 0) begin
           vector_expected = matcher_expected[pass_first + index][10:0];
-          sad_expected = matcher_expected[pass_first + index][45:32];
         end else begin
           vector_expected = matcher_expected[pass_first + index][26:16];
-          sad_expected = matcher_expected[pass_first + index][61:48];
         end
         if (int'(vote_row_addr[8 * r +: 8]) != index % int'(width_blocks)) begin
           fail($sformatf("row %0d written at address %0d for block %0d", r, vote_row_addr[8 * r +: 8], index));
         end
-        if (word[10:0] !== vector_expected || word[24:11] !== sad_expected) begin
-          fail($sformatf("block %0d direction %0d: vector %h SAD %0d, expected %h SAD %0d", index, direction,
-                         word[10:0], word[24:11], vector_expected, sad_expected));
+        if (word !== vector_expected) begin
+          fail($sformatf("block %0d direction %0d: vector %h, expected %h", index, direction, word,
+                         vector_expected));
         end
         write_count[direction] = index + 1;
       end
     end
   end
 
-  // vote results to the lanes
+  // Vote results to the lanes, final after the fetch budget. The model's
+  // budget choice in bits 25:24 must match the vote's.
   always @(posedge clk) begin
     if (rst_n && vote_valid && vote_ready) begin
       int index;
       logic [31:0] result;
+      logic [31:0] expected;
       index = int'(vote_by) * int'(width_blocks) + int'(vote_bx);
-      result = {3'd0, vote_score, 3'd0, vote_weight, 5'd0, vote_vy, vote_vx};
+      result = {11'd0, vote_weight, 5'd0, vote_vy, vote_vx};
+      expected = vote_expected[pass_first + index];
       if (index != vote_count) begin
         fail($sformatf("vote for block (%0d, %0d) out of order", vote_bx, vote_by));
       end
-      if (result !== vote_expected[pass_first + index]) begin
-        fail($sformatf("vote (%0d, %0d): %h, expected %h", vote_bx, vote_by, result, vote_expected[pass_first + index]));
+      if (result !== (expected & 32'h001F_07FF)) begin
+        fail($sformatf("vote (%0d, %0d): %h, expected %h", vote_bx, vote_by, result, expected & 32'h001F_07FF));
+      end
+      if (expected[25:24] != 2'd0) begin
+        fallbacks++;
       end
       vote_count++;
+    end
+  end
+
+  int budget_count = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_vote.budget_done) begin
+      logic [1:0] choice_expected;
+      choice_expected = vote_expected[pass_first + budget_count][25:24];
+      if (u_vote.choice !== choice_expected) begin
+        fail($sformatf("budget of block %0d took choice %0d, expected %0d", budget_count, u_vote.choice,
+                       choice_expected));
+      end
+      budget_count++;
     end
   end
 
@@ -467,7 +487,7 @@ module matcher_tb;
     int m;
     int vx;
     int vy;
-    logic [63:0] left;
+    logic [31:0] left;
     logic [10:0] left_vector;
     bx = block % int'(width_blocks);
     m = block / int'(width_blocks);
@@ -574,12 +594,16 @@ module matcher_tb;
         luma_b_base = {registers[8'h17], registers[8'h16]};
         vec_in_base = {registers[8'h19], registers[8'h18]};
         vec_out_base = {registers[8'h1B], registers[8'h1A]};
+        t0 = registers[8'h22][7:0];
+        t1 = registers[8'h23][7:0];
         tsim = registers[8'h24][3:0];
         tlow = registers[8'h24][13:8];
         temporal_on = registers[8'h25][0];
         blocks = int'(width_blocks) * int'(height_blocks);
         vec_count = 0;
         vote_count = 0;
+        budget_count = 0;
+        fallbacks = 0;
         write_count[0] = 0;
         write_count[1] = 0;
         compares_five[0] = 0;
@@ -603,6 +627,8 @@ module matcher_tb;
                    vote_count);
           vec_count = 0;
           vote_count = 0;
+          budget_count = 0;
+          fallbacks = 0;
           write_count[0] = 0;
           write_count[1] = 0;
           compares_five[0] = 0;
@@ -626,8 +652,8 @@ module matcher_tb;
         join_any
         disable fork;
         pass_cycles = cycle - pass_cycles;
-        $display("pass %0d: %0d x %0d blocks, %0d cycles, %0d luma and vector beats", pass, width_blocks,
-                 height_blocks, pass_cycles, beats_served);
+        $display("pass %0d: %0d x %0d blocks, %0d cycles, %0d luma and vector beats, %0d fallback blocks", pass,
+                 width_blocks, height_blocks, pass_cycles, beats_served, fallbacks);
         if (write_count[0] != blocks || write_count[1] != blocks || vec_count != blocks) begin
           fail($sformatf("pass %0d wrote %0d and %0d winners and %0d vector words for %0d blocks", pass,
                          write_count[0], write_count[1], vec_count, blocks));
