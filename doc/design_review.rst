@@ -157,11 +157,16 @@ Second round
        neighbouring blocks share few rows, and the fetch needs more than the
        R channel carries.
      - medium
-     - Still open. With the fetch of the specification a block then reads
-       about 290 beats instead of 102, and a 4K stripe needs about 146,000
-       core cycles against the 91,000 that 1.35 pixels a cycle allows. A
-       stripe budget in the vote is the candidate fix.
-     - not measured: the bench's frames are too small to show a stripe budget
+     - Fixed in the specification (section Vote, Fetch budget): the vote
+       holds each stripe to 128 color beats a block and falls back to the
+       left block's vector or the zero vector with weight 0, and a block
+       with its left neighbour's vector reads only the beats beyond the left
+       block's. Before the fix such a block read about 290 beats instead of
+       102, and a 4K stripe needed about 146,000 core cycles against the
+       91,000 that 1.35 pixels a cycle allows.
+     - matcher unit test (the budget choice of every block against the
+       model); the 4K stripe figure is not measured, because the bench's
+       frames are too small
    * - S4
      - A refill waits behind 300 beats and 400 ns of latency while the FIFO
        holds only what its free-space rule leaves.

@@ -94,9 +94,18 @@ Engine streams
 
 Vote results go from ``vote`` to ``lane_control`` in raster order:
 ``vote_valid``, ``vote_ready``, ``vote_bx`` (8), ``vote_by`` (8),
-``vote_vx`` (6, signed), ``vote_vy`` (5, signed), ``vote_weight`` (5),
-``vote_score`` (5). ``lane_control`` lowers ``vote_ready`` while both of
-its vote rows hold stripes that the lanes have not finished.
+``vote_vx`` (6, signed), ``vote_vy`` (5, signed) and ``vote_weight`` (5).
+They are the final vector and weight after the fetch budget, so a fallback
+block arrives with its fallback vector and weight 0. The consistency score
+stays inside the vote, because only the weight is used downstream.
+``lane_control`` lowers ``vote_ready`` while both of its vote rows hold
+stripes that the lanes have not finished.
+
+The vote takes ``t0`` and ``t1`` as well as its thresholds, since the
+budget needs the rectangle of each vector. Its column reads go out at most
+every eleventh cycle, the time the budget takes for one block. The vote of a
+4K row then takes about 2,650 cycles, against about 61,000 that the lanes
+spend on the stripe.
 
 Vector words go from ``matcher`` to ``frame_writer``: ``vec_valid``,
 ``vec_ready``, ``vec_bx`` (8), ``vec_by`` (8) and ``vec_word`` (32, in the
@@ -173,10 +182,29 @@ Vector rows
 
 ``vector_rows`` holds the eight ``fakeram7_256x34`` macros behind plain
 single-port ports, one for each row ``r``: ``row_ce[r]``, ``row_we[r]``,
-``row_addr[r]`` (8), ``row_wdata[r]`` (34) and ``row_rdata[r]`` (34), with
-registers at the macro's inputs and outputs, so read data appears three
-cycles after the request. Rows 0 to 5 belong to the matcher and vote and rows 6 and
-7 to ``lane_control``.
+``row_addr[r]`` (8), ``row_wdata[r]`` and ``row_rdata[r]``, with registers
+at the macro's inputs and outputs, so read data appears three cycles after
+the request. Rows 0 to 5 belong to the matcher and vote and rows 6 and 7 to
+``lane_control``. A word is kept at address ``bx`` of its row. The macros'
+bits above the word are written 0 and never read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Rows
+     - Word
+     - Fields
+   * - 0 to 2 (forward), 3 to 5 (backward), one block row each
+     - 11 bits
+     - The matcher's winner: 5:0 ``vx``, 10:6 ``vy`` (two's complement)
+   * - 6 and 7, one stripe each
+     - 16 bits
+     - The vote's final result: 5:0 ``vx``, 10:6 ``vy``, 15:11 weight
+
+In ``row_wdata`` and ``row_rdata`` (98 bits) row ``r`` of the first six
+takes bits ``11r`` to ``11r+10``, and rows 6 and 7 take bits 66 to 81 and
+82 to 97.
 
 Wrappers
 --------
@@ -194,6 +222,9 @@ Every memory, clock gate and synchronizer sits behind a wrapper.
        macro as ``u_macro`` with registers at all of its inputs and at its
        output. A request in cycle ``n`` writes, or gives read data on
        ``rdata`` in cycle ``n+3``. ``rdata`` holds until the next read.
+       ``sram_256x34`` takes a parameter ``WIDTH`` (34 by default): its
+       ports carry the low ``WIDTH`` bits, and the macro's other data
+       inputs are tied to 0.
    * - ``regfile_128x64``
      - ``wclk``, ``wen``, ``waddr`` (7), ``wdata`` (64), ``rclk``, ``ren``,
        ``raddr`` (7), ``rdata`` (64). Registers at every pin on its own
