@@ -88,17 +88,25 @@ def check_fetch_cost():
     # (14, 11) at 64 and 192: ix -7 and -21, iy -6 and -17, so 28 rows of 5 + 5 beats
     expect("cost of (14, 11)", sm.fetch_cost((14, 11), 64, 192), 280)
 
+    # a shared zero vector is charged the floor, a shared (14, 11) its own 4 beats a row
+    expect("charge of a shared zero vector", sm.fetch_charge((0, 0), (0, 0), 64, 192), 89)
+    expect("charge of a shared (14, 11)", sm.fetch_charge((14, 11), (14, 11), 64, 192), 112)
+
 
 def check_budget(wrong):
-    # At 0 and 255, (0, 11) spans 39 rows: cost 234, shared 156. Credits after each block are
-    # 26, 86, 146 (the left block's zero vector), 40, 12 (the left block's (0, 11)) and 38 (zero vector).
-    own = [((0, 0), 16), ((0, 0), 16), ((0, 11), 12), ((0, 11), 10), ((14, -11), 8), ((14, -11), 6)]
+    # At 0 and 255, (28, 11) costs 780 and (14, -11) 494, and a row of 39 or 38 lines shares at
+    # 156 or 152. From the advance of 652 the credits after each block are 678, 717 (the shared
+    # zero vector charged 89, not 68), 65, 37 and 9 (the left block's (28, 11)), 35 (the zero
+    # vector, since 137 covers neither 494 nor 156) and 74 (the left block's zero vector).
+    own = [((0, 0), 16), ((0, 0), 16), ((28, 11), 12), ((0, 11), 10), ((0, 11), 8), ((14, -11), 6),
+           ((14, -11), 4)]
     if wrong:
-        own[3] = ((0, 10), 10)
+        own[1] = ((0, 1), 16)
     votes = [sm.VoteResult(vector, 0, weight, 0, 0) for vector, weight in own]
     final = [(v.vector, v.weight, v.choice) for v in sm.budget_stripe(votes, 0, 255)]
-    expect("budget", final, [((0, 0), 16, sm.OWN), ((0, 0), 16, sm.OWN), ((0, 0), 0, sm.LEFT_VECTOR),
-                             ((0, 11), 10, sm.OWN), ((0, 11), 0, sm.LEFT_VECTOR), ((0, 0), 0, sm.ZERO_VECTOR)])
+    expect("budget", final, [((0, 0), 16, sm.OWN), ((0, 0), 16, sm.OWN), ((28, 11), 12, sm.OWN),
+                             ((28, 11), 0, sm.LEFT_VECTOR), ((28, 11), 0, sm.LEFT_VECTOR),
+                             ((0, 0), 0, sm.ZERO_VECTOR), ((0, 0), 0, sm.LEFT_VECTOR)])
 
 
 def check_phase1_edge():

@@ -22,8 +22,11 @@ UPDATE_DY = (0, 1, 0, -1)
 
 BLOCK = 8
 
-# Color beats a block that the vote lets each stripe read on average
+# Fetch budget: beats a block, the credit at the start of a stripe, and the
+# least that any choice is charged
 FETCH_BUDGET = 128
+FETCH_ADVANCE = 652
+FETCH_FLOOR = 89
 
 OWN, LEFT_VECTOR, ZERO_VECTOR = range(3)
 
@@ -352,9 +355,15 @@ def shared_cost(vector, t0, t1):
     return 4 * fetch_rows(vector, t0, t1)
 
 
+def fetch_charge(vector, left, t0, t1):
+    """What the budget takes for a choice: its cost, shared or not, but at least the floor."""
+    cost = shared_cost(vector, t0, t1) if vector == left else fetch_cost(vector, t0, t1)
+    return max(cost, FETCH_FLOOR)
+
+
 def budget_stripe(votes, t0, t1):
     """Final vectors and weights of one stripe under the fetch budget."""
-    credit = 0
+    credit = FETCH_ADVANCE
     left = None
     final = []
     for vote in votes:
@@ -363,10 +372,10 @@ def budget_stripe(votes, t0, t1):
                    (LEFT_VECTOR, left if left is not None else (0, 0), 0),
                    (ZERO_VECTOR, (0, 0), 0))
         for choice, vector, weight in options:
-            cost = shared_cost(vector, t0, t1) if vector == left else fetch_cost(vector, t0, t1)
-            if cost <= credit:
+            charge = fetch_charge(vector, left, t0, t1)
+            if charge <= credit:
                 break
-        credit -= cost
+        credit -= charge
         left = vector
         final.append(replace(vote, vector=vector, weight=weight, choice=choice))
     return final
