@@ -4,8 +4,8 @@
 // three columns feeds a four-stage pipeline that counts the support of F and
 // G and sets the block's vector and weight. The fetch budget then works out
 // the color beats of that vector and keeps it, or falls back to the left
-// block's vector or the zero vector, so that a stripe reads at most 128
-// beats a block. The matcher's own accesses to the vector rows pass through
+// block's vector or the zero vector, so that a stripe of BW blocks reads at
+// most 652 + 128*BW beats. The matcher's own accesses to the vector rows pass through
 // here and always win, and a vote read that meets one of them waits a cycle.
 module vote (
   input  logic          clk,
@@ -50,6 +50,12 @@ module vote (
   // A block's budget takes eleven cycles from its support counts to the
   // result queue, and the next block must not reach it before then.
   localparam logic [3:0] READ_GAP = 4'd11;
+
+  // fetch budget in beats
+  localparam logic [14:0] BUDGET = 15'd128;
+  localparam logic [14:0] ADVANCE = 15'd652;
+  localparam logic [7:0]  FLOOR = 8'd89;
+  localparam logic [9:0]  ZERO_COST = 10'd102;
 
   // clock gate
   logic       unit_clk;
@@ -467,22 +473,27 @@ module vote (
     rows <= 6'd17 + span_y;
   end
 
-  // cost = rows * beats, from two partial products
+  // cost = rows * beats, from two partial products, and the shared charge
+  // max(4 * rows, F) beside them
   logic [8:0] part_low;
   logic [6:0] part_high;
-  logic [5:0] rows_q;
+  logic [7:0] rows_shared;
+  logic [7:0] shared_charge;
   logic [9:0] own_cost;
+
+  assign rows_shared = {rows, 2'b00};
 
   always_ff @(posedge unit_clk) begin
     part_low <= rows * beats[2:0];
     part_high <= rows * beats[4:3];
-    rows_q <= rows;
+    shared_charge <= (rows_shared < FLOOR) ? FLOOR : rows_shared;
     own_cost <= 10'(part_low) + {part_high, 3'b000};
   end
 
-  // The left block's final vector and its rows, and the stripe's credit
+  // The left block's final vector and its shared charge, and the stripe's
+  // credit
   logic [10:0] left_vector;
-  logic [5:0]  left_rows;
+  logic [7:0]  left_charge;
   logic        left_zero;
   logic [14:0] fetch_credit;
   logic        first_block;
@@ -491,20 +502,23 @@ module vote (
   assign first_block = (own_bx == 8'd0);
   assign same_as_left = !first_block && ({own_y, own_x} == left_vector);
 
-  // costs of the three choices against the credit with this block's share
-  logic [9:0]         choice_cost [3];
+  // Charges of the three choices against the credit with this block's
+  // share. An unshared cost is at least 17 rows of 6 beats, above the floor,
+  // so only shared charges are raised to it. The credit stays below
+  // 652 + 128*240, within 15 bits.
+  logic [9:0]         choice_charge [3];
   logic [14:0]        credit_in;
   logic               own_zero;
   logic signed [15:0] remainder [3];
 
   always_ff @(posedge unit_clk) begin
-    choice_cost[0] <= same_as_left ? {2'b00, rows_q, 2'b00} : own_cost;
-    choice_cost[1] <= first_block ? 10'd102 : {2'b00, left_rows, 2'b00};
-    choice_cost[2] <= (!first_block && left_zero) ? 10'd68 : 10'd102;
-    credit_in <= (first_block ? 15'd0 : fetch_credit) + 15'd128;
+    choice_charge[0] <= same_as_left ? {2'b00, shared_charge} : own_cost;
+    choice_charge[1] <= first_block ? ZERO_COST : {2'b00, left_charge};
+    choice_charge[2] <= (!first_block && left_zero) ? {2'b00, FLOOR} : ZERO_COST;
+    credit_in <= (first_block ? ADVANCE : fetch_credit) + BUDGET;
     own_zero <= ({own_y, own_x} == 11'd0);
     for (int k = 0; k < 3; k++) begin
-      remainder[k] <= $signed({1'b0, credit_in}) - $signed({6'd0, choice_cost[k]});
+      remainder[k] <= $signed({1'b0, credit_in}) - $signed({6'd0, choice_charge[k]});
     end
   end
 
@@ -538,15 +552,15 @@ module vote (
       left_vector <= final_vector;
       case (choice)
         2'd0: begin
-          left_rows <= rows_q;
+          left_charge <= shared_charge;
           left_zero <= own_zero;
         end
         2'd1: begin
-          left_rows <= first_block ? 6'd17 : left_rows;
+          left_charge <= first_block ? FLOOR : left_charge;
           left_zero <= first_block | left_zero;
         end
         default: begin
-          left_rows <= 6'd17;
+          left_charge <= FLOOR;
           left_zero <= 1'b1;
         end
       endcase
