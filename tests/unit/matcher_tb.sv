@@ -265,6 +265,7 @@ module matcher_tb;
   int  vec_count = 0;
   int  vote_count = 0;
   int  fallbacks = 0;
+  int  zero_fallbacks = 0;
   int  write_count [2];
   int  blocks;
   longint cycle = 0;
@@ -351,6 +352,9 @@ module matcher_tb;
       end
       if (expected[25:24] != 2'd0) begin
         fallbacks++;
+      end
+      if (expected[25:24] == 2'd2) begin
+        zero_fallbacks++;
       end
       vote_count++;
     end
@@ -604,6 +608,7 @@ module matcher_tb;
         vote_count = 0;
         budget_count = 0;
         fallbacks = 0;
+        zero_fallbacks = 0;
         write_count[0] = 0;
         write_count[1] = 0;
         compares_five[0] = 0;
@@ -629,6 +634,7 @@ module matcher_tb;
           vote_count = 0;
           budget_count = 0;
           fallbacks = 0;
+          zero_fallbacks = 0;
           write_count[0] = 0;
           write_count[1] = 0;
           compares_five[0] = 0;
@@ -652,8 +658,8 @@ module matcher_tb;
         join_any
         disable fork;
         pass_cycles = cycle - pass_cycles;
-        $display("pass %0d: %0d x %0d blocks, %0d cycles, %0d luma and vector beats, %0d fallback blocks", pass,
-                 width_blocks, height_blocks, pass_cycles, beats_served, fallbacks);
+        $display("pass %0d: %0d x %0d blocks, %0d cycles, %0d luma and vector beats, %0d fallback blocks (%0d to the zero vector)",
+                 pass, width_blocks, height_blocks, pass_cycles, beats_served, fallbacks, zero_fallbacks);
         if (write_count[0] != blocks || write_count[1] != blocks || vec_count != blocks) begin
           fail($sformatf("pass %0d wrote %0d and %0d winners and %0d vector words for %0d blocks", pass,
                          write_count[0], write_count[1], vec_count, blocks));

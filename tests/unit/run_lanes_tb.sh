@@ -1,5 +1,5 @@
 #!/bin/bash
-# Interpolation-side unit test over every case: run_lanes_tb.sh [verilator|simulator]
+# Interpolation-side unit test over every case and the budget case: run_lanes_tb.sh [verilator|simulator]
 # RTL_DIR runs it on another copy of the RTL, for a check against a broken design.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -16,6 +16,8 @@ runs=(
   "2 4 60 50"
   "2 5 200 15"
 )
+
+python3 tests/unit/budget_case.py "$build/cases" > "$build/budget_case.log" || { cat "$build/budget_case.log"; exit 1; }
 
 list="$build/lanes_tb.f"
 if [ -n "${RTL_DIR:-}" ]; then
@@ -42,11 +44,15 @@ run() {
 }
 
 failed=0
-for case_name in still pan large noise edges temporal workload; do
+for case_name in still pan large noise edges temporal workload budget; do
+  folder=tests/cases/$case_name
+  if [ "$case_name" = budget ]; then
+    folder=$build/cases/budget
+  fi
   for settings in "${runs[@]}"; do
     read -r lanes seed latency ready <<< "$settings"
     log="$build/lanes_tb.$engine.$case_name.$lanes.$seed.log"
-    run "$lanes" +case=tests/cases/"$case_name" +seed="$seed" +latency="$latency" +ready="$ready" > "$log" 2>&1 || true
+    run "$lanes" +case="$folder" +seed="$seed" +latency="$latency" +ready="$ready" > "$log" 2>&1 || true
     if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       echo "pass  $case_name lanes $lanes seed $seed"
     else

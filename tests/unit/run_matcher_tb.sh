@@ -1,5 +1,5 @@
 #!/bin/bash
-# Matcher unit test over the shared cases and the wide case (run_matcher_tb.sh [verilator|simulator])
+# Matcher unit test over the shared cases, the wide case and the budget case (run_matcher_tb.sh [verilator|simulator])
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -7,6 +7,7 @@ engine=${1:-verilator}
 build=build/unit
 mkdir -p "$build"
 python3 tests/unit/wide_case.py "$build/cases" > /dev/null
+python3 tests/unit/budget_case.py "$build/cases" > "$build/budget_case.log" || { cat "$build/budget_case.log"; exit 1; }
 
 if [ "$engine" = verilator ]; then
   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module matcher_tb \
@@ -23,7 +24,7 @@ run() {
 
 failed=0
 runs=()
-for case_name in still pan large noise edges temporal workload wide; do
+for case_name in still pan large noise edges temporal workload wide budget; do
   runs+=("+case=$case_name" "+case=$case_name +jitter")
 done
 runs+=("+case=workload +jitter +abort=333" "+case=wide +abort=900" "+case=temporal +abort=1100")
@@ -32,6 +33,8 @@ for run_words in "${runs[@]}"; do
   read -r -a arguments <<< "$run_words"
   if [[ "$run_words" == *case=wide* ]]; then
     arguments+=(+case_dir="$build/cases/wide")
+  elif [[ "$run_words" == *case=budget* ]]; then
+    arguments+=(+case_dir="$build/cases/budget")
   fi
   log="$build/matcher_tb.$engine.$(echo "$run_words" | tr -d '+' | tr ' =' '._').log"
   run "${arguments[@]}" > "$log" 2>&1 || true
