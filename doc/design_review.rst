@@ -158,15 +158,17 @@ Second round
        R channel carries.
      - medium
      - Fixed in the specification (section Vote, Fetch budget): the vote
-       holds each stripe to 128 color beats a block and falls back to the
-       left block's vector or the zero vector with weight 0, and a block
-       with its left neighbour's vector reads only the beats beyond the left
-       block's. Before the fix such a block read about 290 beats instead of
-       102, and a 4K stripe needed about 146,000 core cycles against the
-       91,000 that 1.35 pixels a cycle allows.
+       holds a stripe of ``BW`` blocks to ``652 + 128*BW`` color beats,
+       charges each block at least 89, and falls back to the left block's
+       vector or the zero vector with weight 0, and a block with its left
+       neighbour's vector reads only the beats after the left block's last
+       clamped beat. Before the fix such a block read about 290 beats
+       instead of 102, and a 4K stripe needed about 146,000 core cycles
+       against the 91,000 that 1.35 pixels a cycle allows.
      - matcher unit test (the budget choice of every block against the
-       model); the 4K stripe figure is not measured, because the bench's
-       frames are too small
+       model, and a budget case that reaches both fallback choices); the 4K
+       stripe figure is not measured, because the bench's frames are too
+       small
    * - S4
      - A refill waits behind 300 beats and 400 ns of latency while the FIFO
        holds only what its free-space rule leaves.
