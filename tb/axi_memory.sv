@@ -1,4 +1,4 @@
-// AXI4 subordinate memory of 4 MB with programmable latency and gaps
+// AXI4 subordinate memory of 8 MB with programmable latency and gaps
 `timescale 1ns/10fs
 
 module axi_memory (
@@ -37,7 +37,7 @@ module axi_memory (
   input  logic         panel_active
 );
 
-  localparam int BEATS = 131072;
+  localparam int BEATS = 262144;
 
   typedef struct {
     logic [1:0]  id;
@@ -238,7 +238,7 @@ module axi_memory (
     int unsigned index = address >> 5;
     logic [255:0] merged;
     if (index >= BEATS) begin
-      fail($sformatf("write beat at 0x%08x lies beyond 4 MB", address));
+      fail($sformatf("write beat at 0x%08x lies beyond 8 MB", address));
       return;
     end
     if (strobe == 0)

@@ -36,6 +36,7 @@ module axi_protocol_checker (
   localparam int OUTSTANDING_LIMIT = 240;
   localparam int RESET_LATENCY = 6;
   localparam int CORE_RESET_LATENCY = 8;
+  localparam int MEMORY_BYTES = 32'h0080_0000;
 
   typedef struct {
     int len;
@@ -159,8 +160,8 @@ module axi_protocol_checker (
           fail($sformatf("read burst at 0x%08x has arlen %0d", araddr, arlen));
         else if (crosses_4k(araddr, arlen))
           fail($sformatf("read burst at 0x%08x, arlen %0d, crosses a 4 KB boundary", araddr, arlen));
-        if (araddr >= 32'h0040_0000)
-          fail($sformatf("read address 0x%08x lies beyond 4 MB", araddr));
+        if (araddr >= MEMORY_BYTES)
+          fail($sformatf("read address 0x%08x lies beyond 8 MB", araddr));
         if (arqos !== (arid == 0 ? 4'd15 : 4'd0))
           fail($sformatf("read of stream %0d carries arqos %0d", arid, arqos));
         if (arid == 0 && arlen > 1)
@@ -208,8 +209,8 @@ module axi_protocol_checker (
           fail($sformatf("write burst at 0x%08x has awlen %0d", awaddr, awlen));
         else if (crosses_4k(awaddr, awlen))
           fail($sformatf("write burst at 0x%08x, awlen %0d, crosses a 4 KB boundary", awaddr, awlen));
-        if (awaddr >= 32'h0040_0000)
-          fail($sformatf("write address 0x%08x lies beyond 4 MB", awaddr));
+        if (awaddr >= MEMORY_BYTES)
+          fail($sformatf("write address 0x%08x lies beyond 8 MB", awaddr));
         burst.len = awlen;
         burst.beat = 0;
         if (awlen + 1 > longest_write)

@@ -5,7 +5,7 @@ module splitter_tb;
 
   localparam real PANEL_PERIOD = 6.734;
   localparam real RING_PERIOD = 10.0;
-  localparam int  MEMORY_BYTES = 32'h0040_0000;
+  localparam int  MEMORY_BYTES = 32'h0080_0000;
   localparam int  ORDER_ANY = 1;
   localparam int  ORDER_PHASE0 = 2;
 
@@ -174,11 +174,13 @@ module splitter_tb;
   // Run selection
   string   test_name = "workload";
   string   case_name = "";
+  string   case_root = "tests/cases";
   string   case_path = "";
   int      seed = 1;
   real     core_period = 0.6779;
   int      errors = 0;
   realtime deadline = 200_000.0;
+  int      latency_override = -1;
 
   // Case settings taken from the ring script
   int          width = 0;
@@ -243,6 +245,8 @@ module splitter_tb;
   end
 
   // Case loading
+  string info_keys [string];
+
   function automatic logic [31:0] base(int address);
     return {settings[address + 1][15:0], settings[address][15:0]};
   endfunction
@@ -280,14 +284,60 @@ module splitter_tb;
       fail($sformatf("panel timing %0d x %0d does not fit a %0d x %0d frame", settings['h30], settings['h32], width, height));
   endtask
 
-  task automatic load_case();
+  task automatic read_info();
     int fd;
-    case_path = {"tests/cases/", case_name};
+    string line;
+    string key;
     fd = $fopen({case_path, "/info.txt"}, "r");
-    if (fd == 0)
+    if (fd == 0) begin
       fail({"missing case file ", case_path, "/info.txt"});
-    else
-      $fclose(fd);
+      return;
+    end
+    while (!$feof(fd)) begin
+      int split;
+      line = "";
+      void'($fgets(line, fd));
+      split = -1;
+      for (int i = 0; i + 2 < line.len() && split < 0; i++)
+        if (line.substr(i, i + 2) == " = ")
+          split = i;
+      if (split <= 0)
+        continue;
+      key = line.substr(0, split - 1);
+      info_keys[key] = line.substr(split + 3, line.len() - 1);
+    end
+    $fclose(fd);
+  endtask
+
+  // Sum of a per-pass key of info.txt, or -1 when the key is missing or holds no number
+  function automatic longint info_sum(string key);
+    string text;
+    longint sum;
+    int value;
+    int digits;
+    if (!info_keys.exists(key))
+      return -1;
+    text = info_keys[key];
+    sum = 0;
+    digits = 0;
+    value = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        value = value * 10 + (text[i] - "0");
+        digits++;
+      end else if (i == text.len() || text[i] == " " || text[i] == "\n" || text[i] == "\r") begin
+        sum += value;
+        value = 0;
+      end else begin
+        return -1;
+      end
+    end
+    return digits > 0 ? sum : -1;
+  endfunction
+
+  task automatic load_case();
+    case_path = {case_root, "/", case_name};
+    read_info();
     ring.load_script({case_path, "/ring.hex"});
     read_settings();
     panel.h_active = settings['h30];
@@ -533,11 +583,19 @@ module splitter_tb;
   endtask
 
   task automatic run_workload();
+    longint fallbacks;
     run_case();
     if (measured_passes > 0)
       $display("FIGURE pixels_per_kcycle %0d", longint'(2.0 * width * height * 1000 * measured_passes / subframe_cycles));
     else
       fail("no subframe write was seen");
+
+    // The model counts the vote's fallback blocks, and the memory compare shows that the splitter took the same ones
+    fallbacks = info_sum("fallback_blocks");
+    if (fallbacks >= 0)
+      $display("FIGURE fallback_blocks %0d", fallbacks);
+    else if (info_keys.exists("fallback_blocks"))
+      fail({"info.txt: fallback_blocks holds no count: ", info_keys["fallback_blocks"]});
   endtask
 
   task automatic run_still();
@@ -891,6 +949,8 @@ module splitter_tb;
 
   // Knobs of the memory for each run
   task automatic set_memory(int latency_ns, int gap_pct, bit interleave);
+    if (latency_override >= 0)
+      latency_ns = latency_override;
     memory.latency_cycles = int'(latency_ns / (2 * core_period));
     memory.r_gap_pct = gap_pct;
     memory.ar_gap_pct = gap_pct;
@@ -915,6 +975,8 @@ module splitter_tb;
     void'($value$plusargs("seed=%d", seed));
     case_name = default_case(test_name);
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("latency_ns=%d", latency_override));
     memory.rng = 32'h9E37_79B9 ^ seed;
     ring.rng = 32'h7F4A_7C15 ^ (seed << 3);
     ring.random_gaps = seed % 2;
