@@ -4,7 +4,7 @@
 #   tools/bench_sim.sh "+test=pan +seed=2" +test=still
 #                                      the given runs in Verilator
 #   tools/bench_sim.sh --poppy SEED +test=still
-#                                      one run in the four-state simulator
+#                                      one run in the four-state simulator, on BENCH_THREADS threads (4)
 set -e
 cd "$(dirname "$0")/.."
 
@@ -31,10 +31,11 @@ cat tb/files.f >> "$build/files.f"
 if [ "$1" = "--poppy" ]; then
   seed=$2
   shift 2
-  exec poppy sim -f "$build/files.f" --top splitter_tb --seed "$seed" "$@" +period_ns=$period
+  exec poppy sim -f "$build/files.f" --top splitter_tb --seed "$seed" --threads "${BENCH_THREADS:-4}" \
+    --build-threads "${BENCH_THREADS:-4}" "$@" +period_ns=$period
 fi
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module splitter_tb \
+verilator --binary --timing -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module splitter_tb \
   -f "$build/files.f" -Mdir "$build/obj" -o splitter_tb > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   exit 1

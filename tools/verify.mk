@@ -8,3 +8,6 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Equivalence of the routed netlist with the synthesized one: tools/equivalence_netlists.sh GOLDEN CANDIDATE WORK
 EQUIVALENCE_NETLISTS = tools/equivalence_netlists.sh
+
+# One testbench run in the four-state simulator: BENCH_SIM PLUSARGS...
+BENCH_SIM = tools/bench_sim.sh --poppy 1
