@@ -121,14 +121,15 @@ signoff_quick:
 ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci
 
 # CI's share of the design checks
-verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad
+verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad \
+  bench_wide bench_wide_bad
 
 # Everything from the RTL to the GDS and views, then the sign-off command in both modes and every project check.
 # Each check runs even when one before it fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 2
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
-  equivalence_routed_bad
+  equivalence_routed_bad bench_wide bench_wide_bad
 
 signoff: gds layout_picture views
 	status=0; \

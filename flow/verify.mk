@@ -1,4 +1,4 @@
-# Design checks: reset from an unknown start, and equivalence of the netlists with the RTL
+# Design checks: reset from an unknown start, equivalence of the netlists with the RTL, and the full-width bench runs
 include tools/verify.mk
 
 VERIFY := build/verify
@@ -10,7 +10,8 @@ export SYNTH_STAGES := $(BUILD)/1_synth_stages
 # Netlist of the back end, proved when it exists
 ROUTED_NETLIST ?= $(BACKEND)/6_final.v
 
-.PHONY: verify reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad
+.PHONY: verify reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad \
+  bench_wide bench_wide_bad
 
 # Reset: control outputs known after reset, in the RTL and in the synthesized netlist
 reset_sim:
@@ -78,4 +79,37 @@ equivalence_routed_bad: $(BUILD)/1_synth.v
 	  if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on the swapped gate, got $$status"; exit 1; fi
 	@echo "routed equivalence check finds the swapped gate before axi_bready as expected"
 
-verify: reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad
+
+# Full-width bench runs: 3840 x 128 cases written by the model into build/cases (about 20 MB each, so not
+# committed), one workload run each at 400 ns read latency, each at least BENCH_WIDE_MIN pixels per 1000 cycles
+WIDE_CASES := wide_pan wide_alternating
+BENCH_WIDE_MIN ?= 1350
+
+build/cases/%.stamp: model/gen_cases.py model/splitter_model.py
+	python3 model/gen_cases.py --out build/cases $*
+	@touch $@
+
+bench_wide: $(foreach name,$(WIDE_CASES),build/cases/$(name).stamp)
+	@mkdir -p $(VERIFY)
+	BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --min $(BENCH_WIDE_MIN) --latency 400 \
+	  --cases build/cases --work build/bench_wide $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
+
+# The check must fail on a case whose memory image is cut short, on a case that is missing, and on bench
+# outputs of a run below the goal, a run cut off, a run without its figures and a garbled figure
+bench_wide_bad: build/cases/wide_pan.stamp
+	@mkdir -p $(VERIFY)
+	@rm -rf build/cases/wide_pan_cut
+	@cp -r build/cases/wide_pan build/cases/wide_pan_cut
+	@head -n 40000 build/cases/wide_pan/memory.hex > build/cases/wide_pan_cut/memory.hex
+	@if BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --cases build/cases \
+	    --work build/bench_wide_bad wide_pan_cut missing_case > $(VERIFY)/bench_wide_bad.txt; then \
+	  echo "the full-width check passed a bad case"; exit 1; fi
+	@if scripts/check_bench_wide --judge tests/cases/bench_wide_bad/*.out >> $(VERIFY)/bench_wide_bad.txt; then \
+	  echo "the full-width check passed a bad bench output"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(VERIFY)/bench_wide_bad.txt || { echo "not reported: $$line"; exit 1; }; done \
+	  < tests/cases/bench_wide_bad/expected.txt
+	@cat $(VERIFY)/bench_wide_bad.txt
+	@echo "full-width check fails on tests/cases/bench_wide_bad as expected"
+
+verify: reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad \
+  bench_wide bench_wide_bad
