@@ -591,11 +591,11 @@ module splitter_tb;
       fail("no subframe write was seen");
 
     // The model counts the vote's fallback blocks, and the memory compare shows that the splitter took the same ones
-    fallbacks = info_sum("fallback_blocks");
+    fallbacks = info_sum("fallbacks");
     if (fallbacks >= 0)
       $display("FIGURE fallback_blocks %0d", fallbacks);
-    else if (info_keys.exists("fallback_blocks"))
-      fail({"info.txt: fallback_blocks holds no count: ", info_keys["fallback_blocks"]});
+    else if (info_keys.exists("fallbacks"))
+      fail({"info.txt: fallbacks holds no count: ", info_keys["fallbacks"]});
   endtask
 
   task automatic run_still();
