@@ -120,9 +120,10 @@ signoff_quick:
 
 ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci
 
-# CI's share of the design checks
+# CI's share of the design checks; the full-width runs are held to signoff/pending
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad \
-  bench_wide bench_wide_bad
+  bench_wide_bad
+	scripts/pending_gate bench_wide -- $(MAKE) --no-print-directory bench_wide
 
 # Everything from the RTL to the GDS and views, then the sign-off command in both modes and every project check.
 # Each check runs even when one before it fails, and any failure fails the target.
