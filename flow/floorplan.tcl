@@ -44,12 +44,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization_target}]
 }
 
-# Die exactly 2:1 with the core margin on all sides; rows in blocks of eight so that macro origins fall on rows and M4 tracks
-set block_height [expr {8 * $row_height}]
-set core_height [expr {$block_height * ceil(sqrt($core_area * $aspect_ratio) / $block_height)}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$die_height / $aspect_ratio}]
+# The outline is fixed since RTL freeze (470.88 x 235.44 um, from the first full placement at 62%); the
+# estimate above is kept in the report so that a change in cell area shows against it
+lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -60,7 +59,8 @@ puts $derivation [format "flops with scan twins    %d" $flops]
 puts $derivation [format "standard cells (scan)    %.1f um2" $cell_area]
 puts $derivation [format "macros                   %.1f um2" $macro_area]
 puts $derivation [format "taps (estimate)          %.1f um2" [expr {$taps * $tap_area}]]
-puts $derivation [format "core at %.0f%%             %.1f um2" [expr {100 * $utilization_target}] [expr {$core_width * $core_height}]]
+puts $derivation [format "core at %.0f%%             %.1f um2" [expr {100 * $utilization_target}] $core_area]
+puts $derivation [format "core (fixed outline)     %.1f um2" [expr {$core_width * $core_height}]]
 puts $derivation [format "core                     %.3f x %.3f um" $core_width $core_height]
 puts $derivation [format "die                      %.3f x %.3f um" $die_width $die_height]
 close $derivation

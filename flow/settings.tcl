@@ -3,6 +3,7 @@
 # Floorplan
 set utilization_target 0.62
 set aspect_ratio 0.5
+set die_size {470.88 235.44}
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
