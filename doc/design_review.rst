@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second round on the
-plan and the requirements followed, with cases S1 to S5. The table keeps
+plan and the requirements followed, with cases S1 to S5, and a third on the
+fetch budget that closed S3 after RTL freeze, with cases T1 to T7. The table keeps
 each finding, its severity, the fix (or the reason for none) and the bench
 run or flow run that covers it. Bench runs are named by their plusargs (see
 the test plan in the testbench's README); flow runs are recorded in runs/.
@@ -184,3 +185,87 @@ Second round
      - Fixed in the specification: a fabric reset flushes the panel FIFO and
        restarts the panel reader at the first pixel of a subframe.
      - bench run ``test=fabric_reset``
+
+Fetch budget
+------------
+
+The fetch budget that closes S3 changed the architecture after RTL freeze,
+so it was reviewed the same way, on the requirements and the changed
+specification alone. The reviewer worked the budget at stripe starts and
+ends, frame edges, resets in mid-stripe and the vector field the pass
+writes, and recomputed the costs and the derivation of ``P`` with a simple
+timing model of the R channel. These cases showed no fault: the cost
+formula against the lanes' sample offsets (exact), the costs quoted in the
+specification (102, 68, 280, at most 780), every edge block at five pairs
+of instants (no block reads more than its cost), the range of the credit,
+the skipped columns of a shared fetch (present in the window, also when the
+left block was itself shared), resets (no stale credit), and the vector
+field (the budget never reaches VEC_OUT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - Blocks 0 to 193 still, then (28, 11) and (28, -11) in turn. The
+       still blocks bank 60 beats of credit each while the lanes, not the
+       fetch, bound them, and the last 46 blocks spend it as fetch time the
+       stripe no longer has: at least 92,627 core cycles against 91,049.
+     - high
+     - Fixed in the specification (Fetch budget): every choice is charged
+       at least ``F = 89`` beats, what the fetch moves while the lanes take
+       a block anyway.
+     - unit test budget case (every choice against the model); the field
+       of the failing case itself is not run
+   * - T2
+     - Own vectors (28, 0) and (-28, 0) in turn. Frame B of blocks two
+       apart spans 18 beats, so admission holds every third block until
+       the lanes finish the one before, at about 0.9 pixels a cycle.
+     - medium
+     - Open. The proposed fix, a vote that also refuses a choice whose
+       rectangles and those of the three blocks to its left span more than
+       16 beats, is not in the specification.
+     - not run
+   * - T3
+     - Every stripe started with ``C = P``, so a smooth pan fell back at
+       the left edge of every stripe (blocks 0 to 4 at (28, 11)).
+     - medium
+     - Fixed in the specification: each stripe starts with the advance
+       ``C0 = 652``, the largest cost less ``P``.
+     - ``make bench_wide`` case wide_pan (no fallback block)
+   * - T4
+     - With ``|T1 - T0|`` of 175 or more a shared block at ``|vy| = 11``
+       costs more than ``P``, so large pans fall back on most blocks.
+     - medium-low
+     - The interface specification (T1 register) states the range of
+       ``|T1 - T0|`` up to 174 that the budget is derived for.
+     - unit test budget case at ``T0`` = 0, ``T1`` = 255 (fallbacks to the
+       left vector and the zero vector)
+   * - T5
+     - Read in pixels, "128 consecutive columns" admits a block whose new
+       beat overwrites a column that a block in flight still needs.
+     - low
+     - Fixed in the specification (Windows): admission counts whole beats,
+       16 a frame, on the full rectangles.
+     - bench runs (no case sets up the overwrite)
+   * - T6
+     - The two descriptions of the shared fetch differed at the right edge
+       of the frame, where the last two beats lie outside it.
+     - low
+     - Fixed in the specification (Windows): the new beats are those after
+       the left block's last clamped beat, or the row's last beat inside
+       the frame where there are none.
+     - not reached by any bench case (the coverage report lists the right
+       edge branch of the shared fetch)
+   * - T7
+     - Budgets leave out the lane stalls that color writes cause, so the
+       floor ``F`` and the lane share rest on 256 lane cycles a block.
+     - low
+     - Open. The stall rate of two lanes is not derived in the
+       specification.
+     - ``make bench_wide`` measures the whole rate, not the stall term
