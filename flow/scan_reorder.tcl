@@ -163,13 +163,14 @@ foreach chain $chains {
     }
     set start [chain_point [lindex $order end]]
 
-    # The latch takes the launching flop's clock, as the stitch gave it
+    # The latch keeps its leaf from the stitch, beside the next segment's flops: moved to the new last
+    # flop's leaf it became the earliest sink of the core tree (70 ps of skew), and at 100 MHz in shift
+    # its half cycle from any core leaf is ample
     if {$index < [llength $latches]} {
       set latch [lindex $latches $index]
       set last [lindex $order end]
-      foreach pin {D CLK} { [$latch findITerm $pin] disconnect }
+      [$latch findITerm D] disconnect
       [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
       set previous [[$latch findITerm Q] getNet]
       lappend detail "  latch [$latch getName] $domain_of($last)"
     }
