@@ -118,7 +118,7 @@ check_floorplan_bad:
 signoff_quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci
+ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
 
 # CI's share of the design checks
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad
@@ -128,7 +128,7 @@ verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equ
 SIGNOFF_JOBS ?= 2
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
-  equivalence_routed_bad
+  equivalence_routed_bad check_views check_views_bad
 
 signoff: gds layout_picture views
 	status=0; \

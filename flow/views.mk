@@ -26,3 +26,21 @@ $(VIEWS)/splitter.gds: $(BACKEND)/6_final.gds
 
 views: $(VIEW_FILES)
 	@ls -lL $(VIEWS)
+
+# Ports, pin sides and port timing of the views; the bad case must fail with each expected finding
+VIEW_CHECK_MODELS := $(foreach model,func_ss func_ff shift_ss shift_ff, \
+  --model $(model)=$(VIEWS)/splitter_$(model).lib:$(BACKEND_REPORTS)/7_ports_$(model).txt)
+
+check_views: $(VIEW_FILES)
+	scripts/check_views --netlist $(VIEWS)/splitter.v --lef $(VIEWS)/splitter.lef \
+	  --sdc func=$(VIEWS)/splitter_func.sdc --sdc shift=$(VIEWS)/splitter_shift.sdc $(VIEW_CHECK_MODELS) \
+	  | tee $(BACKEND_REPORTS)/check_views.txt
+
+VIEWS_BAD := tests/cases/views_bad
+check_views_bad:
+	@mkdir -p $(BACKEND_REPORTS)
+	@if scripts/check_views --netlist $(VIEWS_BAD)/splitter.v --lef $(VIEWS_BAD)/splitter.lef --sdc func=$(VIEWS_BAD)/splitter_func.sdc \
+	    --model func_ss=$(VIEWS_BAD)/splitter_func_ss.lib:$(VIEWS_BAD)/ports_func_ss.txt > $(BACKEND_REPORTS)/check_views_bad.txt; then \
+	  echo "the view check passed bad views"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/check_views_bad.txt || { echo "not reported: $$line"; exit 1; }; done < $(VIEWS_BAD)/expected.txt
+	@echo "view check fails on $(VIEWS_BAD) as expected"
