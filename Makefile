@@ -128,7 +128,7 @@ verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equ
 SIGNOFF_JOBS ?= 2
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
-  equivalence_routed_bad check_views check_views_bad
+  equivalence_routed_bad check_views check_views_bad hold_area hold_area_bad
 
 signoff: gds layout_picture views
 	status=0; \

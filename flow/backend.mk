@@ -23,7 +23,7 @@ export SLOW_LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 BACKEND_STEP = BUILD=$(BACKEND) REPORTS=$(BACKEND_REPORTS) $(LAYOUT) $(LAYOUT_LOG)
 
 .PHONY: backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
-  backend_checks check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad
+  backend_checks check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad hold_area hold_area_bad
 
 $(BACKEND_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -132,6 +132,17 @@ scan_shift_bad: $(BACKEND)/6_final.odb
 	  echo "the shift simulation passed a broken chain"; exit 1; fi
 	@grep -q "chain 5 .*FAIL" $(BACKEND_REPORTS)/scan_shift_bad.txt || { echo "chain 5 not reported broken"; exit 1; }
 	@echo "shift simulation fails on a broken chain 5 as expected"
+
+# Hold-buffer area of each mode and corner
+hold_area: $(BACKEND)/6_final.odb
+	scripts/hold_area $(BACKEND)/6_final.def $(BACKEND)/hold_buffers.txt $(LEF_FILES) | tee $(BACKEND_REPORTS)/hold_area.txt
+
+hold_area_bad:
+	@mkdir -p $(BACKEND_REPORTS)
+	@if scripts/hold_area tests/cases/hold_area_bad/bad.def tests/cases/hold_area_bad/hold_buffers.txt $(LEF_FILES) > $(BACKEND_REPORTS)/hold_area_bad.txt; then \
+	  echo "the hold-area check passed a bad book"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/hold_area_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/hold_area_bad/expected.txt
+	@echo "hold-area check fails on tests/cases/hold_area_bad as expected"
 
 backend_checks: check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad
 
