@@ -1,54 +1,411 @@
 Integration notes
 =================
 
-The splitter is one hard block with its own clock trees, grid and scan
-chains. This page lists what the SoC's top level must provide and what it
-receives.
+The splitter is one hard block with its own clock trees, power grid and
+scan chains. The SoC's top level places it as a macro and connects its AXI
+manager, panel output, settings ring, clocks, resets, test controls and
+supplies. This page gives what the top receives and what it must provide.
 
-What the top must provide
--------------------------
+Every figure below comes from the routed layout of run 25 (the build of
+commit 699f804) unless it says otherwise. The figures will be renewed from
+the final layout, so each is given once, with its run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/backend/views`` from the
+routed database, one session for each mode and corner, and ``make
+check_views`` holds them against each other.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``splitter.gds``
+     - the merged GDS that sign-off reads (a link to
+       ``build/backend/6_final.gds``; copy it with ``cp -L``)
+   * - ``splitter.lef``
+     - abstract: outline, signal pins, VDD and VSS pins on M7, and
+       obstructions on M1 to M7 (M7 is left open around the supply pins)
+   * - ``splitter.v``, ``splitter_physical.v``
+     - routed netlist without fill and tap cells, and with them and their
+       supply connections
+   * - ``splitter_ss.spef``, ``splitter_ff.spef``
+     - extracted parasitics for the SS and FF corners
+   * - ``splitter_func.sdc``, ``splitter_shift.sdc``
+     - the block's constraints as the timer writes them back: every budget
+       is a number and no script is sourced
+   * - ``splitter_func_ss.lib``, ``splitter_func_ff.lib``,
+       ``splitter_shift_ss.lib``, ``splitter_shift_ff.lib``
+     - timing models of the routed, extracted block, one for each mode and
+       corner
+
+The kit's extraction rules hold one process model, so the SS (max RC) and
+FF (min RC) SPEF files carry the same resistance and capacitance. Coupling
+capacitance is grounded in both, as in the flow's own timing.
+
+The models are written without the input drivers of the constraints
+(``set_driving_cell``), because the model writer would otherwise count the
+clock port's driver into every arc. The top's own drivers take their
+place, and the block was signed off with ``BUFx4_ASAP7_75t_R`` at every
+input and 5 fF at every output. Setup and hold checks in the models
+include the block's 5% derate. The clock-to-output arcs do not, so the top
+must apply the same ``set_timing_derate -early 0.95 -late 1.05
+-cell_delay`` to the splitter's arcs as the block's constraints do.
+
+In the functional models every check and every output arc is related to
+the clock port of its own clock, and they match the block's own timing at
+zero slew and 5 fF within 1.0 ps at SS and 0.5 ps at FF. In shift mode the
+test clock drives all four clock ports, and the model writer then relates
+every arc to ``clk_core`` and takes the worst over that port's slew. The
+shift models are therefore pessimistic, by up to 34.0 ps at SS and
+19.3 ps at FF, mostly on hold.
+
+Outline and pins
+----------------
+
+The block is 470.88 um wide and 235.44 um high, with its long side north.
+Signal pins are 24 nm wide and sit on the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 62
+
+   * - Side
+     - Layer
+     - Pins
+     - Ports and span along the edge
+   * - North
+     - M5
+     - 648
+     - every ``axi_*`` port, from x = 117.8 to 353.0 um
+   * - East
+     - M4
+     - 124
+     - every ``panel_*`` port, from y = 39.9 to 63.5 um, above the panel
+       FIFO
+   * - South
+     - M5
+     - 76
+     - ``clk_*``, ``rst_*``, ``ring_*``, ``scan_*`` and ``test_mode``, from
+       x = 195.6 to 275.3 um
+   * - West
+     - none
+     - 0
+     -
+
+Supply
+------
+
+VDD and VSS are pins on the block's M7 straps, 0.544 um wide at a 5.4 um
+pitch for each rail, 86 for VDD and 87 for VSS, each running from y = 2.151
+to 233.289 um. The top's M8 straps must cross them and land vias on them
+at least every 20 um for each rail, with M9 above. The block uses no layer
+above M7.
+
+The static IR budget is 3% of the supply on each rail. The block takes 1%
+and the top's grid 2%, measured at the block's M7 pins. The block itself
+drops 0.95% on VDD and 0.99% on VSS (sign-off ``ir``), with 374 mW on the
+workload at TT, so each rail carries about 534 mA at 0.70 V. Both figures
+are estimates, because the memories have typical views only.
+
+Clocks
+------
+
+Every clock enters at the middle of the south edge. The top must balance
+its trees against the block's insertion delay, which the flow's clock
+report gives as the arrival at each register and memory clock pin of the
+extracted block, with the constraints' derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 18 18 18
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk_core``
+     - SS
+     - 33,366
+     - 270.7
+     - 325.1
+     - 54.4
+   * - ``clk_core``
+     - FF
+     - 33,366
+     - 184.0
+     - 230.0
+     - 46.0
+   * - ``clk_fabric``
+     - SS
+     - 617
+     - 260.5
+     - 273.0
+     - 12.5
+   * - ``clk_fabric``
+     - FF
+     - 617
+     - 173.2
+     - 186.5
+     - 13.3
+   * - ``clk_panel``
+     - SS
+     - 239
+     - 125.3
+     - 156.1
+     - 30.8
+   * - ``clk_panel``
+     - FF
+     - 239
+     - 78.4
+     - 99.4
+     - 21.0
+   * - ``clk_ring``
+     - SS
+     - 427
+     - 108.3
+     - 113.4
+     - 5.1
+   * - ``clk_ring``
+     - FF
+     - 427
+     - 67.1
+     - 74.3
+     - 7.2
+
+``clk_fabric`` rising edges must be aligned with every second ``clk_core``
+rising edge at the block's pins, since the two domains are timed with
+each other. ``clk_panel`` and ``clk_ring`` are asynchronous to the core.
+
+Port budgets
+------------
+
+The budgets are set against the mean clock arrival of each domain's
+registers, so that they hold whatever the tree's insertion delay (see
+``splitter_func.sdc`` for the reference pins). They are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 16 14 14 14
+
+   * - Mode
+     - Ports
+     - Clock
+     - Delay
+     - Max
+     - Min
+   * - func
+     - ``axi_*`` inputs and outputs
+     - ``clk_fabric``
+     - input, output
+     - 610
+     - 0
+   * - func
+     - ``panel_*`` outputs
+     - ``clk_panel``
+     - output
+     - 2700
+     - 0
+   * - func
+     - ``ring_*`` inputs and outputs
+     - ``clk_ring``
+     - input, output
+     - 5500
+     - 0
+   * - func
+     - ``rst_*``
+     - none
+     - max delay
+     - 677.9
+     - no hold
+   * - func
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - none
+     - max delay
+     - 5000
+     - no hold
+   * - shift
+     - every data port, resets included
+     - ``clk_test``
+     - input, output
+     - 4000
+     - 0
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF in both
+modes.
+
+AXI
+---
+
+The splitter is an AXI manager with 256-bit data in the fabric domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - Item
      - Requirement
-   * - AXI read latency
+   * - Read latency
      - At most 400 ns from the address handshake to the first beat at the
-       block's port, for every ID. The panel FIFO covers 835 ns of output
-       once a refill is issued, and the refill can wait behind 240 other
-       beats (325 ns)
-   * - AXI read bandwidth
-     - The R channel must accept the splitter's reads at 84% of its 23.6
-       GB/s on average over a frame. In a still scene the fetch needs about
-       56% of it
-   * - AXI QoS
-     - Reads with ARQOS 15 (panel refills) must not wait behind reads of
-       other IDs at the interconnect
-   * - AXI tie-offs
+       block's port, for every ID
+   * - Outstanding reads
+     - The splitter holds at most 240 non-panel beats outstanding, which at
+       400 ns (295 fabric cycles) keeps the R channel 81% busy
+   * - Panel refills
+     - ID 0 with ARQOS 15, two beats each, issued ahead of every waiting
+       non-panel read. They must not wait behind reads of other IDs at
+       the interconnect. The panel FIFO covers 835 ns once a refill is
+       issued, against 725 ns for 240 other beats (325 ns) and the latency
+   * - Other reads
+     - ID 1 luma, 2 color, 3 vectors, all with ARQOS 0
+   * - R-channel use
+     - At the largest vectors the fetch budget holds color to 128 beats a
+       block on average. With 15 beats of luma and under one of vectors,
+       that is 144 beats in the 190 fabric cycles of a block (76%), and the
+       panel refills add 8% (two subframes of 1920 x 1080 at 120 Hz, eight
+       pixels a beat), so the R channel must accept 84% of its 23.6 GB/s on
+       average over a frame
+   * - Tie-offs
      - ARSIZE and AWSIZE 5, ARBURST and AWBURST INCR, AWID 0, cache,
        protection and lock fields at their defaults
-   * - Fabric reset
-     - The AXI target must be reset with ``rst_fabric_n``, since open
-       transactions are lost
-   * - Clocks
-     - ``clk_fabric`` rising edges aligned with every second ``clk_core``
-       rising edge at the block's pins. All clocks enter at the middle of
-       the south edge
-   * - Supply
-     - The block's supply pins are M7 straps in VDD and VSS pairs at a
-       5.4 um pitch. The top's M8 straps cross them at least every
-       20 um for each rail. The top's grid may drop at most 2% of the supply
-       at the block's M7 pins; the block itself is signed off at 1%
-   * - Settings ring
-     - Node number 5. Panel timing registers are written only while
-       ``rst_panel_n`` is asserted
 
-What the top receives
----------------------
+Resets
+------
 
-GDS, a LEF abstract, Liberty timing models for the slow, typical and fast
-corners, the SDC of both modes (``func`` and ``shift``), the routed netlist,
-SPEF, and the hold-buffer area by corner and mode. These are built by
-``make handoff`` once the block is routed.
+Each domain has its own reset pin, synchronized inside the block, and can
+be reset alone. While a domain is in reset every valid and ready that the
+splitter drives from it is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - The pass in progress is lost. The AXI port keeps running, drops the
+       data of reads issued before the reset and completes the writes it
+       has addressed. The panel FIFO is flushed and the panel shows blank
+       frames until a subframe begins. The ring refuses COMMIT until STATUS
+       shows the core ready, at least 128 core cycles after the reset
+   * - ``rst_fabric_n``
+     - The AXI link is reset and open transactions are lost, so the AXI
+       target must be reset with it. The core abandons its pass and sets
+       the abandoned bit in STATUS
+   * - ``rst_panel_n``
+     - The panel outputs are low from the first panel clock after the
+       reset takes effect, and the first frame after it is blank. The panel
+       timing registers may be written over the ring only while it is
+       asserted
+   * - ``rst_ring_n``
+     - The shadow settings and panel timing return to their reset values,
+       and flits are dropped up to the third ring cycle after the reset
+       rises. A pass in progress completes with the settings it took
+
+The settings ring is node 5. Because the panel domain reads its timing
+registers as static, the host must write them over the ring before
+``rst_panel_n`` is released, and again only with the panel domain held in
+reset.
+
+Test access
+-----------
+
+``test_mode`` high opens every clock gate and takes every reset straight
+from its pin. ``scan_en`` high shifts every scan flop, and the test clock
+(100 MHz) is applied to all four clock ports. The chains run from
+``scan_in[N]`` to ``scan_out[N]``. A bit shifted through any chain comes
+out inverted (parity 1 in ``build/backend/scan_chains.txt``), because the
+kit's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Note
+   * - 0 to 12
+     - 2,425
+     - ``clk_core``
+     -
+   * - 13
+     - 2,413
+     - ``clk_core``, ``clk_fabric``
+     - one lockup latch (``scan_lockup_13_0``, ``DLLx1_ASAP7_75t_L``)
+       where the chain passes from the core to the fabric domain
+   * - 14
+     - 237
+     - ``clk_panel``
+     -
+   * - 15
+     - 427
+     - ``clk_ring``
+     -
+
+The longest chain holds 2,425 flops, 24.3 us of shift at the test clock.
+In the functional mode ``test_mode`` must be tied low and ``scan_en`` held
+low.
+
+Hold buffers
+------------
+
+The requirement is at most 6% of the standard-cell area in hold delay
+cells for each mode and corner. ``make hold_area`` charges each delay cell
+to the scene whose repair added it. Behind the clock tree the scenes join
+the repair one at a time (func SS, func FF, shift SS, shift FF), so a cell
+there goes to the first scene that needed it. The repairs on the global
+routes and on the routed wires treat all four scenes at once, so each of
+their cells is charged to every scene. The shares thus overlap, and the
+last row counts each cell once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 20 14
+
+   * - Scene
+     - Own cells
+     - Shared cells
+     - Area (um2)
+     - Share
+   * - func SS
+     - 793
+     - 7,977
+     - 563.3
+     - 2.25%
+   * - func FF
+     - 11,460
+     - 7,977
+     - 1,271.7
+     - 5.07%
+   * - shift SS
+     - 702
+     - 7,977
+     - 569.4
+     - 2.27%
+   * - shift FF
+     - 442
+     - 7,977
+     - 553.8
+     - 2.21%
+   * - any scene
+     - 13,397
+     - 7,977
+     - 1,413.2
+     - 5.63%
+
+The standard-cell area is 25,087.5 um2. Since every delay cell together
+takes 5.63%, no scene can exceed the limit under any rule of charging.
+
+Estimates
+---------
+
+The memories have typical timing views only, derated by 10% in the
+constraints, so timing on paths into and out of memories, the power and
+the IR drop are estimates. The sign-off DRC reads a sample of 231 windows
+of the layout, not the whole of it.
