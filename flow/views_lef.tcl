@@ -1,6 +1,5 @@
-# Supply pins of the abstract from the grid's own M7 pins, and an M7 blockage that leaves them open.
-# The abstract writer keeps only part of the straps, and its blockage over the whole of M7 would
-# stop the top's vias from M8 onto them.
+# M7 blockage of the abstract that leaves the supply pins open: the abstract writer blocks the whole
+# of M7, which would stop the top's vias from M8 onto the straps
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -9,24 +8,16 @@ set spacing [[$tech findLayer $supply_layer] getSpacing]
 set die [$block getDieArea]
 proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
 
-set pins ""
 set straps {}
 foreach bterm [$block getBTerms] {
-  set use [$bterm getSigType]
-  if {$use ni {POWER GROUND}} { continue }
-  set name [$bterm getName]
-  append pins "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n"
+  if {[$bterm getSigType] ni {POWER GROUND}} { continue }
   foreach bpin [$bterm getBPins] {
-    append pins "    PORT\n"
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      if {$layer ne $supply_layer} { error "supply pin $name has a shape on $layer" }
-      append pins "      LAYER $layer ;\n        RECT [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;\n"
+      if {$layer ne $supply_layer} { error "supply pin [$bterm getName] has a shape on $layer" }
       lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    append pins "    END\n"
   }
-  append pins "  END $name\n"
 }
 if {![llength $straps]} { error "no supply pins on $supply_layer" }
 
@@ -50,13 +41,9 @@ append blockage "     RECT [um [$die xMin]] [um [expr {$top + $spacing}]] [um [$
 set source [open $build/views_work/splitter_abstract.lef]
 set text [read $source]
 close $source
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    set name [$bterm getName]
-    if {![regsub "  PIN $name\n.*?  END $name\n" $text "" text]} { error "the abstract has no pin $name" }
-  }
+foreach name {VDD VSS} {
+  if {![string match "*\n  PIN $name\n*" $text]} { error "the abstract has no pin $name" }
 }
-if {![regsub "  OBS\n" $text "$pins  OBS\n" text]} { error "the abstract has no blockages" }
 set whole "\n    LAYER $supply_layer ;\n     RECT \[^\n\]*\n"
 if {![regsub $whole $text "\n    LAYER $supply_layer ;\n$blockage" text]} { error "the abstract has no $supply_layer blockage" }
 set lef [open $views/splitter.lef w]
