@@ -385,3 +385,311 @@ Timing at 677.9 ps with 5% OCV, 20 ps setup uncertainty and scan flops
 stage, about 13 LVT gate levels. Every macro has registers directly at its
 inputs and outputs, because a macro's clock-to-output (218 ps typical,
 derated 10% as a typical-only view) leaves no room for logic in its cycle.
+
+Planned size
+------------
+
+The requirements plan about 85,000 placed cells at four lanes and about
+55,000 at two, which leaves 15,000 cells for each lane and 25,000 for the
+rest of the block. ``LANES`` = 2 is the bottom of the supported range, so we
+correct the planned size to what the frozen RTL (commit 0452ce2) gives at two
+lanes rather than treat it as a miss. As in the cell check, macros, tap cells
+and fill are not counted.
+
+.. list-table:: Planned size
+   :header-rows: 1
+   :widths: 10 18 44 28
+
+   * - Lanes
+     - Requirements
+     - Corrected
+     - Source
+   * - 2
+     - about 55,000
+     - 161,537 standard cells (122,240 synthesized, 39,297 net added by
+       the flow)
+     - routed layout of run 25
+   * - 4
+     - about 85,000
+     - 146,786 synthesized, about 194,000 placed (estimate, with the flow
+       adding 32% as in run 25)
+     - unit synthesis at ``LANES`` = 4, not laid out
+
+The lanes are half the plan's size (7,962 synthesized cells each on
+average). The rest of the block has more than four times its share, with
+106,315 synthesized cells outside the lanes against the 25,000 that the plan
+left for them and for the flow together.
+
+By unit
+~~~~~~~
+
+The figures come from the unit synthesis of the frozen RTL at ``LANES`` = 2
+(tools page, section Unit synthesis), counted by ``scripts/unit_cells``. In
+mode ``across`` every module is kept but logic is optimised over its ports as
+in flat synthesis, and the result has exactly the flow's 122,286 cells (with
+the 46 macros) and 34,602 registers, with every register in the unit whose
+name it carries. The 4,425 gates that the grouping leaves at the top, mostly
+inverters behind unit outputs, are counted with the unit that drives them.
+The pin registers of the macros are listed apart from the unit that holds
+the macros. The last column is mode ``ports``, in which every module is built
+alone.
+
+.. list-table:: Synthesized cells by unit, ``LANES`` = 2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cells, built alone
+   * - matcher
+     - 22,352
+     - 4,842
+     - 22,615
+   * - split_filter
+     - 9,232
+     - 2,865
+     - 10,767
+   * - fetch_color (fetch)
+     - 8,508
+     - 2,018
+     - 9,644
+   * - lane 0
+     - 8,028
+     - 1,744
+     - 7,973
+   * - lane 1
+     - 7,897
+     - 1,744
+     - 7,999
+   * - frame_writer
+     - 6,951
+     - 4,931
+     - 11,916
+   * - fetch_vectors (fetch)
+     - 5,699
+     - 1,601
+     - 6,172
+   * - vote
+     - 5,562
+     - 1,339
+     - 6,296
+   * - color_window, frame A
+     - 5,197
+     - 844
+     - 7,966
+   * - color_window, frame B
+     - 5,192
+     - 844
+     - 7,966
+   * - lane_control
+     - 4,715
+     - 937
+     - 4,975
+   * - axi_write
+     - 3,194
+     - 297
+     - 726
+   * - luma_window
+     - 3,126
+     - 682
+     - 2,541
+   * - fetch_luma (fetch)
+     - 1,890
+     - 377
+     - 2,347
+   * - ring_node
+     - 1,732
+     - 408
+     - 1,622
+   * - axi_read
+     - 954
+     - 356
+     - 1,044
+   * - pass_control
+     - 858
+     - 356
+     - 1,052
+   * - panel_reader
+     - 573
+     - 96
+     - 759
+   * - panel_out
+     - 427
+     - 50
+     - 522
+   * - panel_fifo
+     - 366
+     - 53
+     - 248
+   * - fetch and vector_rows, outside their parts
+     - 210
+     - 0
+     - 0
+   * - pin registers, color_window A (8 macros)
+     - 5,147
+     - 2,072
+     - 5,304
+   * - pin registers, color_window B (8 macros)
+     - 5,152
+     - 2,072
+     - 5,304
+   * - pin registers, luma_window (16 macros)
+     - 4,464
+     - 2,224
+     - 5,488
+   * - pin registers, split_filter line buffer (4 macros)
+     - 2,561
+     - 1,036
+     - 2,652
+   * - pin registers, vector_rows (8 macros)
+     - 1,028
+     - 458
+     - 1,544
+   * - pin registers, panel_fifo (2 macros)
+     - 690
+     - 284
+     - 710
+   * - clock gates (166)
+     - 338
+     - 0
+     - 166
+   * - synchronizers (4 reset, 30 two-flop)
+     - 157
+     - 72
+     - 152
+   * - top, driven from its inputs
+     - 40
+     - 0
+     - 17
+   * - **all**
+     - **122,240**
+     - **34,602**
+     - **136,487**
+
+Built alone, the units add up to 14,247 more cells and 793 more registers.
+Without the borders, synthesis drops 340 read-data pin registers that no
+unit reads and 453 unit registers whose outputs the neighbouring unit
+ignores, and it carries constants and shared terms from one unit into the
+next. The color windows (5,543 cells) and the frame writer with the AXI
+write side (2,497) gain most. In mode ``across`` synthesis also moves some
+logic over the borders (the clock gates take their enable gates, and part of
+the frame writer's output logic is grouped into ``axi_write``), so a unit's
+figure is where synthesis put its cells and not a measure of its text alone.
+
+The large items are large for these reasons:
+
+* Every macro has registers at all of its pins (Budgets). A 256 x 128
+  memory has 1 + 1 + 8 + 128 input bits and 128 + 1 on the read side (the
+  data and its load flag), 267 registers in all, and the 256 x 64, 256 x 34
+  and 128 x 64 memories have 139, 79 and 145. The 20, 16, 8 and 2 macros
+  thus have 8,486 pin registers, and 8,146 remain once synthesis drops the
+  read-data bits that no unit reads. The flops have only a QN output, so
+  most registers get an inverter, and every read-data register has a hold
+  gate, about 2.3 cells a register (19,042 cells).
+* The matcher scores one whole candidate a cycle. It aligns 16 bank words to
+  the 8 x 8 candidate, takes 64 absolute differences and adds them in a
+  pipelined tree. It holds both directions' reference blocks (2 x 64 x 8 =
+  1,024 registers), the rotated reference rows, the aligned search and
+  reference blocks and the 64 differences (4 x 512) and the tree's partial
+  sums.
+* The split filter keeps 18 slots of 2 x 30 bits for the quads in flight
+  (1,080 registers, twice that at four lanes) and the right column of the
+  previous column pair (2 x 8 x 30 = 480), besides its line buffer's pin
+  registers.
+* The frame writer gathers 9 rows of 8 pixels for each phase, 2 x 9 x 8 x
+  30 = 4,320 of its 4,931 registers.
+* Each color window buffers two 256-bit write beats (512 registers) and
+  picks every quad's 3 x 3 source region out of six 128-bit bank words.
+
+Added by the flow
+~~~~~~~~~~~~~~~~~
+
+The cells of the routed layout of run 25 (its final DEF) are told apart by
+the stage that first has them and by the names the tools give them.
+
+.. list-table:: Cells added by the flow, run 25
+   :header-rows: 1
+   :widths: 46 36 18
+
+   * - Kind
+     - Stage
+     - Cells
+   * - Synthesized standard cells
+     - synthesis
+     - 122,240
+   * - Synthesized cells that repair removed or rebuilt
+     - placement, repair after the clock tree
+     - -1,890
+   * - Logic rebuilt by setup repair
+     - placement, repair after the clock tree
+     - 1,253
+   * - Setup and slew repair buffers
+     - placement, repair after the clock tree, global routing
+     - 14,061
+   * - Port buffers
+     - placement
+     - 788
+   * - Tie cells
+     - placement
+     - 339
+   * - Scan input buffers and the lockup latch
+     - scan stitching
+     - 17
+   * - Clock tree buffers
+     - clock tree
+     - 1,711
+   * - Clock gate copies and their enable buffers
+     - clock tree
+     - 678
+   * - Hold delay cells
+     - repair after the clock tree (14,365), global routing (7,290),
+       routed repair (685)
+     - 22,340
+   * - **Standard cells**
+     -
+     - **161,537**
+   * - Tap and row-end cells, not counted
+     - floorplan
+     - 8,454
+   * - Fill, not counted (there are no decap cells)
+     - finish
+     - 928,469
+
+Hold delay cells are the largest flow item. The hold-cell book of the cell
+check holds 21,372 of them. The other 968 were added after the clock tree
+by the slew repair that follows the hold passes, which resized 686 cells and
+then repaired the hold that the resizing had broken.
+
+Against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes the layout has 106,537 standard cells more than the plan's
+55,000. The lanes save about 14,000 of the 30,000 planned for them. The rest
+lies in these items.
+
+.. list-table:: Where the planned size was short, run 25 and the unit synthesis
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cells
+   * - Hold delay cells
+     - 22,340
+   * - Matcher
+     - 22,352
+   * - Pin registers of the 46 macros
+     - 19,042
+   * - Setup and slew repair, net of the synthesized cells it replaced
+     - 13,424
+   * - Color and luma windows, outside their pin registers
+     - 13,515
+   * - Split filter, outside its pin registers
+     - 9,232
+   * - Clock tree, clock gate copies, ports, ties and scan
+     - 3,533
+
+The frozen RTL still stores the winner's SAD in the vector rows, which no
+step reads. Those columns and the logic that only feeds them are 599 cells
+of the 122,240, traced back from the unread macro pins in the flow's
+synthesized netlist.
