@@ -134,7 +134,7 @@ size grows with the vector. At the largest vectors a block needs up to 780
 beats against 102 in a still scene, so a field of such vectors, or one
 that alternates from block to block as noise can give, would need far more
 than the R channel carries. The vote therefore holds each stripe to a
-budget of ``P = 128`` beats a block on average.
+budget of ``P = 112`` beats a block on average.
 
 For a vector ``v`` and instant ``t``, let ``ix(t) = floor(-t*vx / 128)`` and
 ``iy(t) = floor(-t*vy / 128)``, the whole offsets of the lanes' samples
@@ -156,7 +156,7 @@ more than its cost. The zero vector costs 102 at any ``T0`` and ``T1``, and
 that a shared block at ``|vy| = 11`` costs more than ``P`` (156 at ``T0`` = 0
 and ``T1`` = 255), and large fields fall back on most blocks.
 
-The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 652``
+The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 668``
 before its first block. For each block in raster order it adds ``P`` to
 ``C`` and then takes the first of these whose charge is at most ``C``:
 
@@ -172,9 +172,9 @@ because a cheap block is bound by the lanes, not the fetch, so the R channel
 time it leaves unused cannot be spent by a later block (Budgets derives
 ``F``). The third choice always fits, because ``C`` is at least ``P`` after
 the addition and no charge exceeds 102 for the zero vector. A stripe of
-``BW`` blocks therefore never reads more than ``652 + 128*BW`` color beats,
-which is 130.7 a block at ``BW`` = 240, and ``C`` stays between 0 and
-``652 + 128*BW``. The advance ``C0`` is the largest cost (780) less ``P``, so
+``BW`` blocks therefore never reads more than ``668 + 112*BW`` color beats,
+which is 114.8 a block at ``BW`` = 240, and ``C`` stays between 0 and
+``668 + 112*BW``. The advance ``C0`` is the largest cost (780) less ``P``, so
 that the first block of a stripe can take any vector, and a smooth pan does
 not fall back at the left edge of the picture.
 
@@ -376,13 +376,21 @@ for every 32 columns of a block row (2 frames x 30 rows). Non-panel reads
 hold at most 240 beats outstanding, which at the assumed 400 ns read latency
 (590 core cycles, 295 fabric cycles) keeps the R channel 81% busy.
 
-The fetch budget ``P`` follows from these figures. At 1.35 pixels a cycle a
-block (512 output pixels) has 379 core cycles, or 190 fabric cycles, in
-which the non-panel reads can move at most 0.81 x 190 = 154 beats. Luma
-takes 15 of them (60 beats for each of the 60 slots of a 4K block row,
-spread over its 240 blocks), and the vector field less than one, which
-leaves 138 beats for color. ``P = 128`` keeps 7% of that for gaps between
-requests, and the advance ``C0`` adds 2.7 beats a block at full width.
+The fetch budget ``P`` follows from the lanes, not from the R channel. At
+1.35 pixels a cycle a block (512 output pixels) has 379 core cycles. The
+lanes take 256 of them for the pixels and about 26 for column and stripe
+turns, and every color beat written costs them about 0.82 cycles more,
+because a fetch write wins its bank and meets the banks of a quad's three
+lines in three of the four line classes. These two figures come from
+counters in a copy of the bench on the full-width case wide_alternating (a
+probe, not kept in the repository). The lanes therefore carry at most (379
+- 282) / 0.82 = 118 color beats a block. Blocks read about 0.91 of what
+they are charged on average in that case, so ``P = 112`` with the advance
+(2.8 beats a block at full width) leaves them about 104 beats, 12% below
+the limit. The R channel is not the limit: at 0.81 x 190 fabric cycles a
+block it could move 154 non-panel beats, of which luma takes 15 (60 beats
+for each of the 60 slots of a 4K block row, spread over its 240 blocks) and
+the vector field less than one.
 
 The floor ``F`` is what the fetch can move while the lanes are busy with one
 block anyway. Two lanes take 256 core cycles (128 fabric cycles) for a

@@ -94,10 +94,10 @@ def check_fetch_cost():
 
 
 def check_budget(wrong):
-    # At 0 and 255, (28, 11) costs 780 and (14, -11) 494, and a row of 39 or 38 lines shares at
-    # 156 or 152. From the advance of 652 the credits after each block are 678, 717 (the shared
-    # zero vector charged 89, not 68), 65, 37 and 9 (the left block's (28, 11)), 35 (the zero
-    # vector, since 137 covers neither 494 nor 156) and 74 (the left block's zero vector).
+    # At 0 and 255, (28, 11) costs 780, (0, 11) 234 and (14, -11) 494, and rows of 39 or 38 lines share
+    # at 156 or 152. From the advance of 668 the credits after each block are 678, 701 (the shared zero
+    # vector charged 89, not 68), 33, 43 (the zero vector at 102, since 145 covers neither 234 nor 156),
+    # then 66, 89 and 112 (the left block's zero vector, shared at 89, where 155 to 201 cover no own vector).
     own = [((0, 0), 16), ((0, 0), 16), ((28, 11), 12), ((0, 11), 10), ((0, 11), 8), ((14, -11), 6),
            ((14, -11), 4)]
     if wrong:
@@ -105,8 +105,8 @@ def check_budget(wrong):
     votes = [sm.VoteResult(vector, 0, weight, 0, 0) for vector, weight in own]
     final = [(v.vector, v.weight, v.choice) for v in sm.budget_stripe(votes, 0, 255)]
     expect("budget", final, [((0, 0), 16, sm.OWN), ((0, 0), 16, sm.OWN), ((28, 11), 12, sm.OWN),
-                             ((28, 11), 0, sm.LEFT_VECTOR), ((28, 11), 0, sm.LEFT_VECTOR),
-                             ((0, 0), 0, sm.ZERO_VECTOR), ((0, 0), 0, sm.LEFT_VECTOR)])
+                             ((0, 0), 0, sm.ZERO_VECTOR), ((0, 0), 0, sm.LEFT_VECTOR),
+                             ((0, 0), 0, sm.LEFT_VECTOR), ((0, 0), 0, sm.LEFT_VECTOR)])
 
 
 def check_phase1_edge():

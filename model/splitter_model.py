@@ -24,8 +24,8 @@ BLOCK = 8
 
 # Fetch budget: beats a block, the credit at the start of a stripe, and the
 # least that any choice is charged
-FETCH_BUDGET = 128
-FETCH_ADVANCE = 652
+FETCH_BUDGET = 112
+FETCH_ADVANCE = 668
 FETCH_FLOOR = 89
 
 OWN, LEFT_VECTOR, ZERO_VECTOR = range(3)

@@ -52,8 +52,8 @@ module vote (
   localparam logic [3:0] READ_GAP = 4'd11;
 
   // fetch budget in beats
-  localparam logic [14:0] BUDGET = 15'd128;
-  localparam logic [14:0] ADVANCE = 15'd652;
+  localparam logic [14:0] BUDGET = 15'd112;
+  localparam logic [14:0] ADVANCE = 15'd668;
   localparam logic [7:0]  FLOOR = 8'd89;
   localparam logic [9:0]  ZERO_COST = 10'd102;
 

@@ -13,7 +13,7 @@ import splitter_model as sm  # noqa: E402
 
 
 # At T0 0 and T1 255 a block at |vy| = 11 spans 39 rows, so even shared it is
-# charged 156 beats against the 128 it brings. In pass 0 a pan of (4, 11)
+# charged 156 beats against the 112 it brings. In pass 0 a pan of (4, 11)
 # runs the credit of a 32-block stripe down until a block can take neither its
 # own vector nor its left neighbour's and gets the zero vector. Pass 1 swaps
 # the frames and starts from a random field with TSIM 0, so that neighbours
