@@ -159,17 +159,17 @@ Second round
        R channel carries.
      - medium
      - Fixed in the specification (section Vote, Fetch budget): the vote
-       holds a stripe of ``BW`` blocks to ``652 + 128*BW`` color beats,
+       holds a stripe of ``BW`` blocks to ``668 + 112*BW`` color beats,
        charges each block at least 89, and falls back to the left block's
        vector or the zero vector with weight 0, and a block with its left
        neighbour's vector reads only the beats after the left block's last
        clamped beat. Before the fix such a block read about 290 beats
        instead of 102, and a 4K stripe needed about 146,000 core cycles
        against the 91,000 that 1.35 pixels a cycle allows.
-     - matcher unit test (the budget choice of every block against the
-       model, and a budget case that reaches both fallback choices); the 4K
-       stripe figure is not measured, because the bench's frames are too
-       small
+     - ``make bench_wide`` case wide_alternating (this field at 3840 x
+       128, 400 ns read latency): 1363 pixels per 1000 core cycles with 620
+       fallback blocks, against 720 before the budget; the matcher unit
+       test checks the budget choice of every block against the model
    * - S4
      - A refill waits behind 300 beats and 400 ns of latency while the FIFO
        holds only what its free-space rule leaves.
@@ -236,7 +236,8 @@ field (the budget never reaches VEC_OUT).
        the left edge of every stripe (blocks 0 to 4 at (28, 11)).
      - medium
      - Fixed in the specification: each stripe starts with the advance
-       ``C0 = 652``, the largest cost less ``P``.
+       ``C0``, the largest cost less ``P`` (652, and 668 since ``P`` is
+       112).
      - ``make bench_wide`` case wide_pan (no fallback block)
    * - T4
      - With ``|T1 - T0|`` of 175 or more a shared block at ``|vy| = 11``
@@ -266,6 +267,9 @@ field (the budget never reaches VEC_OUT).
      - Budgets leave out the lane stalls that color writes cause, so the
        floor ``F`` and the lane share rest on 256 lane cycles a block.
      - low
-     - Open. The stall rate of two lanes is not derived in the
-       specification.
-     - ``make bench_wide`` measures the whole rate, not the stall term
+     - Fixed in the specification (Budgets): ``P`` is now derived from the
+       lanes' time, 282 cycles a block and 0.82 cycles for every color beat
+       written, measured by counters on the full-width case
+       wide_alternating, so ``P`` fell from 128 to 112 (advance 668).
+     - ``make bench_wide``: wide_alternating 1363 and wide_pan 1488
+       pixels per 1000 core cycles (1325 and 1488 at ``P`` = 128)

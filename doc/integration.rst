@@ -264,12 +264,12 @@ The splitter is an AXI manager with 256-bit data in the fabric domain.
    * - Other reads
      - ID 1 luma, 2 color, 3 vectors, all with ARQOS 0
    * - R-channel use
-     - At the largest vectors the fetch budget holds color to 128 beats a
-       block on average. With 15 beats of luma and under one of vectors,
-       that is 144 beats in the 190 fabric cycles of a block (76%), and the
-       panel refills add 8% (two subframes of 1920 x 1080 at 120 Hz, eight
-       pixels a beat), so the R channel must accept 84% of its 23.6 GB/s on
-       average over a frame
+     - At the largest vectors the fetch budget holds color to 112 beats a
+       block on average, 114.8 with the advance at full width. With 15
+       beats of luma and under one of vectors, that is 131 beats in the 190
+       fabric cycles of a block (69%), and the panel refills add 8% (two
+       subframes of 1920 x 1080 at 120 Hz, eight pixels a beat), so the R
+       channel must accept 77% of its 23.6 GB/s on average over a frame
    * - Tie-offs
      - ARSIZE and AWSIZE 5, ARBURST and AWBURST INCR, AWID 0, cache,
        protection and lock fields at their defaults
