@@ -212,6 +212,15 @@ def moving_scene(canvas, objects, frame, top, left, height, width):
     return image
 
 
+def case_votes(case):
+    """The vote's results of every pass, each a list of blocks in raster order."""
+    memory = sm.Memory(sm.MEMORY_SIZE)
+    for label, words in case.contents.items():
+        memory.write_words(case.regions[label], words)
+    results = sm.run_sequence(memory, case.passes)
+    return [[vote for row in result.votes for vote in row] for result in results]
+
+
 def last_field_row_matters(case, pass_index):
     """Whether the pass's writes change when the last block row of its VEC_IN field reads as zero vectors."""
     outcomes = []
@@ -291,7 +300,8 @@ def case_large():
 
 def case_noise():
     case = Case("noise", "rough texture, random vector per block, random bits 31:30, t0 1 and t1 127, "
-                "TSIM 0, bases off 4 KB boundaries", 128, 48)
+                "TSIM 0, bases off 4 KB boundaries; the pass repeated at t0 0 and t1 255, where the fetch "
+                "budget moves blocks to the left vector and to the zero vector", 128, 48)
     case.misalign = 0x7E0
     rng = np.random.RandomState(404)
     height, width = 48, 128
@@ -314,10 +324,20 @@ def case_noise():
                 for vx, vy in displacement]
     case.add_field("vectors in", vector_field_words(forward, backward))
     case.add_field("vectors out", np.zeros(case.blocks, dtype=np.int64))
+    case.add_field("vectors out 1", np.zeros(case.blocks, dtype=np.int64))
     case.add_outputs("set 0")
     case.add_outputs("set 1")
     case.add_pass("a", "b", "vectors in", "vectors out", "set 0", "set 1",
                   t0=1, t1=127, tsim=0, tlow=4, temporal=True)
+
+    # At 255 apart the instants make a block at |vy| = 11 cost more than P even
+    # when shared, and the random field leaves few shared blocks, so the credit
+    # runs out in the first and last stripes.
+    case.add_pass("a", "b", "vectors in", "vectors out 1", "set 0", "set 1",
+                  t0=0, t1=255, tsim=0, tlow=4, temporal=True)
+    votes = case_votes(case)[1]
+    assert {sm.LEFT_VECTOR, sm.ZERO_VECTOR} <= {vote.choice for vote in votes}, \
+        "noise: the second pass takes no fallback of one kind"
     return case
 
 
