@@ -245,7 +245,8 @@ field (the budget never reaches VEC_OUT).
      - The interface specification (T1 register) states the range of
        ``|T1 - T0|`` up to 174 that the budget is derived for.
      - unit test budget case at ``T0`` = 0, ``T1`` = 255 (fallbacks to the
-       left vector and the zero vector)
+       left vector and the zero vector), and pass 1 of the bench case
+       noise at the same instants (3 and 1 such blocks)
    * - T5
      - Read in pixels, "128 consecutive columns" admits a block whose new
        beat overwrites a column that a block in flight still needs.
