@@ -128,13 +128,15 @@ verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equ
 # Everything from the RTL to the GDS and views, then the sign-off command in both modes and every project check.
 # Each check runs even when one before it fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 2
+# For example --record, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
   equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad
 
 signoff: gds layout_picture views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 

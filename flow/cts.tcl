@@ -40,6 +40,79 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the clock nets: [llength $hung]"
 
+# A clock gate whose registers spread over more than clock_gate_region in either direction gets a copy for
+# each square of that size that holds its registers, placed among them. One gate for a whole color window or
+# lane drove a subtree across half the die, whose routed latency came 40 ps after the estimate (run 26).
+set region [expr {round($clock_gate_region * $dbu)}]
+set gate_copies 0
+set ::gate_origin [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} { continue }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load_box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [$load_box xMin] [$load_box yMin]]
+    }
+  }
+  if {[llength $loads] < 2} { continue }
+  set x_low [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]
+  set y_low [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]
+  set x_high [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+  set y_high [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
+  if {$x_high - $x_low <= $region && $y_high - $y_low <= $region} { continue }
+  set squares [dict create]
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend squares "[expr {($x - $x_low) / $region}] [expr {($y - $y_low) / $region}]" $load
+  }
+  set box [$gate getBBox]
+  set kept ""
+  set kept_distance 1e30
+  dict for {square members} $squares {
+    set x [expr {[::tcl::mathop::+ 0 {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+    set y [expr {[::tcl::mathop::+ 0 {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+    dict set centres $square [list $x $y]
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $kept_distance} {
+      set kept $square
+      set kept_distance $distance
+    }
+  }
+  dict for {square members} $squares {
+    if {$square eq $kept} { continue }
+    set copy [odb::dbInst_create $block [$gate getMaster] "clock_gate_region_$gate_copies"]
+    dict set ::gate_origin [$copy getName] [$gate getName]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "clock_gate_region_${gate_copies}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $members {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    # At the register nearest the centre, since a centre among macros is no legal place
+    lassign [dict get $centres $square] x y
+    set nearest_distance 1e30
+    foreach load $members {
+      set distance [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set place [lrange $load 1 2]
+      }
+    }
+    lassign $place x y
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock gate copies by region: $gate_copies"
+detailed_placement
+
 # Clock gates join the clock network's Vt class, and the tree sizes them within it
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -74,8 +147,11 @@ proc below {net root} {
     if {[$net getId] == [$root getId]} { return 1 }
     set driver [driver_of $net]
     if {$driver eq ""} { return 0 }
-    if {$root_gate ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-      return [expr {[gate_enables $driver] eq $root_gate}]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$root_driver ne "" && [dict exists $::gate_origin [$driver getName]]} {
+        return [expr {[dict get $::gate_origin [$driver getName]] eq [$root_driver getName]}]
+      }
+      if {$root_gate ne ""} { return [expr {[gate_enables $driver] eq $root_gate}] }
     }
     if {![is_buffer $driver]} { return 0 }
     set net [input_net $driver]
@@ -207,6 +283,15 @@ foreach entry $hung {
 }
 close $report
 puts "macro clock pins with a leaf buffer of their own: $index, of which fed beside the nearest leaf: $fallback"
+
+# A clock gate that drives macro buffers directly is made the strongest of its class: a small copy with
+# four of them on its output came 60 ps after the domain (run 26)
+foreach entry $macro_buffers {
+  set driver [driver_of [lindex $entry 3]]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster $clock_gate_strong]
+  }
+}
 
 # Legal places for the new leaf buffers
 global_connect

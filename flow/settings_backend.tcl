@@ -29,6 +29,8 @@ set clock_balance_tolerance 8
 set estimate_rules rcx_patterns.rules
 set clock_max_skew 30
 set clock_sink_cluster 24
+set clock_gate_region 60
+set clock_gate_strong ICGx8DC_ASAP7_75t_SL
 set clock_sink_diameter 40
 set clock_max_slew 50
 # Macro clock pins and the input pins that each one times
