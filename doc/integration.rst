@@ -6,9 +6,9 @@ scan chains. The SoC's top level places it as a macro and connects its AXI
 manager, panel output, settings ring, clocks, resets, test controls and
 supplies. This page gives what the top receives and what it must provide.
 
-Every figure below comes from the routed layout of run 25 (the build of
-commit 699f804) unless it says otherwise. The figures will be renewed from
-the final layout, so each is given once, with its run.
+Every figure below comes from the routed layout of run 26 (release 1.0,
+built by ``make signoff`` from a clean checkout of commit 02025ff)
+unless it says otherwise. Each is given once, with its run.
 
 Views
 -----
@@ -131,52 +131,52 @@ extracted block, with the constraints' derate:
      - Spread (ps)
    * - ``clk_core``
      - SS
-     - 33,366
-     - 270.7
-     - 325.1
-     - 54.4
+     - 33,551
+     - 247.3
+     - 321.8
+     - 74.5
    * - ``clk_core``
      - FF
-     - 33,366
-     - 184.0
-     - 230.0
-     - 46.0
+     - 33,551
+     - 163.0
+     - 225.6
+     - 62.6
    * - ``clk_fabric``
      - SS
      - 617
-     - 260.5
-     - 273.0
-     - 12.5
+     - 262.3
+     - 285.4
+     - 23.1
    * - ``clk_fabric``
      - FF
      - 617
-     - 173.2
-     - 186.5
-     - 13.3
+     - 175.0
+     - 197.3
+     - 22.3
    * - ``clk_panel``
      - SS
      - 239
-     - 125.3
-     - 156.1
-     - 30.8
+     - 247.0
+     - 259.3
+     - 12.3
    * - ``clk_panel``
      - FF
      - 239
-     - 78.4
-     - 99.4
-     - 21.0
+     - 169.3
+     - 178.4
+     - 9.1
    * - ``clk_ring``
      - SS
      - 427
-     - 108.3
-     - 113.4
+     - 227.3
+     - 232.5
+     - 5.2
+   * - ``clk_ring``
+     - FF
+     - 427
+     - 150.6
+     - 155.7
      - 5.1
-   * - ``clk_ring``
-     - FF
-     - 427
-     - 67.1
-     - 74.3
-     - 7.2
 
 ``clk_fabric`` rising edges must be aligned with every second ``clk_core``
 rising edge at the block's pins, since the two domains are timed with
@@ -319,8 +319,11 @@ Test access
 from its pin. ``scan_en`` high shifts every scan flop, and the test clock
 (100 MHz) is applied to all four clock ports. The chains run from
 ``scan_in[N]`` to ``scan_out[N]``. A bit shifted through any chain comes
-out inverted (parity 1 in ``build/backend/scan_chains.txt``), because the
-kit's scan flop has only an inverted output.
+out inverted when the chain holds an odd number of flops (its parity in
+``build/backend/scan_chains_ordered.txt``, which lists every chain in shift
+order), because the kit's scan flop has only an inverted output. Inside a
+domain the flops follow the clock tree from the latest leaf to the
+earliest, so a shift path never waits on a later clock.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +334,11 @@ kit's scan flop has only an inverted output.
      - Clock
      - Note
    * - 0 to 12
-     - 2,425
+     - 2,438
      - ``clk_core``
      -
    * - 13
-     - 2,413
+     - 2,429
      - ``clk_core``, ``clk_fabric``
      - one lockup latch (``scan_lockup_13_0``, ``DLLx1_ASAP7_75t_L``)
        where the chain passes from the core to the fabric domain
@@ -348,7 +351,7 @@ kit's scan flop has only an inverted output.
      - ``clk_ring``
      -
 
-The longest chain holds 2,425 flops, 24.3 us of shift at the test clock.
+The longest chain holds 2,438 flops, 24.4 us of shift at the test clock.
 In the functional mode ``test_mode`` must be tied low and ``scan_en`` held
 low.
 
@@ -374,33 +377,33 @@ last row counts each cell once.
      - Area (um2)
      - Share
    * - func SS
-     - 793
-     - 7,977
-     - 563.3
-     - 2.25%
+     - 1,900
+     - 3,736
+     - 373.1
+     - 1.50%
    * - func FF
-     - 11,460
-     - 7,977
-     - 1,271.7
-     - 5.07%
+     - 6,054
+     - 3,736
+     - 715.1
+     - 2.88%
    * - shift SS
-     - 702
-     - 7,977
-     - 569.4
-     - 2.27%
+     - 43
+     - 3,736
+     - 254.8
+     - 1.03%
    * - shift FF
-     - 442
-     - 7,977
-     - 553.8
-     - 2.21%
+     - 274
+     - 3,736
+     - 268.1
+     - 1.08%
    * - any scene
-     - 13,397
-     - 7,977
-     - 1,413.2
-     - 5.63%
+     - 8,271
+     - 3,736
+     - 854.9
+     - 3.45%
 
-The standard-cell area is 25,087.5 um2. Since every delay cell together
-takes 5.63%, no scene can exceed the limit under any rule of charging.
+The standard-cell area is 24,805.3 um2. Since every delay cell together
+takes 3.45%, no scene can exceed the limit under any rule of charging.
 
 Estimates
 ---------

@@ -441,6 +441,12 @@ and fill are not counted.
        adding 32% as in run 25)
      - unit synthesis at ``LANES`` = 4, not laid out
 
+The change after freeze for finding S3 (the fetch budget, without the
+winner's SAD and the stored score) synthesizes to 124,724 cells, 2,438 more
+than the frozen RTL, and run 26 placed and routed it in 153,474 standard
+cells, 8,063 fewer than run 25 because the hold repair added about half as
+many delay cells (runs/, run 26).
+
 The lanes are half the plan's size (7,962 synthesized cells each on
 average). The rest of the block has more than four times its share, with
 106,315 synthesized cells outside the lanes against the 25,000 that the plan

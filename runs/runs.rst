@@ -194,6 +194,16 @@ violations.
      - 0
      - 161,537
      - 25,088
+   * - 26
+     - fetch budget (S3), no SAD or score
+     - whole sign-off
+     - +25.5
+     - 0.0
+     - +5.4
+     - n/a
+     - 0
+     - 153,474
+     - 24,805
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -201,4 +211,5 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `03 <03_two_lanes.rst>`_, `04 <04_lane_rework.rst>`_, `05 <05_timing_closed_at_placement.rst>`_, `10 <10_scan_chains.rst>`_,
 `11 <11_clock_tree.rst>`_, `12 <12_hold_delay_cells.rst>`_, `13 <13_first_route.rst>`_,
 `14 <14_route_timing_met.rst>`_, `15 <15_timing_met_after_route.rst>`_, `16 <16_fifo_keepout.rst>`_, `22 <22_whole_signoff.rst>`_,
-`23 <23_whole_signoff_bypass_cells.rst>`_, `24 <24_denser_grid.rst>`_, `25 <25_clock_estimates.rst>`_.
+`23 <23_whole_signoff_bypass_cells.rst>`_, `24 <24_denser_grid.rst>`_, `25 <25_clock_estimates.rst>`_,
+`26 <26_budget_hold_gates.rst>`_.
