@@ -20,8 +20,8 @@ while (my $line = <$in>) {
 push @statements, $statement if $statement ne '';
 close $in;
 
-# Latches and the pins that read their outputs
-my (%latch, %readers);
+# Latches and the pins that read their outputs, and the outputs of buffers and delay cells
+my (%latch, %readers, %drives);
 my $pinless = 0;
 for my $index (0 .. $#statements) {
   my $text = $statements[$index];
@@ -41,8 +41,11 @@ for my $index (0 .. $#statements) {
     delete $pin{Q};
     @connections = %pin;
   }
+  my %pin = @connections;
+  my $through = $master =~ /^(BUF|HB)/ && defined $pin{Y} ? $pin{Y} : undef;
   while (my ($pin, $net) = splice @connections, 0, 2) {
-    push @{$readers{$net}}, $pin;
+    next if defined $through && $pin eq 'Y';
+    push @{$readers{$net}}, defined $through && $pin eq 'A' ? "A>$through" : $pin;
   }
 }
 for my $text (@statements) {
@@ -51,11 +54,22 @@ for my $text (@statements) {
   for my $net (keys %latch) { push @{$readers{$net}}, $kind if $text =~ /(?<![\w\\])\Q$net\E(?![\w\[])/ }
 }
 
+# Readers of a net, through buffers and delay cells, which hold repair puts on scan paths too
+sub final_readers {
+  my ($net, $depth) = @_;
+  return ('deep') if $depth > 16;
+  my @pins;
+  for my $pin (@{$readers{$net} || []}) {
+    if ($pin =~ /^A>(.+)$/) { push @pins, final_readers($1, $depth + 1) } else { push @pins, $pin }
+  }
+  return @pins;
+}
+
 # A latch that only scan inputs read becomes a buffer from D to Q
 my ($bypassed, $kept) = (0, 0);
 for my $q (sort keys %latch) {
   my $latch = $latch{$q};
-  my @pins = @{$readers{$q} || []};
+  my @pins = final_readers($q, 0);
   if (!@pins || grep { $_ ne 'SI' } @pins) {
     print STDERR "latch $latch->{name} kept: its output reaches " . (join(' ', @pins) || 'nothing') . "\n";
     $kept++;
