@@ -107,8 +107,9 @@ above M7.
 
 The static IR budget is 3% of the supply on each rail. The block takes 1%
 and the top's grid 2%, measured at the block's M7 pins. The block itself
-drops 0.95% on VDD and 0.99% on VSS (sign-off ``ir``), with 374 mW on the
-workload at TT, so each rail carries about 534 mA at 0.70 V. Both figures
+drops 1.06% on VDD and 1.10% on VSS (sign-off ``ir``), over its 1% share
+at one buffer by the panel FIFO (listed open), with 375.8 mW on the
+workload at TT, so each rail carries about 537 mA at 0.70 V. Both figures
 are estimates, because the memories have typical views only.
 
 Clocks

@@ -177,3 +177,67 @@ Hold cells by scene (``make hold_area``)::
 Not checked in this build: the floorplan check (placement unchanged since
 run 26c, checked by ``make signoff``), equivalence and reset (run by ``make
 signoff``).
+
+The sign-off run
+----------------
+
+``make signoff SIGNOFF_JOBS=3 SIGNOFF_ARGS="--record -v"`` on a clean clone
+of commit 02025ff with an empty build folder rebuilt the layout from the RTL
+(the routed DEF is identical to this record's build) and ran the sign-off
+command in both modes at every corner (2 h 8 min), then every project
+check (2 h 29 min in all)::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 34 pins over; worst clone_4_clock_gate_region_1/SE 0.3538 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 1.0603 % (at most 1), 7.42 mV at _148966_ (433.215, 33.75)
+          fail drop/VSS: 1.0981 % (at most 1), 7.69 mV at clkbuf_macro_32 (433.134, 34.02)
+    PASS  slack        36 of 36 items passed
+          pass setup/func/SS: 0.02839 ns
+          pass hold/func/FF: 0.001936 ns (a color macro's write data)
+    PASS  mutants      2 of 2 items passed (26 of 30, 18 of 20)
+    PASS  drc          3 of 3 items passed (231 of 1152 windows)
+    PASS  goals        2 of 2 items passed (1457 pixels per 1000 cycles, die 110,864 um2)
+    SIGNOFF FAIL splitter (not signed off): 26 passed; failed: ir, electrical
+
+Both failures come from this run's clock changes. The panel FIFO's
+write-side macro clock buffer (BUFx16f) found none of its registers within
+reach and was placed at the register file's pin edge, inside the supply
+grid's halo, where only the M1 and M2 rails feed it. The clock gate copies
+by region share the test-enable net of their gate across the die, and the
+flow's repair does not see that net because both modes hold it constant.
+A build that keeps macro buffers 6 um off the macro (run 27) was made but
+its IR drop was not measured, and nothing was changed for the slew. Both
+stand in ``signoff/pending``. Project checks: ``check_clock_tree`` failed
+(the skew above), and ``equivalence_routed`` with its failing case gave no
+answer in 180 s, because the proof's copy kept the lockup latch behind its
+new delay cell; after the fix in commit d0b19ec, CI on the identical DEF
+proved it in 7 s and the bad copy failed at axi_bready. Every other project
+check passed (floorplan 61.6%, cells, scan shift, routed layout, reset,
+synthesized equivalence, the full-width runs, views, hold area).
+
+The ``--release`` run on the same build was stopped by the kernel for want
+of memory beside two other runs, and a second one had not finished when
+this record was written.
+
+Mutants
+-------
+
+The draw moved with the RTL change. On the RTL with the budget at 128 beats
+the default draw caught 25 of 30: the vote's own-vector cost could go wrong
+unseen (``rtl/vote.sv:401``, ``result_valid[3]`` stuck at 0 where it loads
+``own_x_negated``), because no bench case let the budget bind. The noise
+case got a second pass at ``T0`` = 0 and ``T1`` = 255, in which four of its
+24 blocks fall back (three to the left block's vector, one to the zero
+vector), and its run catches that mutant, which brings the draw to 26 of 30
+and the control draw to 18 of 20. The winner's SAD mutant left the draw with
+the SAD, and the vote's paired-collision mutant is no longer drawn.
+
+For every survivor the report says the same two things. Its proof that a
+mutant changes no output did not replace any of them ("0 others proved
+equivalent"), and its analysis of differences that no output uses was not
+tried ("survivors were not tried for differences that no output uses: the
+design is too large"). The testbench README gives, from the RTL, why each
+survivor changes no port under any input the interface allows; no formal
+proof of ours was run on them.
+

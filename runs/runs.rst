@@ -197,7 +197,7 @@ violations.
    * - 26
      - fetch budget (S3), no SAD or score
      - whole sign-off
-     - +25.5
+     - +25.5 (sign-off +28.4)
      - 0.0
      - +5.4
      - n/a

@@ -1,19 +1,20 @@
 name,figure,value
-splitter,bench_cycles,72199
+splitter,bench_cycles,71122
+splitter,bench_fallback_blocks,0
 splitter,bench_held_starts,1
-splitter,bench_pixels_per_kcycle,1412
-splitter,bench_refills_at_cap,341
+splitter,bench_pixels_per_kcycle,1457
+splitter,bench_refills_at_cap,232
 splitter,bench_rready_stall_cycles,0
-splitter,cell_area_um2,25087.5
+splitter,cell_area_um2,24805.3
 splitter,core_area_um2,107831
 splitter,die_area_um2,110864
-splitter,excepted_endpoints,69954
+splitter,excepted_endpoints,70324
 splitter,exceptions,21
-splitter,hold_slack_ns,0.007706
+splitter,hold_slack_ns,0.001936
 splitter,max_delays_ns,12.4119
 splitter,period_ns,0.6779
-splitter,power_mw,373.651
-splitter,setup_slack_ns,0.026583
-splitter,synth_cells,122240
-splitter,timed_endpoints,184130
-splitter,wire_length_um,1.64532e+06
+splitter,power_mw,375.803
+splitter,setup_slack_ns,0.02839
+splitter,synth_cells,124678
+splitter,timed_endpoints,185697
+splitter,wire_length_um,1.65383e+06
