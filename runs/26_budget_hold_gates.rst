@@ -216,9 +216,18 @@ proved it in 7 s and the bad copy failed at axi_bready. Every other project
 check passed (floorplan 61.6%, cells, scan shift, routed layout, reset,
 synthesized equivalence, the full-width runs, views, hold area).
 
-The ``--release`` run on the same build was stopped by the kernel for want
-of memory beside two other runs, and a second one had not finished when
-this record was written.
+The first ``--release`` run on the same build was stopped by the kernel for
+want of memory beside two other runs. The second (``signoff run
+signoff/splitter.toml -j 3 --release -v`` from a checkout of 02025ff) gave::
+
+    FAIL  electrical   11 of 13 items passed
+    FAIL  ir           0 of 2 items passed
+    FAIL  record       16 of 20 items passed
+          fail bench_pixels_per_kcycle: 1457, recorded as 1412 (within 28.2)
+    SIGNOFF FAIL splitter (not signed off): 26 passed; failed: ir, electrical, record
+
+``record`` failed because that commit still held run 25's
+``runs/signoff.csv``; run 26's ``--record`` has renewed it since.
 
 Mutants
 -------
