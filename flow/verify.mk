@@ -82,7 +82,7 @@ equivalence_routed_bad: $(BUILD)/1_synth.v
 
 # Full-width bench runs: 3840 x 128 cases written by the model into build/cases (about 20 MB each, so not
 # committed), one workload run each at 400 ns read latency, each at least BENCH_WIDE_MIN pixels per 1000 cycles
-WIDE_CASES := wide_pan wide_alternating
+WIDE_CASES := wide_pan wide_alternating wide_swing_x wide_swing_y
 BENCH_WIDE_MIN ?= 1350
 
 build/cases/%.stamp: model/gen_cases.py model/splitter_model.py

@@ -480,7 +480,46 @@ def case_wide_alternating():
     return case
 
 
-WIDE_CASES = (case_wide_pan, case_wide_alternating)
+def alternating_case(name, purpose, vectors, seed):
+    """Blocks whose own vectors alternate along every block row between the two given vectors, each block
+    of B showing the canvas moved by its own vector (B(p) = A(p - 2v)), found from the same field as
+    temporal candidates."""
+    case = wide_case(name, purpose)
+    rng = np.random.RandomState(seed)
+    margin = 64
+    canvas = wide_texture(rng, WIDE_HEIGHT + 2 * margin, WIDE_WIDTH + 2 * margin)
+    frame_a = crop(canvas, margin, margin, WIDE_HEIGHT, WIDE_WIDTH)
+    across, down = WIDE_WIDTH // 16, WIDE_HEIGHT // 16
+    field = [vectors[bx % 2] for _ in range(down) for bx in range(across)]
+    frame_b = np.empty_like(frame_a)
+    for m in range(down):
+        for bx in range(across):
+            vx, vy = field[m * across + bx]
+            frame_b[16 * m:16 * m + 16, 16 * bx:16 * bx + 16] = crop(
+                canvas, margin + 16 * m - 2 * vy, margin + 16 * bx - 2 * vx, 16, 16)
+    case.add_frame("a", frame_a)
+    case.add_frame("b", frame_b)
+    case.add_field("vectors in", vector_field_words(field, [(-vx, -vy) for vx, vy in field]))
+    case.add_field("vectors out", np.zeros(case.blocks, dtype=np.int64))
+    case.add_outputs("set 0")
+    case.add_outputs("set 1")
+    case.add_pass("a", "b", "vectors in", "vectors out", "set 0", "set 1", temporal=True)
+    return case
+
+
+def case_wide_swing_x():
+    # design review finding T2: own vectors (28, 0) and (-28, 0) in turn, the widest horizontal swing
+    return alternating_case("wide_swing_x", "admission at full 4K width: blocks whose own vectors are "
+                            "(28, 0) and (-28, 0) in turn along every block row", ((28, 0), (-28, 0)), 1001)
+
+
+def case_wide_swing_y():
+    # the vertical counterpart of T2: own vectors (0, 11) and (0, -11) in turn, the widest vertical swing
+    return alternating_case("wide_swing_y", "admission at full 4K width: blocks whose own vectors are "
+                            "(0, 11) and (0, -11) in turn along every block row", ((0, 11), (0, -11)), 1002)
+
+
+WIDE_CASES = (case_wide_pan, case_wide_alternating, case_wide_swing_x, case_wide_swing_y)
 
 
 # Writers
