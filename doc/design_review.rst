@@ -229,10 +229,13 @@ field (the budget never reaches VEC_OUT).
        apart spans 18 beats, so admission holds every third block until
        the lanes finish the one before, at about 0.9 pixels a cycle.
      - medium
-     - Open. The proposed fix, a vote that also refuses a choice whose
-       rectangles and those of the three blocks to its left span more than
-       16 beats, is not in the specification.
-     - not run
+     - Fixed in the specification (Fetch budget, Window span): the vote
+       also refuses a choice whose full rectangles and those of the final
+       choices of the ``K = 3`` blocks to its left span more than 16 beats
+       in either frame, and the block falls to the next choice. Budgets
+       derives ``K`` from the read latency.
+     - ``make bench_wide`` case wide_swing_x: 1457 pixels per 1000 core
+       cycles with 903 fallback blocks (1166 and 689 before the fix)
    * - T3
      - Every stripe started with ``C = P``, so a smooth pan fell back at
        the left edge of every stripe (blocks 0 to 4 at (28, 11)).

@@ -158,22 +158,25 @@ and ``T1`` = 255), and large fields fall back on most blocks.
 
 The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 668``
 before its first block. For each block in raster order it adds ``P`` to
-``C`` and then takes the first of these whose charge is at most ``C``:
+``C`` and then takes the first of these choices whose charge is at most
+``C`` and whose rectangles fit the window beside those of the blocks to its
+left (see Window span below):
 
 #. the block's own vector and weight, as above,
 #. the final vector of the block to its left in the same stripe, with
    weight 0 (for the first block of a stripe, the zero vector),
-#. the zero vector with weight 0.
+#. the zero vector with weight 0, which is taken whatever its charge and
+   span, so every block gets a choice.
 
 It then takes that charge from ``C``. The charge of a choice is its cost,
 ``shared(v)`` when ``v`` equals the left block's final vector and
 ``cost(v)`` otherwise, but never less than ``F = 89``. The floor is there
 because a cheap block is bound by the lanes, not the fetch, so the R channel
 time it leaves unused cannot be spent by a later block (Budgets derives
-``F``). The third choice always fits, because ``C`` is at least ``P`` after
-the addition and no charge exceeds 102 for the zero vector. A stripe of
-``BW`` blocks therefore never reads more than ``668 + 112*BW`` color beats,
-which is 114.8 a block at ``BW`` = 240, and ``C`` stays between 0 and
+``F``). The third choice always fits the credit, because ``C`` is at least
+``P`` after the addition and no charge exceeds 102 for the zero vector.
+A stripe of ``BW`` blocks therefore never reads more than ``668 + 112*BW``
+color beats, which is 114.8 a block at ``BW`` = 240, and ``C`` stays between 0 and
 ``668 + 112*BW``. The advance ``C0`` is the largest cost (780) less ``P``, so
 that the first block of a stripe can take any vector, and a smooth pan does
 not fall back at the left edge of the picture.
@@ -184,10 +187,49 @@ lanes show the nearer frame's sample along the fallback vector. In a smooth
 pan the blocks share their rectangles and fall back only at the largest
 vertical vectors. In a field that changes from block to block, the second
 choice lets a fallback block repeat its left neighbour's vector at the
-shared cost. The budget changes only the vote's results. The vector field
-that the pass writes holds the matcher's winners as before, so the next
-pair's temporal candidates never see a fallback. A pass abort or a core
-reset clears ``C`` with the rest of the vote.
+shared cost, and a field whose vectors swing from side to side falls back
+where a block would not fit the window. The budget and the window span
+change only the vote's results. The vector field that the pass writes
+holds the matcher's winners as before, so the next pair's temporal
+candidates never see a fallback. A pass abort or a core reset clears ``C``
+and the span history with the rest of the vote.
+
+Window span
+~~~~~~~~~~~
+
+The color fetch starts a block only when its rectangles and those of every
+block in flight lie within 16 beats of each frame (see Windows), and it
+must run ``K = 3`` blocks ahead of the lanes to cover the read latency
+(Budgets derives ``K``). A choice whose rectangles would not fit beside
+those of the ``K`` blocks to its left would hold the fetch until the lanes
+catch up, so the vote refuses it.
+
+The rectangles are the full ones that ``cost(v)`` counts, before the clamp
+to the frame, over both instants. Counted in beats from the block's first
+beat, frame A covers beats ``floor(lx / 8)`` to ``floor((16 + hx) / 8)``
+and frame B beats ``floor((lx + 2*vx) / 8)`` to ``floor((16 + hx + 2*vx) /
+8)``. The rectangles of the block ``j`` places to the left lie ``2*j``
+beats lower, since a block is 16 columns wide. A choice fits when, in each
+frame, the last beat of the highest rectangle less the first beat of the
+lowest is at most 15, taken over the choice's own rectangle and the
+rectangles of the final choices (fallbacks included) of the blocks 1 to
+``K`` places to its left in the same stripe. Near the start
+of a stripe only the blocks that exist count, so any choice of the first
+block fits. A choice is taken only when it fits both the credit and the
+window. The zero vector, the last choice, is taken even when it does not
+fit the window. With ``K = 3`` that cannot happen. The rectangles of the
+three blocks to its left already fit together, and none begins more than 7
+beats before its own block's first beat, so the zero vector's beats 0 to 2
+either lie inside their span or stretch it to at most beats -13 to 2.
+
+For example, at ``T0`` = 64 and ``T1`` = 192 the vector (28, 0) covers
+beats -6 to 0 of frame A and 1 to 7 of frame B, and (-28, 0) covers 1 to 7
+and -6 to 0. Say the third block of a stripe has two blocks to its left
+that both ended with (-28, 0). Their frame-B rectangles lie at beats -10
+to -4 and -8 to -2, and the block's own (28, 0) would stretch frame B to
+beat 7, 18 beats in all, so it is refused. The left block's (-28, 0), at
+beats -6 to 0, keeps frame B within beats -10 to 0 and frame A within -3
+to 7, so the block takes it if the credit covers its shared charge.
 
 Lanes
 -----
@@ -287,7 +329,10 @@ never holds two rows of one stripe at one line. A block is in flight from the
 start of its fetch until the lanes have finished it. A block's fetch starts
 only when its full rectangles (not the shared part) and those of every block
 in flight lie within 16 consecutive beats of each frame (128 columns, counted
-in whole beats), so no beat replaces data that the lanes still need. At
+in whole beats), so no beat replaces data that the lanes still need. The
+vote's window span (see Fetch budget) makes sure that a block fits beside
+the three blocks to its left, so the fetch can always start a block while
+the lanes work on the third block to its left. At
 the turn of a stripe the fetch waits until the lanes have finished the
 stripe.
 
@@ -398,6 +443,22 @@ block's 512 pixels, in which the non-panel reads move 0.81 x 128 = 104
 beats, and luma takes 15 of them, which leaves 89. A still block costs 68
 when shared, so without the floor a long still run would bank credit that a
 later run of large vectors spends as fetch time the stripe does not have.
+
+The span count ``K`` of the vote's window span follows from the read
+latency. A block is sure to fit the window only beside the ``K`` blocks to
+its left, so its fetch may have to wait until the lanes finish the block
+``K + 1`` places to its left. The lanes then make ``K`` blocks before they
+need it, while its reads take the read latency (590 core cycles) and then a
+beat a fabric cycle, 2 core cycles a beat. At 1.35 pixels a cycle the lanes
+have 379 core cycles a block, so ``K`` blocks cover a block of ``c`` beats
+when ``379*K >= 590 + 2*c``. ``K = 2`` covers only 84 beats, less than a
+still block (102), and ``K = 3`` covers 273, more than twice ``P``, so we
+take ``K = 3``: four blocks in flight together, half of the fetch's eight.
+With ``K = 3``, ``make bench_wide`` gives wide_swing_x 1457 pixels per 1000
+core cycles (903 fallback blocks), against 1166 without the span rule. A
+run of the same case with ``K = 2`` in the model and the RTL gave 1387, 3%
+over the goal, because most blocks there are admitted earlier than the
+worst case.
 
 The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
 refill is two beats and is issued when four entries are free, counting
