@@ -109,6 +109,21 @@ def check_budget(wrong):
                              ((0, 0), 0, sm.LEFT_VECTOR), ((0, 0), 0, sm.LEFT_VECTOR)])
 
 
+def check_span(wrong):
+    # At 64 and 192, (28, 0) covers beats -6 to 0 of A and 1 to 7 of B, and (-28, 0) the reverse. After two
+    # blocks of (-28, 0), the third block's own (28, 0) stretches B from -10 to 7, 18 beats, so it takes the
+    # left vector (shared, charged 89 from a credit of 677). The fourth block's zero vector, B beats 0 to 2
+    # beside -12 to -2, fits.
+    expect("beats of (28, 0)", sm.fetch_beats((28, 0), 64, 192), ((-6, 0), (1, 7)))
+    own = [((-28, 0), 16), ((-28, 0), 16), ((28, 0), 12), ((0, 0), 10)]
+    if wrong:
+        own[1] = ((-27, 0), 16)
+    votes = [sm.VoteResult(vector, 0, weight, 0, 0) for vector, weight in own]
+    final = [(v.vector, v.weight, v.choice) for v in sm.budget_stripe(votes, 64, 192)]
+    expect("span", final, [((-28, 0), 16, sm.OWN), ((-28, 0), 16, sm.OWN), ((-28, 0), 0, sm.LEFT_VECTOR),
+                           ((0, 0), 10, sm.OWN)])
+
+
 def check_phase1_edge():
     # 4 x 4 t1 result with red 10y + x; the last phase-1 row reads line 3 twice
     image = [[(10 * y + x, 0, 0) for x in range(4)] for y in range(4)]
@@ -133,6 +148,7 @@ def main():
     check_vote()
     check_fetch_cost()
     check_budget(wrong)
+    check_span(wrong)
     check_phase1_edge()
     check_vector_word()
 
@@ -147,6 +163,11 @@ def main():
         check_budget(True)
         if len(failures) == found:
             failures.append("a wrong budget input went unnoticed")
+        else:
+            del failures[found:]
+        check_span(True)
+        if len(failures) == found:
+            failures.append("a wrong span input went unnoticed")
         else:
             del failures[found:]
 

@@ -28,6 +28,11 @@ FETCH_BUDGET = 112
 FETCH_ADVANCE = 668
 FETCH_FLOOR = 89
 
+# Admission span: a choice and the final choices of the blocks to its left
+# must lie within the fetch's window of 16 beats in each frame
+SPAN_BLOCKS = 3
+SPAN_BEATS = 16
+
 OWN, LEFT_VECTOR, ZERO_VECTOR = range(3)
 
 # Register addresses
@@ -355,6 +360,29 @@ def shared_cost(vector, t0, t1):
     return 4 * fetch_rows(vector, t0, t1)
 
 
+def fetch_beats(vector, t0, t1):
+    """First and last beat of each frame's full rectangle, relative to the block's first beat."""
+    vx = vector[0]
+    whole_x = [(-t * vx) >> 7 for t in (t0, t1)]
+    low, high = min(whole_x), max(whole_x)
+    return ((low // 8, (16 + high) // 8),
+            ((low + 2 * vx) // 8, (16 + high + 2 * vx) // 8))
+
+
+def span_fits(vector, history, t0, t1):
+    """Whether a choice and the final vectors of up to SPAN_BLOCKS blocks to its left, nearest first,
+    lie within SPAN_BEATS beats of each frame. A block lies 2 beats to the right of its left neighbour."""
+    rectangles = [fetch_beats(vector, t0, t1)]
+    for distance, left in enumerate(history[:SPAN_BLOCKS], start=1):
+        rectangles.append([(low - 2 * distance, high - 2 * distance) for low, high in fetch_beats(left, t0, t1)])
+    for frame in range(2):
+        first = min(rectangle[frame][0] for rectangle in rectangles)
+        last = max(rectangle[frame][1] for rectangle in rectangles)
+        if last - first + 1 > SPAN_BEATS:
+            return False
+    return True
+
+
 def fetch_charge(vector, left, t0, t1):
     """What the budget takes for a choice: its cost, shared or not, but at least the floor."""
     cost = shared_cost(vector, t0, t1) if vector == left else fetch_cost(vector, t0, t1)
@@ -365,18 +393,21 @@ def budget_stripe(votes, t0, t1):
     """Final vectors and weights of one stripe under the fetch budget."""
     credit = FETCH_ADVANCE
     left = None
+    history = []
     final = []
     for vote in votes:
         credit += FETCH_BUDGET
         options = ((OWN, vote.vector, vote.weight),
                    (LEFT_VECTOR, left if left is not None else (0, 0), 0),
                    (ZERO_VECTOR, (0, 0), 0))
+        # the zero vector is taken whatever it costs or spans
         for choice, vector, weight in options:
             charge = fetch_charge(vector, left, t0, t1)
-            if charge <= credit:
+            if choice == ZERO_VECTOR or (charge <= credit and span_fits(vector, history, t0, t1)):
                 break
         credit -= charge
         left = vector
+        history.insert(0, vector)
         final.append(replace(vote, vector=vector, weight=weight, choice=choice))
     return final
 
