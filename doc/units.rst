@@ -102,8 +102,12 @@ stays inside the vote, because only the weight is used downstream.
 stripes that the lanes have not finished.
 
 The vote takes ``t0`` and ``t1`` as well as its thresholds, since the
-budget needs the rectangle of each vector. Its column reads go out at most
-every eleventh cycle, the time the budget takes for one block. The vote of a
+budget and the window span need the rectangle of each vector. The vote
+keeps the final rectangles of the three blocks to the left (in beats, moved
+two beats down for each block) and their union, and checks a block's own
+and left choices against the union beside the credit, in the same cycles.
+Its column reads go out at most every eleventh cycle, the time the budget
+takes for one block. The vote of a
 4K row then takes about 2,650 cycles, against about 61,000 that the lanes
 spend on the stripe.
 

@@ -5,8 +5,10 @@
 // G and sets the block's vector and weight. The fetch budget then works out
 // the color beats of that vector and keeps it, or falls back to the left
 // block's vector or the zero vector, so that a stripe of BW blocks reads at
-// most 652 + 128*BW beats. The matcher's own accesses to the vector rows pass through
-// here and always win, and a vote read that meets one of them waits a cycle.
+// most 668 + 112*BW beats and every block lies within the color window's 16
+// beats together with the final choices of the SPAN_BLOCKS blocks to its
+// left. The matcher's own accesses to the vector rows pass through here and
+// always win, and a vote read that meets one of them waits a cycle.
 module vote (
   input  logic          clk,
   input  logic          rst_n,
@@ -56,6 +58,11 @@ module vote (
   localparam logic [14:0] ADVANCE = 15'd668;
   localparam logic [7:0]  FLOOR = 8'd89;
   localparam logic [9:0]  ZERO_COST = 10'd102;
+
+  // Blocks to the left whose rectangles must share the window with a
+  // block's choice: enough for the fetch to run a read latency ahead of the
+  // lanes.
+  localparam int SPAN_BLOCKS = 3;
 
   // clock gate
   logic       unit_clk;
@@ -473,6 +480,18 @@ module vote (
     rows <= 6'd17 + span_y;
   end
 
+  // First and last beat of each frame's rectangle, counted from the
+  // block's first beat
+  logic signed [5:0] own_first [2];
+  logic signed [5:0] own_last [2];
+
+  always_ff @(posedge unit_clk) begin
+    own_first[0] <= 6'(low_x_q >>> 3);
+    own_last[0] <= 6'(high_x_q >>> 3) + 6'sd2;
+    own_first[1] <= 6'(moved_low_x >>> 3);
+    own_last[1] <= 6'(moved_high_x >>> 3) + 6'sd2;
+  end
+
   // cost = rows * beats, from two partial products, and the shared charge
   // max(4 * rows, F) beside them
   logic [8:0] part_low;
@@ -505,7 +524,7 @@ module vote (
   // Charges of the three choices against the credit with this block's
   // share. An unshared cost is at least 17 rows of 6 beats, above the floor,
   // so only shared charges are raised to it. The credit stays below
-  // 652 + 128*240, within 15 bits.
+  // 668 + 112*240, within 15 bits.
   logic [9:0]         choice_charge [3];
   logic [14:0]        credit_in;
   logic               own_zero;
@@ -522,7 +541,72 @@ module vote (
     end
   end
 
-  // decision: the first choice that the credit covers
+  // Span history: the final rectangles of the blocks to the left, nearest
+  // first, moved into the next block's beats, and their union
+  logic signed [5:0] left_first [2];
+  logic signed [5:0] left_last [2];
+  logic signed [5:0] history_first [SPAN_BLOCKS][2];
+  logic signed [5:0] history_last [SPAN_BLOCKS][2];
+  logic [SPAN_BLOCKS-1:0] history_valid;
+  logic signed [5:0] union_first [2];
+  logic signed [5:0] union_last [2];
+  logic              union_any;
+
+  // Valid entries always form a prefix, so the first one starts the union.
+  always_ff @(posedge unit_clk) begin
+    for (int f = 0; f < 2; f++) begin
+      logic signed [5:0] first;
+      logic signed [5:0] last;
+      first = history_first[0][f];
+      last = history_last[0][f];
+      for (int j = 1; j < SPAN_BLOCKS; j++) begin
+        if (history_valid[j] && history_first[j][f] < first) begin
+          first = history_first[j][f];
+        end
+        if (history_valid[j] && history_last[j][f] > last) begin
+          last = history_last[j][f];
+        end
+      end
+      union_first[f] <= first;
+      union_last[f] <= last;
+    end
+    union_any <= history_valid[0];
+  end
+
+  function automatic logic within_window(logic signed [5:0] last, logic signed [5:0] first);
+    logic signed [6:0] difference;
+    difference = 7'(last) - 7'(first);
+    return difference < 7'sd16;
+  endfunction
+
+  // A rectangle alone is at most 11 beats wide, so only the pairs with the
+  // union are checked. The first block of a stripe has nothing to its left,
+  // and its second choice is the zero vector.
+  logic history_used;
+  logic own_fits_now;
+  logic left_fits_now;
+  logic own_fits;
+  logic left_fits;
+
+  assign history_used = union_any & !first_block;
+
+  always_comb begin
+    own_fits_now = 1'b1;
+    left_fits_now = 1'b1;
+    for (int f = 0; f < 2; f++) begin
+      if (history_used) begin
+        own_fits_now = own_fits_now & within_window(own_last[f], union_first[f]) & within_window(union_last[f], own_first[f]) & within_window(union_last[f], union_first[f]);
+        left_fits_now = left_fits_now & within_window(left_last[f], union_first[f]) & within_window(union_last[f], left_first[f]) & within_window(union_last[f], union_first[f]);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    own_fits <= own_fits_now;
+    left_fits <= left_fits_now;
+  end
+
+  // decision: the first choice that both the credit and the window cover
   logic [1:0]  choice;
   logic [10:0] final_vector;
   logic [4:0]  final_weight;
@@ -531,11 +615,11 @@ module vote (
   assign budget_done = budget_valid[9];
 
   always_comb begin
-    if (!remainder[0][15]) begin
+    if (!remainder[0][15] && own_fits) begin
       choice = 2'd0;
       final_vector = {own_y, own_x};
       final_weight = own_weight;
-    end else if (!remainder[1][15]) begin
+    end else if (!remainder[1][15] && left_fits) begin
       choice = 2'd1;
       final_vector = first_block ? 11'd0 : left_vector;
       final_weight = 5'd0;
@@ -567,6 +651,48 @@ module vote (
     end
     if (!rst_n || pass_abort) begin
       fetch_credit <= 15'd0;
+    end
+  end
+
+  // rectangle of the final choice
+  logic signed [5:0] final_first [2];
+  logic signed [5:0] final_last [2];
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      final_first[f] = 6'sd0;
+      final_last[f] = 6'sd2;
+      if (choice == 2'd0) begin
+        final_first[f] = own_first[f];
+        final_last[f] = own_last[f];
+      end else if (choice == 2'd1 && !first_block) begin
+        final_first[f] = left_first[f];
+        final_last[f] = left_last[f];
+      end
+    end
+  end
+
+  // The next block lies two beats to the right, so every entry moves two
+  // beats down as it shifts.
+  always_ff @(posedge unit_clk) begin
+    if (budget_done) begin
+      left_first <= final_first;
+      left_last <= final_last;
+      for (int f = 0; f < 2; f++) begin
+        history_first[0][f] <= final_first[f] - 6'sd2;
+        history_last[0][f] <= final_last[f] - 6'sd2;
+        for (int j = 1; j < SPAN_BLOCKS; j++) begin
+          history_first[j][f] <= history_first[j - 1][f] - 6'sd2;
+          history_last[j][f] <= history_last[j - 1][f] - 6'sd2;
+        end
+      end
+      history_valid[0] <= 1'b1;
+      for (int j = 1; j < SPAN_BLOCKS; j++) begin
+        history_valid[j] <= history_valid[j - 1] & !first_block;
+      end
+    end
+    if (!rst_n || pass_abort) begin
+      history_valid <= '0;
     end
   end
 
