@@ -200,9 +200,10 @@ Window span
 The color fetch starts a block only when its rectangles and those of every
 block in flight lie within 16 beats of each frame (see Windows), and it
 must run ``K = 3`` blocks ahead of the lanes to cover the read latency
-(Budgets derives ``K``). A choice whose rectangles would not fit beside
-those of the ``K`` blocks to its left would hold the fetch until the lanes
-catch up, so the vote refuses it.
+(Budgets derives ``K``). The vote therefore refuses a choice whose
+rectangles would not fit beside those of the ``K`` blocks to its left. Away
+from the left and right frame edges such a choice would hold the fetch until
+the lanes catch up.
 
 The rectangles are the full ones that ``cost(v)`` counts, before the clamp
 to the frame, over both instants. Counted in beats from the block's first
@@ -230,6 +231,29 @@ to -4 and -8 to -2, and the block's own (28, 0) would stretch frame B to
 beat 7, 18 beats in all, so it is refused. The left block's (-28, 0), at
 beats -6 to 0, keeps frame B within beats -10 to 0 and frame A within -3
 to 7, so the block takes it if the credit covers its shared charge.
+
+Near the left and right frame edges the rule is stricter than the fetch.
+The fetch clamps columns to 0 to ``W-1`` before it counts beats, but the
+vote counts the beats of a rectangle that lie outside the frame too, so it
+can refuse a choice that the fetch would start beside the three blocks to
+its left. Such a block falls back with weight 0 although it did not have
+to. Clamping only narrows a span, so every choice that the vote admits fits
+the fetch as well, and the stricter rule costs neither a held fetch nor a
+wrong pixel. Since a rectangle begins at most 7 beats before its block's
+first beat and ends at most 9 beats after it, only blocks 0 to 3 reach
+left of the frame and only the last four blocks reach right of it. A block
+is refused this way only when one of these lies among itself and the three
+blocks to its left, which leaves blocks 0 to 6 and the last four blocks of
+a stripe.
+
+For example, at ``T0`` = 64 and ``T1`` = 192 let blocks 0 to 2 of a stripe
+end with (28, 0), (-8, 0) and (28, 0), and let block 3 have the own vector
+(-24, 0), at beats 1 to 6 of frame A. Counted from block 3's first beat,
+block 0's frame-A rectangle lies at beats -12 to -6, so frame A spans 19
+beats and the vote refuses (-24, 0). The block takes (28, 0) from the left
+with weight 0. The fetch reads block 0's rectangle only from column 0
+onwards, which is beat -6 counted from block 3, so it would have fitted
+frame A into 13 beats and frame B into 12.
 
 Lanes
 -----

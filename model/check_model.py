@@ -124,6 +124,22 @@ def check_span(wrong):
                            ((0, 0), 10, sm.OWN)])
 
 
+def check_span_edge(wrong):
+    # First four blocks of a wide_swing_x stripe at 64 and 192, where the frame clamp holds bx 1 to (-8, 0)
+    # and bx 3 to (-24, 0). Counted from bx 3's first beat, frame A of bx 0 lies at -12 to -6 and bx 3's own
+    # vector at 1 to 6, 19 beats, so bx 3 takes the left (28, 0), shared at 89 from a credit of 504. The
+    # fetch clamps bx 0 to the frame (from beat -6) and would admit the own vector, but the vote counts
+    # the columns outside the frame, and this check holds it to that.
+    own = [((28, 0), 16), ((-8, 0), 16), ((28, 0), 16), ((-24, 0), 12)]
+    if wrong:
+        own[3] = ((-10, 0), 12)
+    expect("beats of (-24, 0)", sm.fetch_beats((-24, 0), 64, 192), ((1, 6), (-5, 0)))
+    votes = [sm.VoteResult(vector, 0, weight, 0, 0) for vector, weight in own]
+    final = [(v.vector, v.weight, v.choice) for v in sm.budget_stripe(votes, 64, 192)]
+    expect("span at the left edge", final, [((28, 0), 16, sm.OWN), ((-8, 0), 16, sm.OWN), ((28, 0), 16, sm.OWN),
+                                            ((28, 0), 0, sm.LEFT_VECTOR)])
+
+
 def check_phase1_edge():
     # 4 x 4 t1 result with red 10y + x; the last phase-1 row reads line 3 twice
     image = [[(10 * y + x, 0, 0) for x in range(4)] for y in range(4)]
@@ -149,6 +165,7 @@ def main():
     check_fetch_cost()
     check_budget(wrong)
     check_span(wrong)
+    check_span_edge(wrong)
     check_phase1_edge()
     check_vector_word()
 
@@ -168,6 +185,11 @@ def main():
         check_span(True)
         if len(failures) == found:
             failures.append("a wrong span input went unnoticed")
+        else:
+            del failures[found:]
+        check_span_edge(True)
+        if len(failures) == found:
+            failures.append("a wrong span input at the frame edge went unnoticed")
         else:
             del failures[found:]
 
