@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second round on the
 plan and the requirements followed, with cases S1 to S5, and a third on the
-fetch budget that closed S3 after RTL freeze, with cases T1 to T7. The table keeps
+fetch budget that closed S3 after RTL freeze, with cases T1 to T7. The
+window span that closes T2 was reviewed in turn, with cases T8 and T9. The table keeps
 each finding, its severity, the fix (or the reason for none) and the bench
 run or flow run that covers it. Bench runs are named by their plusargs (see
 the test plan in the testbench's README); flow runs are recorded in runs/.
@@ -279,3 +280,68 @@ field (the budget never reaches VEC_OUT).
        wide_alternating, so ``P`` fell from 128 to 112 (advance 668).
      - ``make bench_wide``: wide_alternating 1363 and wide_pan 1488
        pixels per 1000 core cycles (1325 and 1488 at ``P`` = 128)
+   * - T8
+     - Near the frame edges the window span counts beats outside the
+       frame, which the fetch clamps away, so the vote refuses choices that
+       the fetch would admit. At ``T0`` = 64 and ``T1`` = 192, blocks 0 to 2
+       at (28, 0), (-8, 0) and (28, 0) make block 3 refuse its own (-24, 0),
+       whose frame A spans 19 beats before the clamp and 13 after it. The
+       review counted 16 such blocks among wide_swing_x's 903 fallback
+       blocks, at bx 3 and 239. A replay of the model's budget for that
+       case with the fetch's clamp (not committed) counts 17, at bx 3, 4,
+       238 and 239.
+     - low
+     - Not changed in the RTL, which is frozen. The specification (Window
+       span) now states that near the frame edges the rule refuses such
+       choices, which can happen only at blocks 0 to 6 and the last four
+       blocks of a stripe, and that it costs weight-0 blocks there but
+       never holds the fetch or gives a wrong pixel.
+     - ``model/check_model.py``: the four blocks above, with bx 3 refused
+       for its span (fails with ``--wrong``); ``make bench_wide`` case
+       wide_swing_x, whose bit-exact compare shows that the RTL makes the
+       same choices
+   * - T9
+     - No committed test drove the RTL's span path over the range of its
+       fields. The unit cases gave no span refusal apart from 3 in the
+       budget case, and wide_swing_x keeps beats within -6 to 7, so a
+       first beat of -7, a last beat of 9, a history reaching beat -13 and
+       ``T0`` above ``T1`` were never compared with the model.
+     - low
+     - Unit test span case: 1024 x 64 with random swings up to 28, five
+       passes at (``T0``, ``T1``) = (0, 255), (255, 0), (64, 192), (200, 13)
+       and (1, 127), 63 span refusals and 317 fallback blocks. Its
+       generator exits 1 if the model refuses no choice for its span or no
+       pass has ``T0`` above ``T1``.
+     - matcher unit test, runs ``case=span`` and ``case=span +jitter``
+       (Verilator), every vote choice against the model
+
+The review of the window span found no fault in these cases:
+
+* The first block of a stripe, a stripe of one block, the last block at
+  ``BW`` = 240 (credit below 27,548, 15 bits) and the turn to a new block
+  row, where the history of the previous row is dropped.
+* The zero vector always fits with ``K`` = 3. Over vx from -28 to 28 and
+  ``T0``, ``T1`` from 0 to 255 a rectangle spans at most beats -7 to 9 and
+  10 beats, so the history lies within beats -13 to 7. A random search of
+  6000 stripes found no zero choice outside the window.
+* Smooth pans never fall back (0 of 21,632 settings at ``BW`` = 240 with
+  ``|T1 - T0|`` up to 174), and every run of four final choices in the
+  model's budget of 6000 random stripes and of wide_swing_x fits the
+  fetch's clamped window, so no admitted choice holds the fetch.
+* The beat arithmetic and field widths of the RTL against the model, the
+  order and charges of the three choices, the left block's final vector in
+  the history, the pipeline from one block's decision to the next (no
+  hazard at a gap of 11 cycles), and resets in mid-stripe (unit ``+abort``
+  runs, bench ``test=core_reset`` and ``test=fabric_reset``).
+* ``make bench_wide``: wide_pan 1488, wide_alternating 1363, wide_swing_x
+  1457 and wide_swing_y 1364 pixels per 1000 core cycles, all bit-exact,
+  and harder swings in cases that are not committed (1378 to 1531, all
+  above 1350). With ``K`` = 2 wide_swing_x gives 1387, as Budgets states.
+
+The review did not run synthesis, timing, equivalence or the netlist reset
+run on the changed vote, so run 26's cell and timing figures describe the
+RTL before the change. It ran the unit test in Verilator only, no bench
+runs besides the full-width cases and the two reset runs, and checked
+that the fetch is never held while the lanes work on the third block to
+the left only as a geometric property, not by counting the fetch's hold
+cycles.
