@@ -272,10 +272,22 @@ foreach entry $hung {
     odb::dbNet_destroy $leaf
   }
   if {$moved > 0} {
-    $buffer setLocation [expr {($x / $moved + [$pin_box xMin]) / 2}] [expr {($y / $moved + [$pin_box yMin]) / 2}]
+    set buffer_x [expr {($x / $moved + [$pin_box xMin]) / 2}]
+    set buffer_y [expr {($y / $moved + [$pin_box yMin]) / 2}]
   } else {
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    set buffer_x [$pin_box xMin]
+    set buffer_y [$pin_box yMin]
   }
+  # Never in the pin column of the macro, where the supply straps stop: a 16x buffer there beside the
+  # panel FIFO dropped 1.1% of the supply, over the 1% budget (run 26)
+  set macro_box [$inst getBBox]
+  set setback [expr {round($macro_buffer_setback * $dbu)}]
+  if {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {min($buffer_x, [$macro_box xMin] - $setback)}]
+  } else {
+    set buffer_x [expr {max($buffer_x, [$macro_box xMax] + $setback)}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   lappend macro_buffers [list $buffer $inst $pin $parent]
   $buffer setPlacementStatus PLACED
   puts $report [format "%-40s %-5s %-20s %3d of %3d registers from %s" [$inst getName] $pin [$buffer getName] $moved [dict get $votes $best] $best]

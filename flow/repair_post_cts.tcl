@@ -12,8 +12,12 @@ read_sdc -mode shift constraints/shift.sdc
 define_scene func_slow -mode func -liberty $::env(SLOW_LIBERTY_FILES)
 estimate_parasitics -placement
 
-# Setup and electrical repair at the slow corner
+# Setup and electrical repair at the slow corner. Electrical repair passes over nets held by case analysis,
+# yet sign-off checks their slew in every mode: test_mode is freed for it, since the tree's gate clones
+# hang on its nets (run 26: 0.354 ns at the SE pins of one gate's clones, behind an INVx1)
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 report_worst_slack -max -digits 1
 
@@ -49,7 +53,10 @@ unset_dont_use [get_lib_cells BUF*]
 set_dont_use $dont_use
 
 # Delay cells that landed on wide nets are too weak for them: slew and load repair sizes them up
+set_mode func
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 
 # Legal rows for the new cells
 set_placement_padding -global -left $place_pad -right $place_pad

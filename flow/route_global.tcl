@@ -44,7 +44,10 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 unset_dont_use [get_lib_cells BUF*]
 set_dont_use $dont_use
+set_mode func
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 file copy -force $build/4_3_hold_buffers.txt $build/5_1_hold_buffers.txt

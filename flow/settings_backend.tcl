@@ -19,6 +19,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gates_barred {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
 set macro_register_reach 40
+set macro_buffer_setback 6
 set macro_level_bias 2
 set clock_balance {{clk_fabric clk_core} {clk_ring clk_core} {clk_panel clk_core}}
 set clock_balance_buffers 16
