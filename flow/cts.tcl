@@ -245,11 +245,27 @@ foreach entry $hung {
   set parent $leaf
   if {$leaf_driver ne "" && [is_buffer $leaf_driver]} { set parent [input_net $leaf_driver] }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_buffer] "clkbuf_macro_$index"]
+  # A macro behind a clock gate gets a copy of the gate as its leaf cell, fed where the gate is. A buffer
+  # behind the gate put the macro a level below the gate's registers: color window B's banks came 45 ps
+  # after the domain's latest register on the global routes (run 28).
+  if {$leaf_driver ne "" && [string match ICG* [[$leaf_driver getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_gate] "clock_gate_macro_$index"]
+    set origin [$leaf_driver getName]
+    if {[dict exists $::gate_origin $origin]} { set origin [dict get $::gate_origin $origin] }
+    dict set ::gate_origin [$buffer getName] $origin
+    foreach gate_pin {ENA SE} { [$buffer findITerm $gate_pin] connect [[$leaf_driver findITerm $gate_pin] getNet] }
+    set parent [[$leaf_driver findITerm CLK] getNet]
+    set leaf_input CLK
+    set leaf_output GCLK
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_buffer] "clkbuf_macro_$index"]
+    set leaf_input A
+    set leaf_output Y
+  }
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  [$buffer findITerm $leaf_input] connect $parent
+  [$buffer findITerm $leaf_output] connect $net
   $macro_pin connect $net
   set moved 0
   set x 0
@@ -288,7 +304,7 @@ foreach entry $hung {
     set buffer_x [expr {max($buffer_x, [$macro_box xMax] + $setback)}]
   }
   $buffer setLocation $buffer_x $buffer_y
-  lappend macro_buffers [list $buffer $inst $pin $parent]
+  lappend macro_buffers [list $buffer $inst $pin $parent $leaf_input]
   $buffer setPlacementStatus PLACED
   puts $report [format "%-40s %-5s %-20s %3d of %3d registers from %s" [$inst getName] $pin [$buffer getName] $moved [dict get $votes $best] $best]
   incr index
@@ -330,7 +346,7 @@ proc pin_arrival {name} {
 }
 set tuning [open $reports/4_2_macro_tuning.txt w]
 foreach entry $macro_buffers {
-  lassign $entry buffer inst pin parent
+  lassign $entry buffer inst pin parent leaf_input
   set macro_clock "[$inst getName]/$pin"
   set domain [get_name [lindex [get_property [get_pins $macro_clock] clocks] 0]]
   if {![info exists domain_mean($domain)]} { set domain_mean($domain) [mean_arrival $domain] }
@@ -341,8 +357,8 @@ foreach entry $macro_buffers {
   set best $parent
   set best_error 1e30
   foreach choice $choices {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $choice
+    [$buffer findITerm $leaf_input] disconnect
+    [$buffer findITerm $leaf_input] connect $choice
     estimate_parasitics -placement
     set error [expr {abs([pin_arrival $macro_clock] - $target)}]
     if {$choice ne $parent} { set error [expr {$error + $macro_level_bias}] }
@@ -351,8 +367,8 @@ foreach entry $macro_buffers {
       set best_error $error
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm $leaf_input] disconnect
+  [$buffer findITerm $leaf_input] connect $best
   estimate_parasitics -placement
   puts $tuning [format "%-40s %-5s fed from %-36s %6.1f ps against the domain at %6.1f ps" [$inst getName] $pin \
     [$best getName] [pin_arrival $macro_clock] $target]

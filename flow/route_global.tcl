@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+source flow/clock_trim.tcl
 
 # Setup, then hold again on the routes, which moved the fast corner most; the delay cells are booked to every scene
 set block [ord::get_db_block]

@@ -18,6 +18,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gates_barred {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
+set macro_leaf_gate ICGx4_ASAP7_75t_SL
 set macro_register_reach 40
 set macro_buffer_setback 6
 set macro_level_bias 2
@@ -51,6 +52,18 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+# Clock trim on the global routes: leaves 25 ps past the median get stronger drivers or are fed a level
+# higher (kept if they gain 3 ps), then leaves more than 44 ps before the latest sink and 12 ps before the
+# median get up to 3 delay cells of about 12 ps each, in 2 rounds
+set clock_trim_clocks {clk_core}
+set clock_trim_late 25
+set clock_trim_refeed 3
+set clock_trim_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_trim_skew 44
+set clock_trim_early 12
+set clock_trim_step 12
+set clock_trim_cells 3
+set clock_trim_rounds 2
 # Masters whose M4 edge pins stand 24 nm in front of their own rails, and the width closed on each side of the pins
 set pin_access_masters {fakeregfile_128x64}
 set pin_access_layer M5
