@@ -90,11 +90,24 @@ EOF
   1) echo "FAIL $candidate differs from $golden ($seconds s, report $work/eq_report.json)" ;;
   2)
     # A difference found where the cone holds registers without partner (copied clock gates) ends without a
-    # verdict; it is reported as a difference at that point, which fails the check as no answer would
+    # verdict; it is reported as a difference at that point, which fails the check as no answer would.
+    # eqcheck 0.14 names the point in the reason's detail or, on its last runs, only among the diagnosis's
+    # failing points, where a port is one that keeps its name on both sides.
     point=$(python3 -c 'import json, re, sys
-reasons = json.load(open(sys.argv[1])).get("reasons") or [{}]
-match = re.match(r"(\S+) differs", reasons[0].get("detail", "")) if reasons[0].get("code") == "unmatched-registers" else None
-print(match.group(1) if match else "")' "$work/eq_report.json" 2> /dev/null || true)
+report = json.load(open(sys.argv[1]))
+reasons = report.get("reasons") or [{}]
+point = ""
+if reasons[0].get("code") == "unmatched-registers":
+    match = re.match(r"(\S+) differs", reasons[0].get("detail", ""))
+    if match:
+        point = match.group(1)
+    else:
+        for failing in (report.get("diagnosis") or {}).get("failing") or []:
+            name = failing.get("golden", "")
+            if name and name == failing.get("candidate") and re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name):
+                point = name
+                break
+print(point)' "$work/eq_report.json" 2> /dev/null || true)
     if [ -n "$point" ]; then
       echo "FAIL $candidate differs from $golden at $point, found with registers that no name pairs and not proved ($seconds s, report $work/eq_report.json)"
       status=1
