@@ -72,7 +72,7 @@ set detail_route_iterations 64
 
 # Repair on the routed wires
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
