@@ -3,6 +3,7 @@
 # balanced again here: late leaf drivers and their parents get a stronger cell, then leaves that come
 # more than clock_trim_skew before the latest sink, and clock_trim_early before the median, get delay
 # cells ahead of their driver.
+source flow/strong_cells.tcl
 set trim_db [ord::get_db]
 set trim_delay [$trim_db findMaster $clock_delay_buffer]
 
@@ -132,6 +133,7 @@ foreach clock $clock_trim_clocks {
         incr inserted
       }
     }
+    keep_off_macros
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

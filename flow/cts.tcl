@@ -321,7 +321,9 @@ foreach entry $macro_buffers {
   }
 }
 
-# Legal places for the new leaf buffers
+# Legal places for the new leaf buffers, clear of the macros' grid halos
+source flow/strong_cells.tcl
+keep_off_macros
 global_connect
 detailed_placement
 
