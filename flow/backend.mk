@@ -46,7 +46,7 @@ $(BACKEND)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sum
 scan_stitch: $(BACKEND)/4_1_scan.odb
 
 # Clock trees
-$(BACKEND_STAMPS)/cts.sum: $(BACKEND)/4_1_scan.odb flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_SETTINGS) constraints/func.sdc
+$(BACKEND_STAMPS)/cts.sum: $(BACKEND)/4_1_scan.odb flow/cts.tcl flow/scan_reorder.tcl flow/strong_cells.tcl $(BACKEND_SETTINGS) constraints/func.sdc
 $(BACKEND)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/4_2_cts.log flow/cts.tcl > /dev/null
 cts: $(BACKEND)/4_2_cts.odb
@@ -58,7 +58,7 @@ $(BACKEND)/4_3_repair.odb: $(BACKEND_STAMPS)/repair.sum
 repair: $(BACKEND)/4_3_repair.odb
 
 # Global route
-$(BACKEND_STAMPS)/route_global.sum: $(BACKEND)/4_3_repair.odb flow/route_global.tcl flow/clock_trim.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(BACKEND_STAMPS)/route_global.sum: $(BACKEND)/4_3_repair.odb flow/route_global.tcl flow/clock_trim.tcl flow/strong_cells.tcl flow/report_slack.tcl flow/scenes.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(BACKEND)/5_1_grt.odb: $(BACKEND_STAMPS)/route_global.sum
 	$(BACKEND_STEP) $(BACKEND_LOGS)/5_1_grt.log flow/route_global.tcl > /dev/null
 route_global: $(BACKEND)/5_1_grt.odb

@@ -21,7 +21,7 @@ set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
 set macro_leaf_gate ICGx4_ASAP7_75t_SL
 set macro_register_reach 40
 set macro_buffer_setback 6
-# Clock cells of this strength stay as far off any macro in x
+# Cells of these strengths stay as far off any macro in x
 set strong_cells {BUFx12f_* BUFx16f_* ICGx5* ICGx6p67DC_* ICGx8DC_*}
 set strong_cell_setback 6
 set macro_level_bias 2

@@ -1,5 +1,6 @@
-# Strong clock cells kept strong_cell_setback off every macro in x. Beside a macro the rows end in the supply
-# grid's halo, where only the M1 and M2 rails reach a cell: the last drop over 1% sat there (runs 26 and 29).
+# Strong cells (clock and repair buffers, clock gates) kept strong_cell_setback off every macro in x. Beside a
+# macro the rows end in the supply grid's halo, where only the M1 and M2 rails reach a cell, and the worst
+# drop of runs 26 to 29 sat there, on a BUFx16f or a BUFx12f.
 proc keep_off_macros {} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -30,5 +31,5 @@ proc keep_off_macros {} {
       incr moved
     }
   }
-  puts "strong clock cells moved off macros: $moved"
+  puts "strong cells moved off macros: $moved"
 }
