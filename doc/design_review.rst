@@ -105,9 +105,10 @@ First round
        off at 3% breaks the limit.
      - medium
      - The block is signed off at 1% and the top gets 2%.
-     - run 26, sign-off ``ir``: 1.06% on VDD and 1.10% on VSS, open (a
-       macro clock buffer in the grid's halo by the panel FIFO); run 25
-       read 0.95% and 0.99%, with M7
+     - run 29, sign-off ``ir``: 0.715% on VDD and 0.727% on VSS, with
+       macro buffers and other strong cells kept out of the grid's halo
+       beside the macros; run 26 read 1.06% and 1.10% (a macro clock buffer
+       in the halo by the panel FIFO), run 25 0.95% and 0.99%, with M7
        straps at 5.4 um and the register files' own M5 straps at 1.35 um
        (run 24 read 0.88% and 0.90%, run 22 1.90% and 1.13% on the sparser
        grid); estimates, since the memories have typical views only

@@ -6,9 +6,9 @@ scan chains. The SoC's top level places it as a macro and connects its AXI
 manager, panel output, settings ring, clocks, resets, test controls and
 supplies. This page gives what the top receives and what it must provide.
 
-Every figure below comes from the routed layout of run 26 (release 1.0,
-built by ``make signoff`` from a clean checkout of commit 02025ff)
-unless it says otherwise. Each is given once, with its run.
+Every figure below comes from the routed layout of run 29 (release 1.1,
+built by ``make gds layout_picture views`` from a clean checkout of commit
+1dcb1d8) unless it says otherwise. Each is given once, with its run.
 
 Views
 -----
@@ -107,10 +107,10 @@ above M7.
 
 The static IR budget is 3% of the supply on each rail. The block takes 1%
 and the top's grid 2%, measured at the block's M7 pins. The block itself
-drops 1.06% on VDD and 1.10% on VSS (sign-off ``ir``), over its 1% share
-at one buffer by the panel FIFO (listed open), with 375.8 mW on the
-workload at TT, so each rail carries about 537 mA at 0.70 V. Both figures
-are estimates, because the memories have typical views only.
+drops 0.715% on VDD and 0.727% on VSS (sign-off ``ir``), worst at the
+vector-row macros in the middle of the die, with 375.3 mW on the workload
+at TT, so each rail carries about 536 mA at 0.70 V. Both figures are
+estimates, because the memories have typical views only.
 
 Clocks
 ------
@@ -132,52 +132,52 @@ extracted block, with the constraints' derate:
      - Spread (ps)
    * - ``clk_core``
      - SS
-     - 33,551
-     - 247.3
-     - 321.8
-     - 74.5
+     - 33,703
+     - 243.4
+     - 290.3
+     - 46.9
    * - ``clk_core``
      - FF
-     - 33,551
-     - 163.0
-     - 225.6
-     - 62.6
+     - 33,703
+     - 158.2
+     - 208.6
+     - 50.4
    * - ``clk_fabric``
      - SS
      - 617
-     - 262.3
-     - 285.4
-     - 23.1
+     - 255.4
+     - 267.1
+     - 11.7
    * - ``clk_fabric``
      - FF
      - 617
-     - 175.0
-     - 197.3
-     - 22.3
+     - 174.4
+     - 187.8
+     - 13.4
    * - ``clk_panel``
      - SS
      - 239
-     - 247.0
-     - 259.3
-     - 12.3
+     - 261.3
+     - 298.2
+     - 36.9
    * - ``clk_panel``
      - FF
      - 239
-     - 169.3
-     - 178.4
-     - 9.1
+     - 168.5
+     - 207.0
+     - 38.5
    * - ``clk_ring``
      - SS
      - 427
-     - 227.3
-     - 232.5
-     - 5.2
+     - 253.6
+     - 268.4
+     - 14.8
    * - ``clk_ring``
      - FF
      - 427
-     - 150.6
-     - 155.7
-     - 5.1
+     - 169.8
+     - 184.1
+     - 14.3
 
 ``clk_fabric`` rising edges must be aligned with every second ``clk_core``
 rising edge at the block's pins, since the two domains are timed with
@@ -335,11 +335,11 @@ earliest, so a shift path never waits on a later clock.
      - Clock
      - Note
    * - 0 to 12
-     - 2,438
+     - 2,449
      - ``clk_core``
      -
    * - 13
-     - 2,429
+     - 2,438
      - ``clk_core``, ``clk_fabric``
      - one lockup latch (``scan_lockup_13_0``, ``DLLx1_ASAP7_75t_L``)
        where the chain passes from the core to the fabric domain
@@ -352,7 +352,7 @@ earliest, so a shift path never waits on a later clock.
      - ``clk_ring``
      -
 
-The longest chain holds 2,438 flops, 24.4 us of shift at the test clock.
+The longest chain holds 2,449 flops, 24.5 us of shift at the test clock.
 In the functional mode ``test_mode`` must be tied low and ``scan_en`` held
 low.
 
@@ -378,33 +378,33 @@ last row counts each cell once.
      - Area (um2)
      - Share
    * - func SS
-     - 1,900
-     - 3,736
-     - 373.1
-     - 1.50%
+     - 548
+     - 3,323
+     - 257.1
+     - 1.04%
    * - func FF
-     - 6,054
-     - 3,736
-     - 715.1
-     - 2.88%
+     - 5,631
+     - 3,323
+     - 648.6
+     - 2.62%
    * - shift SS
-     - 43
-     - 3,736
-     - 254.8
-     - 1.03%
+     - 67
+     - 3,323
+     - 227.9
+     - 0.92%
    * - shift FF
-     - 274
-     - 3,736
-     - 268.1
-     - 1.08%
+     - 279
+     - 3,323
+     - 240.1
+     - 0.97%
    * - any scene
-     - 8,271
-     - 3,736
-     - 854.9
-     - 3.45%
+     - 6,525
+     - 3,323
+     - 702.3
+     - 2.84%
 
-The standard-cell area is 24,805.3 um2. Since every delay cell together
-takes 3.45%, no scene can exceed the limit under any rule of charging.
+The standard-cell area is 24,732.4 um2. Since every delay cell together
+takes 2.84%, no scene can exceed the limit under any rule of charging.
 
 Estimates
 ---------

@@ -204,6 +204,26 @@ violations.
      - 0
      - 153,474
      - 24,805
+   * - 28
+     - as run 26
+     - sign-off slack, electrical, ir
+     - +7.5 (sign-off +16.6)
+     - 0.0
+     - +5.4 (sign-off -0.8)
+     - n/a
+     - 0
+     - 153,624
+     - 24,795
+   * - 29
+     - window span (T2)
+     - whole sign-off
+     - +14.5 (sign-off +19.3)
+     - 0.0
+     - +10.1 (sign-off +3.5)
+     - n/a
+     - 0
+     - 152,126
+     - 24,732
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -212,4 +232,5 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `11 <11_clock_tree.rst>`_, `12 <12_hold_delay_cells.rst>`_, `13 <13_first_route.rst>`_,
 `14 <14_route_timing_met.rst>`_, `15 <15_timing_met_after_route.rst>`_, `16 <16_fifo_keepout.rst>`_, `22 <22_whole_signoff.rst>`_,
 `23 <23_whole_signoff_bypass_cells.rst>`_, `24 <24_denser_grid.rst>`_, `25 <25_clock_estimates.rst>`_,
-`26 <26_budget_hold_gates.rst>`_.
+`26 <26_budget_hold_gates.rst>`_, `28 <28_test_enable_and_clock_arrivals.rst>`_,
+`29 <29_window_span_clock_trim.rst>`_.
