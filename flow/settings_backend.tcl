@@ -18,7 +18,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gates_barred {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
-set macro_leaf_gate ICGx4_ASAP7_75t_SL
+# A gated macro's own gate copy also clocks the pin registers moved to it: an ICGx4 with ten of them gave
+# 68 ps of clock slew at TT against 60 (run 29)
+set macro_leaf_gate ICGx8DC_ASAP7_75t_SL
 set macro_register_reach 40
 set macro_buffer_setback 6
 # Cells of these strengths stay as far off any macro in x
