@@ -105,7 +105,7 @@ First round
        off at 3% breaks the limit.
      - medium
      - The block is signed off at 1% and the top gets 2%.
-     - run 29, sign-off ``ir``: 0.715% on VDD and 0.727% on VSS, with
+     - run 30, sign-off ``ir``: 0.715% on VDD and 0.727% on VSS, with
        macro buffers and other strong cells kept out of the grid's halo
        beside the macros; run 26 read 1.06% and 1.10% (a macro clock buffer
        in the halo by the panel FIFO), run 25 0.95% and 0.99%, with M7

@@ -6,9 +6,9 @@ scan chains. The SoC's top level places it as a macro and connects its AXI
 manager, panel output, settings ring, clocks, resets, test controls and
 supplies. This page gives what the top receives and what it must provide.
 
-Every figure below comes from the routed layout of run 29 (release 1.1,
+Every figure below comes from the routed layout of run 30 (release 1.1,
 built by ``make gds layout_picture views`` from a clean checkout of commit
-1dcb1d8) unless it says otherwise. Each is given once, with its run.
+1cb38a2) unless it says otherwise. Each is given once, with its run.
 
 Views
 -----
@@ -134,50 +134,50 @@ extracted block, with the constraints' derate:
      - SS
      - 33,703
      - 243.4
-     - 290.3
-     - 46.9
+     - 297.2
+     - 53.8
    * - ``clk_core``
      - FF
      - 33,703
-     - 158.2
-     - 208.6
-     - 50.4
+     - 158.7
+     - 210.2
+     - 51.5
    * - ``clk_fabric``
      - SS
      - 617
-     - 255.4
-     - 267.1
-     - 11.7
+     - 257.7
+     - 269.0
+     - 11.3
    * - ``clk_fabric``
      - FF
      - 617
-     - 174.4
-     - 187.8
-     - 13.4
+     - 175.0
+     - 188.5
+     - 13.5
    * - ``clk_panel``
      - SS
      - 239
-     - 261.3
-     - 298.2
-     - 36.9
+     - 260.5
+     - 296.3
+     - 35.8
    * - ``clk_panel``
      - FF
      - 239
-     - 168.5
-     - 207.0
-     - 38.5
+     - 167.9
+     - 205.3
+     - 37.4
    * - ``clk_ring``
      - SS
      - 427
-     - 253.6
-     - 268.4
-     - 14.8
+     - 250.2
+     - 263.1
+     - 12.9
    * - ``clk_ring``
      - FF
      - 427
-     - 169.8
-     - 184.1
-     - 14.3
+     - 166.9
+     - 179.9
+     - 13.0
 
 ``clk_fabric`` rising edges must be aligned with every second ``clk_core``
 rising edge at the block's pins, since the two domains are timed with
@@ -378,33 +378,33 @@ last row counts each cell once.
      - Area (um2)
      - Share
    * - func SS
-     - 548
-     - 3,323
-     - 257.1
-     - 1.04%
+     - 904
+     - 4,209
+     - 344.0
+     - 1.39%
    * - func FF
-     - 5,631
-     - 3,323
-     - 648.6
-     - 2.62%
+     - 5,649
+     - 4,209
+     - 724.0
+     - 2.92%
    * - shift SS
-     - 67
-     - 3,323
-     - 227.9
-     - 0.92%
+     - 61
+     - 4,209
+     - 290.7
+     - 1.17%
    * - shift FF
-     - 279
-     - 3,323
-     - 240.1
-     - 0.97%
+     - 311
+     - 4,209
+     - 305.4
+     - 1.23%
    * - any scene
-     - 6,525
-     - 3,323
-     - 702.3
-     - 2.84%
+     - 6,925
+     - 4,209
+     - 803.3
+     - 3.24%
 
-The standard-cell area is 24,732.4 um2. Since every delay cell together
-takes 2.84%, no scene can exceed the limit under any rule of charging.
+The standard-cell area is 24,807.8 um2. Since every delay cell together
+takes 3.24%, no scene can exceed the limit under any rule of charging.
 
 Estimates
 ---------
