@@ -83,16 +83,19 @@ are now the vector-row macros themselves:
    VSS   u_vectors.u_row_1.u_macro      (198.87, 117.98)  5.07 mV 0.725%
    VSS   clkbuf_leaf_0_clk_core         (235.93, 104.22)  4.94 mV 0.705%
 
-The released layout
--------------------
+The release candidate
+---------------------
 
 Built with ``make gds layout_picture views`` from a clean checkout of
 commit 1dcb1d8 (its DEF has the same MD5 as that of the layout above,
 bd30fa6a...). ``signoff run --record`` with ``--only bench, size,
 placement, routing, power, slack, constrained, exceptions`` wrote the 19
 main figures into ``runs/signoff.csv`` (commit 56d0a7c), and ``signoff run
---release`` then ran every check on the same build. Its verdict and the
-project checks are in the README's status.
+--release`` then ran every check on the same build. It gave SIGNOFF FAIL
+with 28 checks passing: ``clocks`` read 67.9 ps of clock slew at TT
+against 60 ps on 10 register clock pins behind one gated macro's ICGx4
+gate copy, which run 30 fixed. Every project check passed on this build,
+and CI rebuilt the identical DEF.
 
 .. list-table:: Against runs 25 and 26
    :header-rows: 1
