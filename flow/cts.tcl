@@ -46,6 +46,21 @@ puts "macro clock pins taken off the clock nets: [llength $hung]"
 set region [expr {round($clock_gate_region * $dbu)}]
 set gate_copies 0
 set ::gate_origin [dict create]
+
+# A copy of a clock gate is named as the tree builder names its clones, clone_<n>_<the synthesized gate's
+# name with '.', '[' and ']' as '_'>, so that its name leads back to the gate it copies; n counts from 101,
+# clear of the builder's own numbers, which start at 1. Copies named clock_gate_region_<n> and
+# clock_gate_macro_<n> had no partner in the synthesized netlist but by search: in one whole sign-off run
+# the equivalence checks found none for eleven of them, while none of the builder's 906 clones was left
+# without one.
+set ::copy_numbers [dict create]
+proc gate_copy_name {origin} {
+  set flat [string map {. _ [ _ ] _ / _} [string map {\\ ""} $origin]]
+  while {[regexp {^clone_[0-9]+_(.*)$} $flat -> rest]} { set flat $rest }
+  if {![dict exists $::copy_numbers $flat]} { dict set ::copy_numbers $flat 100 }
+  dict incr ::copy_numbers $flat
+  return "clone_[dict get $::copy_numbers $flat]_$flat"
+}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} { continue }
   set gated [[$gate findITerm GCLK] getNet]
@@ -83,10 +98,10 @@ foreach gate [$block getInsts] {
   }
   dict for {square members} $squares {
     if {$square eq $kept} { continue }
-    set copy [odb::dbInst_create $block [$gate getMaster] "clock_gate_region_$gate_copies"]
+    set copy [odb::dbInst_create $block [$gate getMaster] [gate_copy_name [$gate getName]]]
     dict set ::gate_origin [$copy getName] [$gate getName]
     foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-    set net [odb::dbNet_create $block "clock_gate_region_${gate_copies}_gclk"]
+    set net [odb::dbNet_create $block "[$copy getName]_gclk"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     foreach load $members {
@@ -249,9 +264,9 @@ foreach entry $hung {
   # behind the gate put the macro a level below the gate's registers: color window B's banks came 45 ps
   # after the domain's latest register on the global routes (run 28).
   if {$leaf_driver ne "" && [string match ICG* [[$leaf_driver getMaster] getName]]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_gate] "clock_gate_macro_$index"]
     set origin [$leaf_driver getName]
     if {[dict exists $::gate_origin $origin]} { set origin [dict get $::gate_origin $origin] }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_leaf_gate] [gate_copy_name $origin]]
     dict set ::gate_origin [$buffer getName] $origin
     foreach gate_pin {ENA SE} { [$buffer findITerm $gate_pin] connect [[$leaf_driver findITerm $gate_pin] getNet] }
     set parent [[$leaf_driver findITerm CLK] getNet]
