@@ -11,7 +11,17 @@ THREADS := 8
 LANES ?= 2
 export THREADS
 
-BUILD := build/flow
+# Speed grade: standard (1.475 GHz core clock, the default) or fast (1.6 GHz). The SDC takes the periods
+# from GRADE, and each grade builds in a folder of its own: build/ for standard, build/fast/ for fast.
+GRADE ?= standard
+ifeq ($(filter $(GRADE),standard fast),)
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+export GRADE
+GRADE_BUILD := build$(if $(filter fast,$(GRADE)),/fast)
+GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+
+BUILD := $(GRADE_BUILD)/flow
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -42,7 +52,7 @@ export PLATFORM TOP BUILD REPORTS
 export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-.PHONY: all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
 all: flow
 
 # Content stamps: a stage reruns only when the content of its inputs or settings changes
@@ -55,7 +65,7 @@ $(STAMPS)/%.sum: FORCE
 # SYNTH_KEEP_HIERARCHY (empty by default) names modules that synthesis keeps whole
 SYNTH_KEEP_HIERARCHY ?=
 export SYNTH_KEEP_HIERARCHY
-$(STAMPS)/synth.sum: STAGE_SETTINGS = LANES=$(LANES) TOP=$(TOP) LIBS=$(LIBERTY_FILES) KEEP=$(SYNTH_KEEP_HIERARCHY)
+$(STAMPS)/synth.sum: STAGE_SETTINGS = LANES=$(LANES) TOP=$(TOP) GRADE=$(GRADE) LIBS=$(LIBERTY_FILES) KEEP=$(SYNTH_KEEP_HIERARCHY)
 $(STAMPS)/synth.sum: $(SYNTH_FILES) design.json tools/synth.tcl constraints/func.sdc
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -101,7 +111,7 @@ $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 picture: $(REPORTS)/3_place.png
 
 # Checks
-SIGNOFF_CONFIG := signoff/splitter.toml
+SIGNOFF_CONFIG := signoff/splitter$(GRADE_SUFFIX).toml
 
 check_floorplan: $(BUILD)/3_place.odb
 	scripts/check_floorplan flow/settings.tcl $(BUILD)/3_place.def $(LEF_FILES) | tee $(REPORTS)/check_floorplan.txt
@@ -118,7 +128,28 @@ check_floorplan_bad:
 signoff_quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-ci: signoff_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
+# The faster grade's design file: design.json with the clock periods of its limits
+build/fast/design.json: design.json signoff/splitter_fast.limits.toml scripts/grade_design
+	@mkdir -p $(@D)
+	scripts/grade_design signoff/splitter_fast.limits.toml design.json $@
+grade_design: build/fast/design.json
+
+# The generator must give design.json itself from the 1.475 GHz grade's limits, and fail on limits without clocks
+check_grade_design:
+	@mkdir -p build/grade_design
+	scripts/grade_design signoff/splitter.limits.toml design.json build/grade_design/standard.json
+	@python3 -c 'import json,sys; sys.exit(json.load(open("design.json")) != json.load(open("build/grade_design/standard.json")))' \
+	  || { echo "FAIL design.json differs from its periods in signoff/splitter.limits.toml"; exit 1; }
+	@if scripts/grade_design tests/cases/grade_design_bad/no_clocks.limits.toml design.json build/grade_design/bad.json \
+	    > build/grade_design/bad.txt 2>&1; then echo "the generator passed limits without clocks"; exit 1; fi
+	@grep -qF "gives no functional period for clk_core" build/grade_design/bad.txt || { echo "not reported: no period"; exit 1; }
+	@echo "PASS design.json has the 1.475 GHz grade's periods, and the generator fails on limits without clocks"
+
+# The faster grade's lock and design checks, which need no build
+signoff_fast_quick: build/fast/design.json
+	signoff run signoff/splitter_fast.toml -j $(THREADS) --only lock,design --out build/signoff-ci-fast
+
+ci: signoff_quick check_grade_design signoff_fast_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
 
 # CI's share of the design checks; the full-width runs are held to signoff/pending
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad \
@@ -134,7 +165,7 @@ PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clo
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
   equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad
 
-signoff: gds layout_picture views
+signoff: gds layout_picture views $(if $(filter fast,$(GRADE)),build/fast/design.json)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \

@@ -3,9 +3,24 @@
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 source /opt/signoff/sdc.tcl
 
+# Speed grade: GRADE, a Tcl or environment variable, sets the core period, and the fabric runs at half the
+# core's rate. standard (the default): 1.475 GHz; fast: 1.6 GHz. The crossing bounds below follow the core period.
+if {![info exists ::GRADE]} {
+  set ::GRADE standard
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set ::GRADE $::env(GRADE) }
+}
+if {$::GRADE eq "fast"} {
+  set core_period 625.0
+} elseif {$::GRADE eq "standard"} {
+  set core_period 677.9
+} else {
+  error "GRADE must be standard or fast, not $::GRADE"
+}
+set fabric_period [expr {2 * $core_period}]
+
 # Clocks
-create_clock -name clk_core -period 677.9 [get_ports clk_core]
-create_clock -name clk_fabric -period 1355.8 [get_ports clk_fabric]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 create_clock -name clk_panel -period 6734.0 [get_ports clk_panel]
 create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
@@ -76,25 +91,25 @@ set_false_path -hold -to [get_ports scan_out[*]]
 # Resets
 set resets [get_ports {rst_core_n rst_fabric_n rst_panel_n rst_ring_n}]
 # Resets are asynchronous at the pins and enter through two-flop synchronizers, so their arrival only needs a bound of one core period.
-set_max_delay 677.9 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # Same reason as the bound above: a reset pin has no clock, so hold is met by the synchronizer.
 set_false_path -hold -from $resets
 
 # Crossings between the core and the asynchronous domains
 # Core to panel: Gray-coded FIFO pointers and the subframe toggle pass two-flop synchronizers; one core period keeps the pointer bits within one code step.
-set_max_delay 677.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_panel]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_panel]
 # Same crossing as the bound above: the synchronizer's first flop takes the hold risk, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_panel]
 # Panel to core: the FIFO read pointer returns in Gray code through two-flop synchronizers.
-set_max_delay 677.9 -ignore_clock_latency -from [get_clocks clk_panel] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_panel] -to [get_clocks clk_core]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_panel] -to [get_clocks clk_core]
 # Ring to core: held settings qualified by a synchronized commit toggle must settle within one core period, before the toggle passes its synchronizer.
-set_max_delay 677.9 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Core to ring: status bits return through two-flop synchronizers.
-set_max_delay 677.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Ring to panel: the panel timing registers are written only while the panel domain is held in reset, so the panel reads them static; one panel period bounds them.

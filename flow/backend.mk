@@ -1,7 +1,7 @@
 # Back end: scan chains, clock tree, repair, routing, fill and GDS, on a copy of the placed database
 include tools/backend.mk
 
-BACKEND := build/backend
+BACKEND := $(GRADE_BUILD)/backend
 BACKEND_REPORTS := $(BACKEND)/reports
 BACKEND_LOGS := $(BACKEND)/logs
 BACKEND_STAMPS := $(BACKEND)/stamps
@@ -22,7 +22,7 @@ export SLOW_LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 # Every back-end stage runs the layout tool with its own folder for databases and reports
 BACKEND_STEP = BUILD=$(BACKEND) REPORTS=$(BACKEND_REPORTS) $(LAYOUT) $(LAYOUT_LOG)
 
-.PHONY: backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
+.PHONY: path_classes backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
   backend_checks check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad hold_area hold_area_bad
 
 $(BACKEND_STAMPS)/%.sum: FORCE
@@ -87,6 +87,15 @@ $(BACKEND)/6_final.odb: $(BACKEND_STAMPS)/finish.sum
 	$(foreach corner,slow fast,STAGE=6_final CORNER=$(corner) PARASITICS=extracted \
 	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_1_clock_tree_$(corner).log flow/report_clock_tree.tcl > /dev/null;)
 finish: $(BACKEND)/6_final.odb
+
+# Setup and hold slack by path class on the final layout, one corner a session. CLASSES_GRADE times this
+# grade's layout with another grade's clocks: make path_classes CLASSES_GRADE=fast on the 1.475 GHz layout.
+CLASSES_GRADE ?= $(GRADE)
+path_classes: $(BACKEND)/6_final.odb flow/report_classes.tcl
+	$(foreach corner,slow fast,GRADE=$(CLASSES_GRADE) STAGE=6_final CORNER=$(corner) \
+	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_4_classes_$(CLASSES_GRADE)_$(corner).log flow/report_classes.tcl > /dev/null;)
+	@grep -hE "^(#|func|shift) " $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_slow.txt $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast.txt \
+	  | grep -v "^# worst"
 
 # GDS merged with the cells' and memories' layouts; any Python with the klayout module serves
 PYTHON_EXE ?= python3

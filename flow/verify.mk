@@ -1,7 +1,7 @@
 # Design checks: reset from an unknown start, equivalence of the netlists with the RTL, and the full-width bench runs
 include tools/verify.mk
 
-VERIFY := build/verify
+VERIFY := $(GRADE_BUILD)/verify
 VERIFY_THREADS ?= 4
 
 # Inner stages of synthesis, which guide the equivalence check
