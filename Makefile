@@ -158,7 +158,9 @@ verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equ
 
 # Everything from the RTL to the GDS and views, then the sign-off command in both modes and every project check.
 # Each check runs even when one before it fails, and any failure fails the target.
-SIGNOFF_JOBS ?= 2
+# Six checks side by side peaked at about 18 GB and took about 80 minutes on a 15-core machine (run 30). At two,
+# make signoff from a clean checkout took 3 h 57 min, and its equiv check 1,477 s against 123 s when run alone.
+SIGNOFF_JOBS ?= 6
 # For example --record, after a change that moves the main figures
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
