@@ -94,7 +94,7 @@ CLASSES_GRADE ?= $(GRADE)
 path_classes: $(BACKEND)/6_final.odb flow/report_classes.tcl
 	$(foreach corner,slow fast,GRADE=$(CLASSES_GRADE) STAGE=6_final CORNER=$(corner) \
 	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_4_classes_$(CLASSES_GRADE)_$(corner).log flow/report_classes.tcl > /dev/null;)
-	@grep -hE "^(#|func|shift) " $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_slow.txt $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast.txt \
+	@grep -hE "^(#|func|shift|unit) " $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_slow.txt $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast.txt \
 	  | grep -v "^# worst"
 
 # GDS merged with the cells' and memories' layouts; any Python with the klayout module serves

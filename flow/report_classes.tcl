@@ -47,6 +47,7 @@ proc path_class {mode path} {
 
 set classes {port_input port_output fabric_to_core core_to_fabric crossing macro_read macro_write recursion_loop
   clk_core_internal clk_fabric_internal clk_panel_internal clk_ring_internal scan}
+set units [dict create]
 set ::port_names [dict create]
 foreach port [get_ports *] { dict set ::port_names [get_full_name $port] 1 }
 set out [open $reports/classes_$::env(GRADE)_$corner.txt w]
@@ -73,6 +74,13 @@ foreach mode {func shift} {
       foreach limit {0 -10 -30 -60} {
         if {$slack < $limit} { dict incr count $class,$limit }
       }
+      # Failing endpoints by the unit that holds them; clock gate enables apart
+      if {$slack < 0} {
+        set to [get_full_name [get_property $path endpoint]]
+        set unit [lindex [split $to ./] 0]
+        if {[string match */ENA $to]} { set unit "clock gate enables" }
+        dict incr units "$mode $check $class|$unit"
+      }
     }
     foreach class $classes {
       if {[dict get $worst $class] > 1e29} { continue }
@@ -90,5 +98,10 @@ foreach mode {func shift} {
       set out [open $reports/classes_$::env(GRADE)_$corner.txt a]
     }
   }
+}
+puts $out "# failing endpoints by unit"
+dict for {key number} $units {
+  lassign [split $key |] where unit
+  puts $out [format "unit %-30s %-24s %6d" $where $unit $number]
 }
 close $out
