@@ -20,6 +20,8 @@ endif
 export GRADE
 GRADE_BUILD := build$(if $(filter fast,$(GRADE)),/fast)
 GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+# Settings that only one grade has, sourced after flow/settings.tcl and flow/settings_backend.tcl
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
 
 BUILD := $(GRADE_BUILD)/flow
 REPORTS := $(BUILD)/reports
@@ -74,7 +76,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 synth: $(BUILD)/1_synth.v
 
 # Floorplan: outline, macros, pins, taps and grid
-$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/load.tcl flow/settings.tcl flow/scan_cells.tcl constraints/func.sdc
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/scan_cells.tcl constraints/func.sdc
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -86,12 +88,12 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/scan.sum
 scan: $(BUILD)/2_floorplan.odb
 
 # Placement: global (timing-driven, with repair), then detailed
-$(STAMPS)/place_global.sum: $(BUILD)/2_floorplan.odb flow/place_global.tcl flow/load.tcl flow/settings.tcl constraints/func.sdc
+$(STAMPS)/place_global.sum: $(BUILD)/2_floorplan.odb flow/place_global.tcl flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS) constraints/func.sdc
 $(BUILD)/3_place_global.odb: $(STAMPS)/place_global.sum
 	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/3_1_place_global.log flow/place_global.tcl > /dev/null
 place_global: $(BUILD)/3_place_global.odb
 
-$(STAMPS)/place.sum: $(BUILD)/3_place_global.odb flow/place_detail.tcl flow/load.tcl flow/settings.tcl constraints/func.sdc
+$(STAMPS)/place.sum: $(BUILD)/3_place_global.odb flow/place_detail.tcl flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS) constraints/func.sdc
 $(BUILD)/3_place.odb: $(STAMPS)/place.sum
 	$(LAYOUT) $(LAYOUT_LOG) $(LOGS)/3_2_place_detail.log flow/place_detail.tcl > /dev/null
 place: $(BUILD)/3_place.odb

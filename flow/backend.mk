@@ -30,7 +30,7 @@ $(BACKEND_STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; echo '$(STAGE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-BACKEND_SETTINGS := flow/load.tcl flow/load_corners.tcl flow/settings.tcl flow/settings_backend.tcl tools/estimate_rules.tcl
+BACKEND_SETTINGS := flow/load.tcl flow/load_corners.tcl flow/settings.tcl flow/settings_backend.tcl tools/estimate_rules.tcl $(GRADE_SETTINGS)
 
 # Copy of the placed database
 $(BACKEND_STAMPS)/copy.sum: $(PLACED)

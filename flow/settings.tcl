@@ -43,3 +43,6 @@ set port_buffer BUFx2_ASAP7_75t_L
 # Slew limits seen on extracted wires run up to 4% over the estimate at placement
 set slew_margin 10
 set dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# A speed grade's own settings, where it has any (flow/grade_<GRADE>.tcl), come last and may change the above
+if {[info exists ::env(GRADE)] && [file exists flow/grade_$::env(GRADE).tcl]} { source flow/grade_$::env(GRADE).tcl }

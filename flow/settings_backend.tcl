@@ -82,3 +82,6 @@ set eco_hold_margin 10
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+
+# A speed grade's own settings, where it has any (flow/grade_<GRADE>.tcl), come last and may change the above
+if {[info exists ::env(GRADE)] && [file exists flow/grade_$::env(GRADE).tcl]} { source flow/grade_$::env(GRADE).tcl }
