@@ -9,7 +9,8 @@ set -e
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-/tmp/harebell_bench}
-period=0.6779
+# Core clock period in ns: the 1.475 GHz grade unless BENCH_PERIOD_NS gives another grade's
+period=${BENCH_PERIOD_NS:-0.6779}
 runs="+test=workload
 +test=still
 +test=pan +seed=2
