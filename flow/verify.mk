@@ -89,10 +89,13 @@ build/cases/%.stamp: model/gen_cases.py model/splitter_model.py
 	python3 model/gen_cases.py --out build/cases $*
 	@touch $@
 
-bench_wide: $(foreach name,$(WIDE_CASES),build/cases/$(name).stamp)
+# The runs take the core period of the grade's design file, so the latency counts the grade's fabric cycles
+GRADE_DESIGN := $(if $(filter fast,$(GRADE)),build/fast/design.json,design.json)
+bench_wide: $(foreach name,$(WIDE_CASES),build/cases/$(name).stamp) $(GRADE_DESIGN)
 	@mkdir -p $(VERIFY)
 	BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --min $(BENCH_WIDE_MIN) --latency 400 \
-	  --cases build/cases --work build/bench_wide $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
+	  --period $$(python3 -c 'import json,sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(GRADE_DESIGN)) \
+	  --cases build/cases --work $(GRADE_BUILD)/bench_wide $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
 
 # The check must fail on a case whose memory image is cut short, on a case that is missing, and on bench
 # outputs of a run below the goal, a run cut off, a run without its figures and a garbled figure
