@@ -6,7 +6,8 @@ and saw only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show. A second round on the
 plan and the requirements followed, with cases S1 to S5, and a third on the
 fetch budget that closed S3 after RTL freeze, with cases T1 to T7. The
-window span that closes T2 was reviewed in turn, with cases T8 and T9. The table keeps
+window span that closes T2 was reviewed in turn, with cases T8 and T9, and the plan
+of the 1.6 GHz grade with cases U1 to U9. The table keeps
 each finding, its severity, the fix (or the reason for none) and the bench
 run or flow run that covers it. Bench runs are named by their plusargs (see
 the test plan in the testbench's README); flow runs are recorded in runs/.
@@ -346,3 +347,150 @@ runs besides the full-width cases and the two reset runs, and checked
 that the fetch is never held while the lanes work on the third block to
 the left only as a geometric property, not by counting the fetch's hold
 cycles.
+
+The 1.6 GHz grade
+-----------------
+
+The plan for the faster speed grade (specification, Speed grades) was
+reviewed before any layout work for it, by a reviewer with no part in the
+plan, who recomputed its budgets and worked cases through them from the
+specification, the constraints, the limits of both grades, run 30's
+figures, run 31's class reports of release 1.1's layout at 625.0 ps, and
+release 1.1's hold-cell book. Nothing was run for the review beyond sums
+over those files, so every slack below is the flow's (run 31), not
+sign-off's. The findings are U1 to U9; the fixes to the specification are
+made, and the fixes to the flow and the checks are planned against the
+runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The plan gave core-to-fabric paths 625.0 - 40 ps less setup. The
+       worst path, ``u_frame_writer.beat_slot[3]`` to
+       ``u_axi_write.w_data[130]`` (-23.4 ps), launches on the core tree
+       late (260.4 ps) and captures on the fabric tree early (226.8 ps),
+       and the two trees share no cell, so it has 533.9 ps, not 567.5. Its
+       data pin carries four hold cells (119.2 ps) that four different
+       hold repairs added, so a Vt or size change on the shared tail
+       speeds the hold path as well, and moving the beat registers acts
+       only on an 82.5 ps decode with no long wire.
+     - high
+     - The budget row now subtracts the launch tree's late arrival over
+       the capture tree's early one. The plan mends these endpoints on the
+       90-load beat-select branch, with their hold cells off the shared
+       data pin, and reads setup at SS and hold in all four scenes for each
+       of them together.
+     - the fast grade's runs: ``make path_classes`` at global route and
+       after the routed repair, with a table of the ``w_data`` endpoints;
+       sign-off ``slack`` on the fast layout
+   * - U2
+     - 93 of the 251 core endpoints short at 625.0 ps are clock gate
+       enables, checked at the gate's clock pin, 35 to 93 ps before the
+       registers behind the gate, so they have about 432 ps or less, not
+       the 466 ps of a core stage. Copies of a gate share one enable net
+       across every square that holds a copy.
+     - medium
+     - A budget row of their own; a class of their own in
+       ``make path_classes``; a driver beside each gate copy and SLVT on
+       the enable cone if sizing is not enough. Moving an enable a cycle
+       earlier would need an RTL change, which the plan does not make.
+     - ``make path_classes`` with the enable class, at each stage of the
+       fast grade's runs
+   * - U3
+     - The full-width bench ran at the standard grade's period whatever the
+       grade: its 400 ns read latency became 295 fabric cycles, where the
+       fast grade has 320 (640 core cycles), so wide_alternating (1363) and
+       wide_swing_y (1364), 1% above the goal, were never run with the
+       fast grade's latency.
+     - medium
+     - The full-width bench takes the core period of the grade's design
+       file, and its report gives the period and the latency in fabric
+       cycles.
+     - ``make bench_wide GRADE=fast``, each case at least 1350 at 320
+       fabric cycles
+   * - U4
+     - At 1.6 GHz release 1.1's drop of 0.727% becomes about 0.755 to
+       0.789%, but layouts of this flow have read up to 0.942% (run 29's
+       first layout) and 0.99% (run 25), which scale to 0.98 to 1.02% and
+       1.03 to 1.07%. The worst drop sits in the 11.8 um channel between
+       the vector-row memories, where a BUFx12f cannot stand 6 um off both
+       sides (it needs 12.97 um), and the strong-cell rule leaves out the
+       repair's own strong cells (BUFx10, BUFx12, INVx11, INVx13) and does
+       not run after the setup repairs; release 1.1 has seven such cells
+       3.5 to 5.8 um off a macro.
+     - high
+     - The fast grade keeps strong cells of strength 10 and up 6 um off
+       the macros after every repair and out of the vector-row channel,
+       and its drop is judged before detailed routing.
+     - sign-off ``power`` and ``ir`` on the fast layout, with the worst
+       cells listed
+   * - U5
+     - The plan said the fast grade keeps the standard grade's trees, but
+       closure rebuilds synthesis, placement and the trees. Core skew had
+       6.2 ps of margin at SS, and one gate-copy size moved it by 6.9 ps
+       between runs 29 and 30.
+     - medium
+     - The plan now says the trees are built again with the same settings
+       and that skew is read at the tree, after the trim and after
+       routing; a lower trim target and a trim of ``clk_fabric`` are the
+       fallbacks.
+     - ``check_clock_tree`` and sign-off ``clocks`` on the fast layout
+   * - U6
+     - The plan gave no power, current or drop figure at 1.6 GHz, and
+       counted only the standard cells' switching as rising with the
+       clock, while sign-off adds the memories' fixed figures to their own
+       Liberty power, which charges every clock edge. The integration
+       figures the top reads (536 mA, the 677.9 ps reset bound, 295 fabric
+       cycles) are the standard grade's.
+     - low
+     - The plan gives the split of release 1.1's sign-off power and the
+       estimate at 1.6 GHz; the integration notes get the fast grade's
+       figures with its release.
+     - sign-off ``power`` and ``ir`` on the fast layout
+   * - U7
+     - The plan said the AXI read capacity rises with the fabric clock.
+       The non-panel reads are held to 240 beats outstanding, 19.2 GB/s at
+       400 ns at either grade, so the R channel is 75% busy (81%) and a
+       block's color share is 127 beats against the 115 allowed (139 at
+       1.475 GHz).
+     - low
+     - The plan now gives these figures, and notes that ``F`` = 89 is 8
+       beats above what 800 MHz would give, on the safe side.
+     - ``make bench_wide GRADE=fast``
+   * - U8
+     - The hold-cell book counts every buffer that the repairs on the
+       global routes and on the routed wires add, setup and slew repairs
+       too, as hold cells in every scene: 109 setup and 8 slew buffers in
+       release 1.1 (12.0 um2). The 6% cap is not at risk (764.5 um2 of
+       room at func FF), but the per-scene shares handed to the top grow
+       with cells that are not hold cells, and more so at 625.0 ps.
+     - low
+     - The book is to take only what the hold repair adds, with a failing
+       case that books a setup buffer as a hold cell.
+     - ``make hold_area`` and its failing case
+   * - U9
+     - The standard grade's core stage budget, (677.9 - 20 - 25 - 1.05 x
+       71) / 1.05 - 15, is 516.8 ps, not the 515 ps that Budgets gave.
+     - low
+     - Corrected to 517 ps in Budgets and in Speed grades.
+     - this document
+
+The review found no fault in these cases: the AXI port budgets at 800 MHz
+(600 ps from the mean fabric arrival; hold against the mean arrival, +26.6
+and +26.7 ps at FF, independent of the period); shift mode, which does not
+read the grade, and its lockup latch between the core and fabric chains;
+the reset and crossing bounds at 625.0 ps (worst +205.5 ps at SS); the
+edges timed between core and fabric; insertion delay (297.2 ps against
+380); hold cells per scene (2.92% at func FF leaves room for about 13,100
+HB1 cells); and the frame's cycles, ``K``, ``P`` and the panel refill at
+1.6 GHz. Not checked: the hold slack of each ``w_data`` endpoint in each
+scene, synchronizer MTBF at 625.0 ps (the specification sets no MTBF
+target), the cell count and utilization after more repair, and the
+memories' typical-only views.
