@@ -1,5 +1,6 @@
 # Setup and hold slack by path class, one corner a session, both modes: STAGE, CORNER and GRADE from the
-# environment (GRADE picks the clock periods in constraints/func.sdc). Parasitics are extracted from the routed
+# environment (GRADE picks the clock periods in constraints/func.sdc). Clock gate enables, which are checked at
+# the gate's clock pin, are a class of their own. Parasitics are extracted from the routed
 # wires. For each mode and class the report gives the worst slack and the endpoints past 0, -10, -30 and -60 ps.
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 set corner $::env(CORNER)
@@ -39,13 +40,14 @@ proc path_class {mode path} {
     if {"$launch $capture" eq "clk_core clk_fabric"} { return core_to_fabric }
     return crossing
   }
+  if {[string match */ENA $to]} { return clock_gate_enable }
   if {[on_macro $from]} { return macro_read }
   if {[on_macro $to]} { return macro_write }
   if {$capture eq "clk_core" && [string match u_matcher.* $from] && [string match u_matcher.* $to]} { return recursion_loop }
   return "${capture}_internal"
 }
 
-set classes {port_input port_output fabric_to_core core_to_fabric crossing macro_read macro_write recursion_loop
+set classes {port_input port_output fabric_to_core core_to_fabric crossing clock_gate_enable macro_read macro_write recursion_loop
   clk_core_internal clk_fabric_internal clk_panel_internal clk_ring_internal scan}
 set units [dict create]
 set ::port_names [dict create]
@@ -74,11 +76,10 @@ foreach mode {func shift} {
       foreach limit {0 -10 -30 -60} {
         if {$slack < $limit} { dict incr count $class,$limit }
       }
-      # Failing endpoints by the unit that holds them; clock gate enables apart
+      # Failing endpoints by the unit that holds them
       if {$slack < 0} {
         set to [get_full_name [get_property $path endpoint]]
         set unit [lindex [split $to ./] 0]
-        if {[string match */ENA $to]} { set unit "clock gate enables" }
         dict incr units "$mode $check $class|$unit"
       }
     }
