@@ -492,10 +492,155 @@ entries (835 ns).
 
 Timing at 677.9 ps with 5% OCV, 20 ps setup uncertainty and scan flops
 (SDFHx1 clock-to-output 71 ps and setup 25 ps at SS) leaves (677.9 - 20 - 25
-- 1.05 x 71) / 1.05 - 15 = 515 ps, so we pipeline to about 510 ps of logic a
+- 1.05 x 71) / 1.05 - 15 = 517 ps, so we pipeline to about 510 ps of logic a
 stage, about 13 LVT gate levels. Every macro has registers directly at its
 inputs and outputs, because a macro's clock-to-output (218 ps typical,
 derated 10% as a typical-only view) leaves no room for logic in its cycle.
+
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL, outline, pin
+places, memories and targets. The standard grade runs the core at
+1.475 GHz (677.9 ps); the fast grade runs it at 1.6 GHz (625.0 ps), with
+the fabric at half the core's rate in both (1355.8 ps and 1250.0 ps). The
+panel, ring and test clocks, the port budgets (AXI 610 ps each way, panel
+2.7 ns, ring 5.5 ns), uncertainty, OCV, insertion delay (at most 380 ps),
+skew (at most 60 ps a domain), hold cells (at most 6% a scene), SLVT (at
+most 28%), one Vt class in the clock network, M1 to M7, the 1% IR share,
+the cell ceiling, the throughput goal and the outline are the same. The
+fast grade drops into the same place at the top: its LEF outline and pins
+equal the standard grade's. ``make GRADE=fast`` builds it into
+``build/fast/``; the SDC takes the core period from ``GRADE`` and derives
+the fabric period and every bound below from it.
+
+Budgets at 625.0 ps, each against what release 1.1's layout gave when
+timed at 625.0 ps (runs/, run 31; flow extraction, SS for setup and FF for
+hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Path
+     - Budget at 625.0 ps
+     - Release 1.1's layout
+   * - Core stage
+     - (625.0 - 20 - 25 - 1.05 x 71) / 1.05 - 15 = 466 ps of logic (517 at
+       677.9), about 12 LVT gate levels
+     - -32.6 ps, 251 endpoints short
+   * - AXI input and output registers (fabric, 800 MHz)
+     - 1250.0 - 610 - 40 = 600 ps from the mean clock arrival for the port
+       buffer, wire and setup, or clock-to-output (705.8 at 737.5 MHz); hold
+       at FF does not depend on the period
+     - setup +24.1 ps (inputs), above +150 (outputs); hold +26.6 and
+       +26.7 ps
+   * - Macro reads
+     - 625.0 - 20 - 1.10 x 218 = 365 ps from the memory's clock for the wire
+       into its pin register and that register's setup
+     - above +150 ps
+   * - Macro writes
+     - one core cycle from the pin register to the memory's input pin,
+       against the memory's setup derated by 1.10
+     - +86.9 ps
+   * - Recursion loop
+     - 12 core cycles a block and direction (7.5 ns at 1.6 GHz), each stage
+       within the core stage budget; the loop is counted in cycles, so the
+       matcher's schedule is unchanged
+     - +10.2 ps
+   * - Clock gate enables (core)
+     - the core stage less the gate's clock-to-output and any buffer level
+       below it, since an enable is checked at the gate's clock pin, which
+       the gate's registers see 35 to 93 ps later: about 432 ps or less
+     - among the 251 core endpoints short: 93 enables of the frame writer's
+       tile gates and their copies
+   * - Fabric to core, core to fabric
+     - one core period from either edge, 625.0 - 40 ps less setup, less the
+       launch tree's late arrival over the capture tree's early one: the two
+       trees share no cell, so there is no reconvergence credit, and the
+       core's whole spread falls on the crossing (533.9 ps on the worst path
+       of run 31, against 567.5 without the trees)
+     - +1.3 ps and -23.4 ps (24 endpoints, the frame writer's beat slot
+       into the AXI write data register, whose data pin also carries four
+       hold cells, 119.2 ps)
+   * - Crossings to and from the panel and ring clocks, reset pins
+     - ``set_max_delay`` of one core period, 625.0 ps
+     - above +150 ps
+
+A 120 Hz frame has 13,333,333 core cycles at 1.6 GHz, so 4K at 120 Hz needs
+1.244 pixels a cycle. The throughput goal stays at 1.35 pixels a cycle, the
+standard grade's, so it holds with 8% to spare. The read latency of 400 ns
+is 640 core cycles at 1.6 GHz (590 at 1.475 GHz), 320 fabric cycles: the
+span count ``K`` = 3 then covers (3 x 379 - 640) / 2 = 248 beats, still
+more than ``2P`` = 224. The non-panel reads do not gain from the faster
+fabric: 240 beats outstanding over 400 ns is 19.2 GB/s at either grade
+(160 MB a frame), so the R channel is 75% busy (81% at 1.475 GHz), and a
+block's share at the goal rate is 0.75 x 189.5 - 15 = 127 color beats
+against the 115 that ``P`` and the advance allow (139 at 1.475 GHz). ``P``
+still follows from the lanes, and the floor ``F`` = 89, derived at 737.5
+MHz, is 8 beats above the 81 that 800 MHz would give, on the safe side. A
+panel refill waits at most 240 x 1.25 + 400 = 700 ns against the 835 ns
+that 124 entries hold.
+
+Release 1.1's 375.3 mW on the workload at TT (an estimate, since the
+memories have typical views only) splits into 198.0 mW that the
+specification fixes for the memories (6 mW for each of the twenty
+256 x 128 memories, 3 mW for each of the other 26), 129.0 mW from the
+memories' own views (123.1 mW charged on their clock edges, 5.9 mW of
+leakage) and 48.3 mW in the standard cells (26.5 mW in the flops, 18.6 mW
+in the clock buffers and gates, 3.2 mW in the rest; 0.3 mW of leakage), by
+the instance table of the sign-off power check on the layout of run 32.
+The 171.1 mW charged on clock edges scale with the clock, 625.0 ps against
+677.9 (x 1.085); the rest does not. At 1.6 GHz that gives about 390 mW,
+557 mA a rail at 0.70 V (536 mA at 1.475 GHz). The drop scales with the
+current that feeds each spot, between the whole block's ratio (x 1.039)
+and the clock's (x 1.085, for a spot fed mostly by clock cells), so
+release 1.1's 0.727% would read 0.755 to 0.789%, within the 1% share. The
+share is kept by the standard grade's grid and by keeping strong cells off
+the memories' edges and out of the channel between the vector-row
+memories, where release 1.1's worst drop sits; layouts of this flow have
+read up to 0.99% at 1.475 GHz (run 25), which would not fit at 1.6 GHz, so
+the drop is judged on each fast layout before detailed routing.
+
+The fast grade keeps the standard grade's floorplan and grid and builds its
+trees with the same settings; what only it needs is set in
+``flow/grade_fast.tcl``. Closure rebuilds synthesis, placement and the
+trees, so skew, which had 6.2 ps of margin at SS in release 1.1, and the
+drop are read again at each stage, not carried over. Hold cells follow the
+repairs, not the period, except where a setup repair speeds a path that
+also holds hold cells.
+
+Closure plan, from run 31. Every class but two meets 625.0 ps on release
+1.1's layout, and the two miss by at most 33 ps, so the plan changes no
+RTL, floorplan or tree:
+
+1. Synthesis and every repair of the flow run against the 625.0 ps clock,
+   with the standard grade's settings. At 677.9 ps the repair took the
+   layout from synthesis's estimate (-268 ps) to +20.3 ps after routing,
+   and the SLVT share is 6.8% against the 28% cap.
+2. What remains is read at placement and on the global routes by class,
+   with the clock gate enables as a class of their own. Core paths get Vt
+   and sizing (the repair's own moves, with the setup margins of the
+   standard grade); the enables get a driver beside each gate copy and
+   SLVT on their cone if that is not enough (the frozen RTL cannot move an
+   enable a cycle earlier). The core-to-fabric paths into
+   ``u_axi_write.w_data`` are a setup and hold window: they are mended on
+   the 90-load beat-select branch (split drivers, SLVT there), with their
+   hold cells on the branch that needs them rather than on the shared data
+   pin, and setup at SS and hold in all four scenes are read together for
+   each of them.
+3. Hold at FF is thin (+4.7 ps at sign-off on release 1.1), so the routed
+   repair keeps its 10 ps margin, and the places where the requirements
+   expect fast-corner hold to gather (the fabric-to-core port registers,
+   the macro inputs they feed, and scan chains that cross domains in shift)
+   are read in each run's hold report. The drop is judged on the fast
+   build before routing work goes on: strong cells (strength 10 and up,
+   the repair's as well as the tree's) stay 6 um off the macros after every
+   repair, and none stands in the 11.8 um channel between the vector-row
+   memories, where release 1.1's worst drop sits.
+4. Where three attempts, each at its cause, miss a class, the grade's
+   setup row stays open with the best figure and the fastest clock at which
+   it would pass.
 
 Planned size
 ------------
