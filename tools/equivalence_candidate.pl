@@ -20,7 +20,7 @@ while (my $line = <$in>) {
 push @statements, $statement if $statement ne '';
 close $in;
 
-# Latches and the pins that read their outputs, and the outputs of buffers and delay cells
+# Latches and the pins that read their outputs, and the outputs of buffers, delay cells and inverters
 my (%latch, %readers, %drives);
 my $pinless = 0;
 for my $index (0 .. $#statements) {
@@ -42,7 +42,7 @@ for my $index (0 .. $#statements) {
     @connections = %pin;
   }
   my %pin = @connections;
-  my $through = $master =~ /^(BUF|HB)/ && defined $pin{Y} ? $pin{Y} : undef;
+  my $through = $master =~ /^(BUF|HB|INV)/ && defined $pin{Y} ? $pin{Y} : undef;
   while (my ($pin, $net) = splice @connections, 0, 2) {
     next if defined $through && $pin eq 'Y';
     push @{$readers{$net}}, defined $through && $pin eq 'A' ? "A>$through" : $pin;
@@ -54,7 +54,8 @@ for my $text (@statements) {
   for my $net (keys %latch) { push @{$readers{$net}}, $kind if $text =~ /(?<![\w\\])\Q$net\E(?![\w\[])/ }
 }
 
-# Readers of a net, through buffers and delay cells, which hold repair puts on scan paths too
+# Readers of a net, through buffers, delay cells and inverters, which hold and setup repair put on scan paths too
+# (an INVx8 pair behind the lockup latch in the 1.6 GHz grade's first layout)
 sub final_readers {
   my ($net, $depth) = @_;
   return ('deep') if $depth > 16;
