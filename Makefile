@@ -21,7 +21,8 @@ export GRADE
 GRADE_BUILD := build$(if $(filter fast,$(GRADE)),/fast)
 GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
 # Settings that only one grade has, sourced after flow/settings.tcl and flow/settings_backend.tcl
-GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl)
+# and, for the fast grade, the standard grade's pins (flow/pins_standard.tcl)
+GRADE_SETTINGS := $(wildcard flow/grade_$(GRADE).tcl) $(if $(filter fast,$(GRADE)),flow/pins_standard.tcl)
 
 BUILD := $(GRADE_BUILD)/flow
 REPORTS := $(BUILD)/reports
@@ -54,7 +55,7 @@ export PLATFORM TOP BUILD REPORTS
 export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-.PHONY: grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: check_pin_places check_grade_lef grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
 all: flow
 
 # Content stamps: a stage reruns only when the content of its inputs or settings changes
@@ -147,11 +148,25 @@ check_grade_design:
 	@grep -qF "gives no functional period for clk_core" build/grade_design/bad.txt || { echo "not reported: no period"; exit 1; }
 	@echo "PASS design.json has the 1.475 GHz grade's periods, and the generator fails on limits without clocks"
 
+# The fast grade's pins are the standard grade's: flow/pins_standard.tcl must be what the standard grade's
+# floorplan gives, and must fail against a copy with one pin moved
+check_pin_places: build/flow/2_1_floorplan.odb
+	scripts/pin_places --check build/flow/2_1_floorplan.def flow/pins_standard.tcl
+	@if scripts/pin_places --check build/flow/2_1_floorplan.def tests/cases/pin_places_bad/pins.tcl > /dev/null 2>&1; then \
+	  echo "the pin check passed a moved pin"; exit 1; fi
+	@echo "pin check fails on tests/cases/pin_places_bad as expected"
+
+# The fast grade's abstract must equal the standard grade's, the tool's first line aside
+check_grade_lef: $(GRADE_BUILD)/backend/views/splitter.lef build/backend/views/splitter.lef
+	@cmp -s <(tail -n +2 build/backend/views/splitter.lef) <(tail -n +2 $(GRADE_BUILD)/backend/views/splitter.lef) \
+	  || { echo "FAIL $(GRADE_BUILD)/backend/views/splitter.lef differs from build/backend/views/splitter.lef"; exit 1; }
+	@echo "PASS $(GRADE_BUILD)/backend/views/splitter.lef equals build/backend/views/splitter.lef (outline, pins, supply shapes)"
+
 # The faster grade's lock and design checks, which need no build
 signoff_fast_quick: build/fast/design.json
 	signoff run signoff/splitter_fast.toml -j $(THREADS) --only lock,design --out build/signoff-ci-fast
 
-ci: signoff_quick check_grade_design signoff_fast_quick flow early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
+ci: signoff_quick check_grade_design signoff_fast_quick flow check_pin_places early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
 
 # CI's share of the design checks; the full-width runs are held to signoff/pending
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad \
@@ -167,7 +182,8 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clock_tree_bad check_cells check_cells_bad \
   scan_shift scan_shift_bad check_routed check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad \
-  equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad
+  equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad \
+  $(if $(filter fast,$(GRADE)),check_grade_lef)
 
 signoff: gds layout_picture views $(if $(filter fast,$(GRADE)),build/fast/design.json)
 	status=0; \

@@ -201,7 +201,12 @@ set panel_pin_low [expr {$bottom + $fifo_height + $macro_channel}]
 set_io_pin_constraint -pin_names [port_names panel_*] -region right:$panel_pin_low-[expr {$panel_pin_low + $panel_pin_span}]
 set_io_pin_constraint -pin_names [port_names {clk_* rst_* ring_* scan_* test_mode}] \
   -region bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+# A grade that keeps another grade's pins names their script in pin_places (flow/grade_<GRADE>.tcl)
+if {[info exists pin_places]} {
+  source $pin_places
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_min_distance
+}
 
 # Power grid
 source flow/pdn.tcl
