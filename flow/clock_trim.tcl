@@ -47,14 +47,17 @@ foreach clock $clock_trim_clocks {
     if {$late - $median < $clock_trim_late} { continue }
     set inst $leaf
     for {set level 0} {$level < 2} {incr level} {
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} { break }
+      # A clock gate leaf is sized within clock_trim_gate_sizes, where a grade gives that list
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      set sizes [expr {$gate ? $clock_trim_gate_sizes : $clock_trim_sizes}]
+      set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [llength $sizes] == 0} { break }
       while {1} {
         set master [[$inst getMaster] getName]
-        set at [lsearch -exact $clock_trim_sizes $master]
-        if {$at < 0 || $at == [llength $clock_trim_sizes] - 1} { break }
+        set at [lsearch -exact $sizes $master]
+        if {$at < 0 || $at == [llength $sizes] - 1} { break }
         set before [trim_extreme $arrivals $sinks max]
-        $inst swapMaster [$trim_db findMaster [lindex $clock_trim_sizes [expr {$at + 1}]]]
+        $inst swapMaster [$trim_db findMaster [lindex $sizes [expr {$at + 1}]]]
         estimate_parasitics -global_routing
         set after [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]
         if {$after > $before - 1.0} {

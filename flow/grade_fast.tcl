@@ -3,3 +3,9 @@
 # The grade drops into the 1.475 GHz grade's place at the top, so its pins are that grade's, not placed anew
 # for its own netlist (a first layout with its own pin placement moved most of the AXI pins)
 set pin_places flow/pins_standard.tcl
+
+# Clock trim: late clock gate leaves are sized too. In the grade's second layout 74 of the 139 late leaves on
+# the global routes were clock gate copies of the lanes, color windows and fetch, which the trim could only
+# feed a level higher; 47 of them stayed late, and core skew came out at 71.5 ps at SS against 60.
+set clock_trim_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}

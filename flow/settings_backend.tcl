@@ -64,6 +64,8 @@ set clock_trim_clocks {clk_core}
 set clock_trim_late 25
 set clock_trim_refeed 3
 set clock_trim_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Clock gate leaves are not sized by the trim unless a grade lists their sizes here
+set clock_trim_gate_sizes {}
 set clock_trim_skew 44
 set clock_trim_early 12
 set clock_trim_step 12
