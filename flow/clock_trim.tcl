@@ -75,11 +75,18 @@ foreach clock $clock_trim_clocks {
     puts [format "late leaf %s: %.1f ps, then %.1f ps" [$leaf getName] $late [trim_extreme $arrivals $sinks max]]
   }
 
-  # Late leaves that stay late: fed one level higher, where that wins on the routes
+  # Late leaves that stay late: fed one level higher, where that wins on the routes. Where a grade sets
+  # clock_trim_refeed_guard, a move that makes the clock's latest sink later is undone as well: each move
+  # loads the net above, and the fast grade's second layout piled nine gate copies onto one trunk buffer,
+  # whose stage grew to 68 ps and made every sink below it the latest of the clock.
   set refed 0
+  set all_sinks [dict keys $arrivals]
   dict for {leaf sinks} [trim_leaves $arrivals] {
     set late [trim_extreme $arrivals $sinks max]
     if {$late - $median < $clock_trim_late} { continue }
+    if {$clock_trim_refeed_guard} {
+      set clock_latest [tcl::mathfunc::max {*}[lmap sink $all_sinks {get_property $sink arrival_max_rise}]]
+    }
     set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
     set parent [trim_driver $input]
     if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} { continue }
@@ -92,7 +99,11 @@ foreach clock $clock_trim_clocks {
     estimate_parasitics -global_routing
     set after [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]
     set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {get_property $sink arrival_max_rise}]]
-    if {$after > $late - $clock_trim_refeed || $earliest < $median - $clock_trim_early} {
+    set worse 0
+    if {$clock_trim_refeed_guard} {
+      set worse [expr {[tcl::mathfunc::max {*}[lmap sink $all_sinks {get_property $sink arrival_max_rise}]] > $clock_latest + 1.0}]
+    }
+    if {$after > $late - $clock_trim_refeed || $earliest < $median - $clock_trim_early || $worse} {
       global_route -start_incremental
       $input disconnect
       $input connect $feed

@@ -66,6 +66,8 @@ set clock_trim_refeed 3
 set clock_trim_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Clock gate leaves are not sized by the trim unless a grade lists their sizes here
 set clock_trim_gate_sizes {}
+# A grade may have the trim undo a refeed that makes the clock's latest sink later (flow/clock_trim.tcl)
+set clock_trim_refeed_guard 0
 set clock_trim_skew 44
 set clock_trim_early 12
 set clock_trim_step 12
