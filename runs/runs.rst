@@ -234,6 +234,26 @@ violations.
      - 0
      - 152,927
      - 24,808
+   * - 31
+     - as run 30, timed at the 1.6 GHz grade's clocks
+     - routed, flow extraction
+     - -32.6 (251 endpoints; core to fabric -23.4)
+     - n/a
+     - +10.2
+     - n/a
+     - 0
+     - 152,927
+     - 24,808
+   * - 32
+     - as run 30, clock gate copies renamed
+     - make signoff, clean checkout
+     - +20.3 (sign-off +25.2)
+     - 0.0
+     - +10.2 (sign-off +4.7)
+     - n/a
+     - 0
+     - 152,927
+     - 24,808
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -243,4 +263,5 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `14 <14_route_timing_met.rst>`_, `15 <15_timing_met_after_route.rst>`_, `16 <16_fifo_keepout.rst>`_, `22 <22_whole_signoff.rst>`_,
 `23 <23_whole_signoff_bypass_cells.rst>`_, `24 <24_denser_grid.rst>`_, `25 <25_clock_estimates.rst>`_,
 `26 <26_budget_hold_gates.rst>`_, `28 <28_test_enable_and_clock_arrivals.rst>`_,
-`29 <29_window_span_clock_trim.rst>`_, `30 <30_macro_gate_strength.rst>`_.
+`29 <29_window_span_clock_trim.rst>`_, `30 <30_macro_gate_strength.rst>`_,
+`31 <31_fast_grade_first_measurement.rst>`_, `32 <32_gate_copy_names.rst>`_.
