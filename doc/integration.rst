@@ -9,6 +9,15 @@ supplies. This page gives what the top receives and what it must provide.
 Every figure below comes from the routed layout of run 30 (release 1.1,
 built by ``make gds layout_picture views`` from a clean checkout of commit
 1cb38a2) unless it says otherwise. Each is given once, with its run.
+Release 1.1.1 (commit e037461, run 32) has the same layout cell for cell and
+place for place; only the names of the clock gate copies differ
+(``clone_<n>_<gate>`` for ``clock_gate_region_<n>`` and
+``clock_gate_macro_<n>``), and its views check gave the same figures.
+
+These notes are for the 1.475 GHz grade. The 1.6 GHz grade has the same
+abstract (outline, pins and supply shapes); its clock periods, insertion
+delays, current per rail and hold area will be given here with its
+release.
 
 Views
 -----
