@@ -102,6 +102,8 @@ sinks gets later by more than 1 ps. The standard grade leaves it off.
 * Routed: setup +10.8 ps core and +28.5 ps fabric at SS, hold +10.3 ps at
   FF; the trim fed 27 leaves higher (34 before) and its latest sink on the
   global routes fell from 331.6 to 324.5 ps.
+* 155,838 standard cells, SLVT 9.9%, hold cells 3.76%; the routed layout
+  check passes.
 * Core skew still fails, by less: 67.2 ps at SS and 60.9 ps at FF
   (latest sink 318.8 ps, the line buffer's pin registers; earliest 251.6
   ps, vector row 5's).

@@ -254,6 +254,26 @@ violations.
      - 0
      - 152,927
      - 24,808
+   * - 33
+     - frozen, 1.6 GHz grade, own pins (attempt 1)
+     - routed
+     - +11.7 (sign-off +14.5)
+     - 0.0
+     - +10.4 (sign-off +6.8)
+     - n/a
+     - 0
+     - 154,521
+     - 25,126
+   * - 33
+     - as above, standard pins, gate leaves sized, refeeds guarded (attempt 4)
+     - routed
+     - +10.8
+     - 0.0
+     - +10.3
+     - n/a
+     - 0
+     - 155,838
+     - 25,165
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
