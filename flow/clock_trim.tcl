@@ -37,7 +37,8 @@ proc trim_driver {iterm} {
 foreach clock $clock_trim_clocks {
   set block [ord::get_db_block]
 
-  # Late leaves: their driver, then its parent, one size up while the leaf's latest sink gains
+  # Late leaves: their driver, then its parents up to clock_trim_levels in all, one size up while the leaf's
+  # latest sink gains
   set arrivals [trim_arrivals $clock]
   set values [lsort -real [dict values $arrivals]]
   set median [lindex $values [expr {[llength $values] / 2}]]
@@ -46,7 +47,7 @@ foreach clock $clock_trim_clocks {
     set late [trim_extreme $arrivals $sinks max]
     if {$late - $median < $clock_trim_late} { continue }
     set inst $leaf
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < $clock_trim_levels} {incr level} {
       # A clock gate leaf is sized within clock_trim_gate_sizes, where a grade gives that list
       set gate [string match ICG* [[$inst getMaster] getName]]
       set sizes [expr {$gate ? $clock_trim_gate_sizes : $clock_trim_sizes}]

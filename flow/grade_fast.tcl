@@ -14,3 +14,8 @@ set clock_trim_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t
 # and third layouts the refeeds piled gate copies onto clkbuf_leaf_10_clk_core (13 loads after the tree, 22
 # after the trim), whose stage took 68 ps, and the sinks below it set the skew (70.5 ps at SS).
 set clock_trim_refeed_guard 1
+
+# Clock trim: three levels above a late leaf are sized, not two. In the fourth layout the latest branch ran
+# through a loaded trunk buffer (clkbuf_leaf_10_clk_core, 18 loads, 64 ps) three levels above the line
+# buffer's gate copy, out of the trim's reach, and core skew stayed at 67.2 ps at SS.
+set clock_trim_levels 3

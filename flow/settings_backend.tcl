@@ -64,6 +64,8 @@ set clock_trim_clocks {clk_core}
 set clock_trim_late 25
 set clock_trim_refeed 3
 set clock_trim_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Levels that the trim sizes above a late leaf, the leaf's own driver included
+set clock_trim_levels 2
 # Clock gate leaves are not sized by the trim unless a grade lists their sizes here
 set clock_trim_gate_sizes {}
 # A grade may have the trim undo a refeed that makes the clock's latest sink later (flow/clock_trim.tcl)
