@@ -19,3 +19,8 @@ set clock_trim_refeed_guard 1
 # through a loaded trunk buffer (clkbuf_leaf_10_clk_core, 18 loads, 64 ps) three levels above the line
 # buffer's gate copy, out of the trim's reach, and core skew stayed at 67.2 ps at SS.
 set clock_trim_levels 3
+
+# Clock trim: early leaves get delay cells up to the median less 6 ps, not 12. In the fifth layout the
+# latest sink was 313.0 ps and the earliest, vector row 5's pin registers behind their macro buffer, 251.3 ps,
+# under the floor of the median (272.3 ps on the global routes) less 12, and core skew read 61.7 ps at SS.
+set clock_trim_early 6
