@@ -1,7 +1,7 @@
 33: the 1.6 GHz grade, first layouts
 ====================================
 
-Four layouts of the fast grade (``make GRADE=fast``), each from the frozen
+Six layouts of the fast grade (``make GRADE=fast``), each from the frozen
 RTL synthesized against the 625.0 ps clock, built on this machine at four
 to six threads. Figures are the flow's (extracted parasitics, SS for setup
 and FF for hold) unless they name sign-off. Every path into or out of a
@@ -117,18 +117,69 @@ sinks gets later by more than 1 ps. The standard grade leaves it off.
   step: a trim that sizes or splits the loaded trunk buffer, or the tree
   built with a tighter skew target for the fast grade.
 
+Attempt 5: the trim sizes three levels above a late leaf
+--------------------------------------------------------
+
+Attempt 4 with ``clock_trim_levels`` 3 for the fast grade (commit
+9edbbde; 2 for the standard grade, as before).
+
+* Routed: setup +10.2 ps core and +32.2 ps fabric at SS.
+* The trim resized 91 cells and fed 24 leaves higher; its latest sink on
+  the global routes fell to 318.9 ps.
+* Core skew 61.7 ps at SS (latest 313.0 ps at color window A's bank 0
+  clock pin, earliest 251.3 ps at vector row 5's pin registers) and 58.4
+  ps at FF: 1.7 ps over at SS.
+* Cause of what is left: the earliest sinks lie 21 ps under the median
+  (272.3 ps on the global routes), below the floor of the median less
+  12 ps up to which the trim puts delay cells ahead of early leaves.
+
+Attempt 6: early leaves are lifted to the median less 6 ps
+----------------------------------------------------------
+
+Attempt 5 with ``clock_trim_early`` 6 for the fast grade (commit
+ce8e40c; 12 for the standard grade).
+
+* The trim put 533 delay cells ahead of leaves under 266.3 ps (25 in
+  attempt 5), resized 91 cells and fed 19 leaves higher.
+* Routed: setup +11.6 ps core and +13.9 ps fabric at SS, hold +10.1 ps at
+  FF, both modes.
+* Core skew passes: 58.4 ps at SS (255.4 to 313.8 ps) and 57.3 ps at FF;
+  fabric 10.7, panel 13.7, ring 4.2 ps at SS. The latest arrival is 313.8
+  ps, against 380. The clock network is SLVT only (3,325 cells, the trim's
+  delay cells among them).
+* 156,422 standard cells; SLVT 10.2% (15,921); hold cells 3.82% in all,
+  2.02%, 3.39%, 1.63% and 1.63% by scene (func SS, func FF, shift SS, shift
+  FF); utilization at placement 61.8%.
+* Every project check passes on it: floorplan, clock tree, cells, routed
+  layout, scan shift through all 16 chains, reset from X on the netlist,
+  both equivalence proofs, views (functional models within 0.8 ps at SS and
+  0.5 ps at FF), hold area, and the abstract equal to the standard
+  grade's. The full-width bench at 320 fabric cycles: wide_pan 1477,
+  wide_alternating 1350, wide_swing_x 1427, wide_swing_y 1350 (the same
+  RTL as attempt 1).
+
+A whole sign-off run of this layout (``signoff run
+signoff/splitter_fast.toml --record -j 6``, alone on the machine) was
+started from a clean fast build of commit ce8e40c. When this record was
+written, 70 minutes in, 29 checks had passed (among them ``slack`` 36 of 36,
+``ir`` 2 of 2, ``clocks`` 16 of 16, ``equiv`` 6 of 6, ``rtl`` 7 of 7,
+``power``, ``drc``, ``lvs``, ``gatesim``, ``mutants`` and
+``constrained``), none had failed, and ``routing`` was still running, so
+the run has no verdict here and its figures are not in runs/signoff.csv.
+
 Where the grade stands
 ----------------------
 
 Setup and hold are met in the flow on every layout of the fast grade (the
 best, attempt 1, +14.5 ps and +6.8 ps at sign-off), the drop is inside the
 1% share, and the abstract equals the standard grade's from attempt 2 on.
-Core skew is the open item: 67.2 ps at SS against 60 on the best layout
-with the standard grade's pins (attempt 4). The grade is not signed off.
+Attempt 6 meets core skew as well (58.4 ps at SS, 57.3 ps at FF) and
+passes every project check; its whole sign-off run had passed 29 checks
+with only ``routing`` left when this record was written. The grade is not
+signed off.
 
 Not run
 -------
 
-No whole sign-off run of the fast grade has been made, and so no release
-run: the figures above are from the flow and from sign-off's ``slack``,
-``electrical``, ``ir`` and ``clocks`` alone.
+No whole sign-off run of the fast grade has a verdict, and no release run
+has been made.
