@@ -18,3 +18,22 @@ splitter,setup_slack_ns,0.019331
 splitter,synth_cells,125766
 splitter,timed_endpoints,186245
 splitter,wire_length_um,1.62233e+06
+splitter_fast,bench_cycles,62806
+splitter_fast,bench_fallback_blocks,0
+splitter_fast,bench_held_starts,1
+splitter_fast,bench_pixels_per_kcycle,1441
+splitter_fast,bench_refills_at_cap,248
+splitter_fast,bench_rready_stall_cycles,0
+splitter_fast,cell_area_um2,25194
+splitter_fast,core_area_um2,107831
+splitter_fast,die_area_um2,110864
+splitter_fast,excepted_endpoints,70628
+splitter_fast,exceptions,21
+splitter_fast,hold_slack_ns,0.006873
+splitter_fast,max_delays_ns,12.359
+splitter_fast,period_ns,0.625
+splitter_fast,power_mw,400.693
+splitter_fast,setup_slack_ns,0.014468
+splitter_fast,synth_cells,125515
+splitter_fast,timed_endpoints,186541
+splitter_fast,wire_length_um,1.67872e+06
