@@ -22,7 +22,7 @@ export SLOW_LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 # Every back-end stage runs the layout tool with its own folder for databases and reports
 BACKEND_STEP = BUILD=$(BACKEND) REPORTS=$(BACKEND_REPORTS) $(LAYOUT) $(LAYOUT_LOG)
 
-.PHONY: path_classes backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
+.PHONY: path_classes drop_cells backend backend_copy scan_stitch cts repair route_global route_detail finish gds layout_picture \
   backend_checks check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad hold_area hold_area_bad
 
 $(BACKEND_STAMPS)/%.sum: FORCE
@@ -96,6 +96,17 @@ path_classes: $(BACKEND)/6_final.odb flow/report_classes.tcl
 	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_4_classes_$(CLASSES_GRADE)_$(corner).log flow/report_classes.tcl > /dev/null;)
 	@grep -hE "^(#|func|shift|unit) " $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_slow.txt $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast.txt \
 	  | grep -v "^# worst"
+	@head -n 6 $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_slow_w_data.txt
+	@{ head -n 2 $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast_w_data.txt; tail -n +3 $(BACKEND_REPORTS)/classes_$(CLASSES_GRADE)_fast_w_data.txt \
+	  | grep -v untimed | sort -g -k 3 | head -n 4; }
+
+# Cells with the worst static drop in the last sign-off run of this grade, and the strong cells beside the
+# macros; needs that run's ir folder
+DROP_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/ir
+drop_cells: $(BACKEND)/6_final.odb flow/report_drop_cells.tcl
+	STAGE=6_final DROP_DIR=$(DROP_DIR) DROP_REPORT=$(BACKEND_REPORTS)/drop_cells.txt \
+	  $(BACKEND_STEP) $(BACKEND_LOGS)/6_5_drop_cells.log flow/report_drop_cells.tcl > /dev/null
+	@grep -vE "^near " $(BACKEND_REPORTS)/drop_cells.txt
 
 # GDS merged with the cells' and memories' layouts; any Python with the klayout module serves
 PYTHON_EXE ?= python3

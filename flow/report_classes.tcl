@@ -106,3 +106,42 @@ dict for {key number} $units {
   puts $out [format "unit %-30s %-24s %6d" $where $unit $number]
 }
 close $out
+
+# The AXI write data registers one by one (design review finding U1): core-to-fabric paths launched on the core
+# tree and captured on the fabric tree, whose hold cells sit on the data pin that setup also needs. Setup and
+# hold slack of each endpoint in both modes at this corner; an endpoint that a scene does not time says so.
+set registers [get_cells u_axi_write.w_data*]
+if {[llength $registers] == 0} { error "no u_axi_write.w_data registers in $::env(STAGE)" }
+set table [dict create]
+foreach mode {func shift} {
+  foreach side {max min} {
+    foreach path [find_timing_paths -to $registers -path_delay $side -scenes ${mode}_$corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_full_name [get_property $path endpoint]]
+      dict set table $pin $mode,$side [get_property $path slack]
+      dict set table $pin $mode,$side,from [get_full_name [get_property $path startpoint]]
+    }
+  }
+}
+if {[dict size $table] == 0} { error "no timed endpoint on the u_axi_write.w_data registers" }
+set out [open $reports/classes_$::env(GRADE)_${corner}_w_data.txt w]
+puts $out "# grade $::env(GRADE), corner $corner, $::env(STAGE) with extracted parasitics: u_axi_write.w_data endpoints, slack in ps"
+puts $out [format "%-40s %10s %10s %10s %10s  %s" endpoint func_setup func_hold shift_setup shift_hold func_setup_startpoint]
+set rows {}
+foreach pin [dict keys $table] {
+  set row [list $pin]
+  foreach key {func,max func,min shift,max shift,min} {
+    lappend row [expr {[dict exists $table $pin $key] ? [format %.1f [dict get $table $pin $key]] : "untimed"}]
+  }
+  lappend row [expr {[dict exists $table $pin func,max,from] ? [dict get $table $pin func,max,from] : "-"}]
+  lappend rows $row
+}
+# Worst functional setup first
+foreach row [lsort -real -index 1 [lmap r $rows {expr {[lindex $r 1] eq "untimed" ? [lreplace $r 1 1 1e9] : $r}}]] {
+  if {[lindex $row 1] == 1e9} { set row [lreplace $row 1 1 untimed] }
+  puts $out [format "%-40s %10s %10s %10s %10s  %s" {*}$row]
+}
+close $out
+set out [open $reports/classes_$::env(GRADE)_$corner.txt a]
+puts $out "# w_data endpoints: [dict size $table], table in classes_$::env(GRADE)_${corner}_w_data.txt"
+close $out
