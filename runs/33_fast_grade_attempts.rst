@@ -166,6 +166,7 @@ written, 70 minutes in, 29 checks had passed (among them ``slack`` 36 of 36,
 ``power``, ``drc``, ``lvs``, ``gatesim``, ``mutants`` and
 ``constrained``), none had failed, and ``routing`` was still running, so
 the run has no verdict here and its figures are not in runs/signoff.csv.
+It ended after 1 h 27 min with SIGNOFF PASS; its record is run 34.
 
 Where the grade stands
 ----------------------
@@ -181,5 +182,5 @@ signed off.
 Not run
 -------
 
-No whole sign-off run of the fast grade has a verdict, and no release run
-has been made.
+When this record was written, no whole sign-off run of the fast grade had
+a verdict, and no release run had been made; both are in run 34.

@@ -274,6 +274,36 @@ violations.
      - 0
      - 155,838
      - 25,165
+   * - 33
+     - as attempt 4, three trim levels, early floor at median less 6 (attempt 6)
+     - routed
+     - +11.6
+     - 0.0
+     - +10.1
+     - n/a
+     - 0
+     - 156,422
+     - 25,194
+   * - 34
+     - as run 33, attempt 6
+     - whole sign-off, 1.6 GHz grade
+     - +11.6 (sign-off +14.5)
+     - 0.0
+     - +10.1 (sign-off +6.9)
+     - n/a
+     - 0
+     - 156,422
+     - 25,194
+   * - 35
+     - as run 32, rebuilt from a clean checkout for release 1.2
+     - make signoff, clean checkout
+     - +20.3 (sign-off +25.2)
+     - 0.0
+     - +10.2 (sign-off +4.7)
+     - n/a
+     - 0
+     - 152,927
+     - 24,808
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -284,4 +314,6 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `23 <23_whole_signoff_bypass_cells.rst>`_, `24 <24_denser_grid.rst>`_, `25 <25_clock_estimates.rst>`_,
 `26 <26_budget_hold_gates.rst>`_, `28 <28_test_enable_and_clock_arrivals.rst>`_,
 `29 <29_window_span_clock_trim.rst>`_, `30 <30_macro_gate_strength.rst>`_,
-`31 <31_fast_grade_first_measurement.rst>`_, `32 <32_gate_copy_names.rst>`_.
+`31 <31_fast_grade_first_measurement.rst>`_, `32 <32_gate_copy_names.rst>`_,
+`33 <33_fast_grade_attempts.rst>`_, `34 <34_fast_grade_signoff.rst>`_,
+`35 <35_standard_grade_rerun.rst>`_.
