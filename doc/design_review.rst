@@ -494,3 +494,35 @@ HB1 cells); and the frame's cycles, ``K``, ``P`` and the panel refill at
 scene, synchronizer MTBF at 625.0 ps (the specification sets no MTBF
 target), the cell count and utilization after more repair, and the
 memories' typical-only views.
+
+Where the findings U1 to U9 stand, on the fast grade's signed-off layout
+(run 33's attempt 6, sign-off in run 34):
+
+* U1: covered. ``make path_classes GRADE=fast`` tables every
+  ``u_axi_write.w_data`` pin. The data pins have +36.8 ps of setup at SS
+  and at least +29.4 ps of hold at FF, the scan inputs +14.1 ps of hold at
+  FF; sign-off ``slack`` passes. The repair against 625.0 ps closed the
+  class without the planned work on the beat-select branch, which was
+  therefore not made.
+* U2: covered. The enable class's worst setup is +21.6 ps at SS.
+* U3: covered, at the limit. ``make bench_wide GRADE=fast`` at 320 fabric
+  cycles gives 1350 in ``wide_alternating`` and ``wide_swing_y``, exactly
+  the goal, with no margin.
+* U4: fix not made. Sign-off ``ir`` reads 0.826% on VDD, inside the 1%
+  share but above the 0.755 to 0.789% that the plan estimated, worst at a
+  group of clock trunk buffers 85 um from any memory, so the proposed rule
+  would not have moved it. ``make drop_cells GRADE=fast`` lists 60 cells of
+  strength 10 and up less than 6 um off a memory's side (47 clock buffers at
+  4.7 to 6.0 um, 13 setup-repair cells at 3.0 to 5.9 um). The rule for the
+  repair's strong cells stays open.
+* U5: covered. Core skew took six layouts to reach 58.4 ps at SS and 57.3
+  ps at FF (run 33).
+* U6: covered. Sign-off power is 400.7 mW (the plan estimated about 390),
+  about 572 mA a rail, and the integration notes give the fast grade's
+  figures.
+* U7: covered by the plan's figures; nothing was run beyond the
+  full-width bench.
+* U8: open. The hold-cell book still charges the global-route and routed
+  repairs' setup and slew buffers to every scene; the fast grade's shares
+  (3.39% at func FF at most) are therefore upper bounds, far under 6%.
+* U9: fixed in the specification.

@@ -15,9 +15,8 @@ place for place; only the names of the clock gate copies differ
 ``clock_gate_macro_<n>``), and its views check gave the same figures.
 
 These notes are for the 1.475 GHz grade. The 1.6 GHz grade has the same
-abstract (outline, pins and supply shapes); its clock periods, insertion
-delays, current per rail and hold area will be given here with its
-release.
+abstract (outline, pins and supply shapes); what differs for it is in the
+last section, The 1.6 GHz grade.
 
 Views
 -----
@@ -415,6 +414,140 @@ last row counts each cell once.
 The standard-cell area is 24,807.8 um2. Since every delay cell together
 takes 3.24%, no scene can exceed the limit under any rule of charging.
 
+The 1.6 GHz grade
+-----------------
+
+The 1.6 GHz grade (``make views GRADE=fast``, views in
+``build/fast/backend/views``, the same files as above) comes from the
+layout of run 33's attempt 6 (a clean fast build of commit ce8e40c), signed
+off in run 34. Every figure in this section is from that layout. What is
+not named here is as for the 1.475 GHz grade.
+
+* Abstract: equal to the 1.475 GHz grade's, outline, pins and supply
+  shapes, the tool's first line aside (``make check_grade_lef
+  GRADE=fast``), so the grade drops into the same place at the top.
+* Clocks: ``clk_core`` 625.0 ps (1.6 GHz) and ``clk_fabric`` 1250.0 ps
+  (800 MHz), still aligned with every second core edge; ``clk_panel``
+  6734 ps and ``clk_ring`` 10 ns as before.
+* Port budgets: as in the table above, against the 1250.0 ps fabric
+  period for the AXI ports (610 ps each way), except the ``rst_*`` pins,
+  whose bound is one core period, 625.0 ps.
+* Read latency: 400 ns is 320 fabric cycles; with 240 non-panel beats
+  outstanding the R channel is 75% busy. A panel refill waits at most
+  700 ns against the 835 ns that the panel FIFO holds.
+* Supply: 400.7 mW on the workload at TT (sign-off ``power``), so each
+  rail carries about 572 mA at 0.70 V. The block drops 0.826% on VDD and
+  0.801% on VSS (sign-off ``ir``), worst at a group of clock trunk buffers
+  in the western half of the die, not at the memories. Both are estimates
+  (typical-only memory views).
+* Views: functional models within 0.8 ps (SS) and 0.5 ps (FF) of the
+  block's own timing; shift models pessimistic by up to 34.1 ps (SS) and
+  19.4 ps (FF) (``make check_views GRADE=fast``).
+
+Insertion delay, as for the 1.475 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 18 18 18
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - ``clk_core``
+     - SS
+     - 33,703
+     - 255.4
+     - 313.8
+     - 58.4
+   * - ``clk_core``
+     - FF
+     - 33,703
+     - 168.5
+     - 225.8
+     - 57.3
+   * - ``clk_fabric``
+     - SS
+     - 617
+     - 263.1
+     - 273.8
+     - 10.7
+   * - ``clk_fabric``
+     - FF
+     - 617
+     - 173.2
+     - 188.5
+     - 15.3
+   * - ``clk_panel``
+     - SS
+     - 239
+     - 247.4
+     - 261.1
+     - 13.7
+   * - ``clk_panel``
+     - FF
+     - 239
+     - 163.3
+     - 175.0
+     - 11.7
+   * - ``clk_ring``
+     - SS
+     - 427
+     - 250.3
+     - 254.5
+     - 4.2
+   * - ``clk_ring``
+     - FF
+     - 427
+     - 167.1
+     - 172.0
+     - 4.9
+
+Hold buffers by scene (``make hold_area GRADE=fast``), charged as for the
+1.475 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 20 14
+
+   * - Scene
+     - Own cells
+     - Shared cells
+     - Area (um2)
+     - Share
+   * - func SS
+     - 1,617
+     - 5,875
+     - 508.5
+     - 2.02%
+   * - func FF
+     - 5,877
+     - 5,875
+     - 855.3
+     - 3.39%
+   * - shift SS
+     - 43
+     - 5,875
+     - 409.7
+     - 1.63%
+   * - shift FF
+     - 54
+     - 5,875
+     - 410.3
+     - 1.63%
+   * - any scene
+     - 7,591
+     - 5,875
+     - 962.8
+     - 3.82%
+
+The standard-cell area is 25,194.0 um2. The shared cells are those of the
+repairs on the global routes and on the routed wires, charged to every
+scene; they include that repair's setup and slew buffers (design review
+finding U8, open), so the shares are upper bounds.
+
 Estimates
 ---------
 
@@ -422,3 +555,11 @@ The memories have typical timing views only, derated by 10% in the
 constraints, so timing on paths into and out of memories, the power and
 the IR drop are estimates. The sign-off DRC reads a sample of 231 windows
 of the layout, not the whole of it.
+
+The block's own hold margin at FF is thin: +4.7 ps at sign-off for the
+1.475 GHz grade and +6.9 ps for the 1.6 GHz grade, both on a memory's
+write data. Flat timing of a block inside a top can read internal hold a
+few picoseconds worse than the block alone (different clock arrivals at
+the block's pins, and the top's parasitics at its edge), so a top that
+times the block flat should expect its worst internal hold paths near zero
+and keep its own repair off them; the block was not timed inside a top.

@@ -642,6 +642,20 @@ RTL, floorplan or tree:
    setup row stays open with the best figure and the fastest clock at which
    it would pass.
 
+Outcome (runs 33 and 34). Step 1 met setup and hold on the first layout;
+no class needed step 2's own work: the AXI write data endpoints have
++36.8 ps of setup at SS and at least +29.4 ps of hold at FF on their data
+pins, and the clock gate enables +21.6 ps. Core skew took six layouts,
+each at its cause (trim settings of the fast grade in
+``flow/grade_fast.tcl``), to reach 58.4 ps at SS. Sign-off on the sixth:
+setup +14.5 ps at SS, hold +6.9 ps at FF, 400.7 mW on the workload at TT
+(about 572 mA a rail, 2.7% over the estimate above) and a drop of 0.826%,
+above the estimate of 0.755 to 0.789% and inside the 1% share. Its worst
+point is a group of clock trunk buffers 85 um from any memory, not the
+memories' edges; step 3's rule for the repair's strong cells was not
+made (design review U4). All four are estimates, resting on typical-only
+memory views.
+
 Planned size
 ------------
 
