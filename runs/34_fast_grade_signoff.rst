@@ -78,7 +78,12 @@ build/signoff/fast_release`` on the same build, from a checkout of commit
 standard grade's rebuild (run 35). After about 23 minutes the kernel's
 out-of-memory killer ended a 13 GB process of it (``lvs``, ``crossings``
 and seven other checks had passed), and the run stopped without a
-verdict. It was started again alone, at six jobs.
+verdict. It was started again alone, at six jobs (``-j 6``), and took
+1 h 23 min: **SIGNOFF PASS** with the release bars, 29 checks passed
+(``record`` 21 of 21 against the figures above); ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` had nothing to judge. Every figure
+equals the whole run's: setup +14.5 ps at SS, hold +6.9 ps at FF, drop
+0.826%, 400.7 mW.
 
 AXI write data endpoints (design review U1)
 -------------------------------------------
