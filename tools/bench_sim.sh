@@ -24,10 +24,16 @@ runs="+test=workload
 +test=ring_panel_reset +seed=4
 +test=commits +seed=5"
 
-# RTL files in design.json order, then the bench
+# RTL files in design.json order, then the bench; BENCH_DESIGN names another design file (a patched copy)
+# whose RTL and bench files are taken instead
 mkdir -p "$build"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$build/files.f"
-cat tb/files.f >> "$build/files.f"
+if [ -n "${BENCH_DESIGN:-}" ]; then
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+    "$BENCH_DESIGN" > "$build/files.f"
+else
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$build/files.f"
+  cat tb/files.f >> "$build/files.f"
+fi
 
 if [ "$1" = "--poppy" ]; then
   seed=$2
