@@ -55,7 +55,7 @@ export PLATFORM TOP BUILD REPORTS
 export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-.PHONY: check_pin_places check_grade_lef grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: signoff_base check_pin_places check_grade_lef grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
 all: flow
 
 # Content stamps: a stage reruns only when the content of its inputs or settings changes
@@ -185,7 +185,21 @@ PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clo
   equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad \
   $(if $(filter fast,$(GRADE)),check_grade_lef)
 
-signoff: gds layout_picture views $(if $(filter fast,$(GRADE)),build/fast/design.json)
+# Release 1.3: the base layout, the ECO on it, then the sign-off command on the ECO's configuration and every
+# project check on the ECO's layout. The floorplan check reads the base's placement, which the ECO keeps.
+ECO_CHECKS := check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad check_routed \
+  check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad \
+  bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad
+
+signoff: gds layout_picture views eco_gds eco_picture eco_views $(ECO_DESIGN) $(if $(filter fast,$(GRADE)),build/fast/design.json)
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in check_floorplan check_floorplan_bad eco_check_lef; do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { echo "FAILED $$check (ECO layout)"; status=1; }; done; \
+	exit $$status
+
+# Release 1.2's sign-off: the base configuration and every project check on the base layout
+signoff_base: gds layout_picture views $(if $(filter fast,$(GRADE)),build/fast/design.json)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
@@ -196,3 +210,4 @@ clean:
 include flow/backend.mk
 include flow/views.mk
 include flow/verify.mk
+include eco/eco.mk

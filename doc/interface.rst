@@ -298,11 +298,13 @@ read or write to an address not listed is answered with data 0 (refused).
        Reads bit 0 as the commit pending flag
    * - 0x02
      - STATUS
-     - RO
+     - RO; bits 3 to 5 W1C from release 1.3
      - 0
      - 0 commit pending, 1 core ready, 2 pass busy, 3 AXI error (sticky),
        4 panel underrun (sticky), 5 pass abandoned (sticky), 15:8 passes
-       completed (wraps)
+       completed (wraps). From release 1.3 a write clears each of bits 3 to
+       5 that it holds at 1 and is always accepted; in release 1.2 a write
+       is refused (see Status flags below)
    * - 0x10, 0x11
      - FRAME_A
      - RW
@@ -408,6 +410,27 @@ Registers 0x30 to 0x33 set the panel timing. They are read directly by the
 panel domain, so they must be written only while ``rst_panel_n`` is
 asserted. Their values must satisfy ``H_ACTIVE < H_TOTAL``, ``V_ACTIVE <
 V_TOTAL``, ``H_ACTIVE*4 = W/2`` and ``V_ACTIVE = H/2`` of every pair shown.
+
+Status flags
+------------
+
+A sticky flag of STATUS is set by its event: an AXI response other than
+OKAY (bit 3), a pass abandoned by a fabric reset (bit 5) or a panel
+underrun (bit 4). In release 1.2 a flag stays set until the resets of every
+domain that holds it (fabric or panel, core, then ring), and a write to
+STATUS is refused.
+
+From release 1.3 a write to STATUS clears each of bits 3 to 5 that the
+written data holds at 1, and is accepted (response data 1), also while a
+commit is pending. An event wins over a clear of its flag in the same ring
+cycle and for the two or three ring cycles in which it is still on its way
+through the ring's synchronizer (up to about 60 ns after the event), so a
+driver should read STATUS again after a clear. A second event after a clear
+sets the flag again. A ring reset clears the flags, but one whose event came
+within 32 core cycles before or during the ring reset is set again within
+four ring cycles of the reset's end. Core, fabric and panel resets leave the
+flags as they are. The specification's section "STATUS flags cleared by a
+write" gives the cycle-level behaviour.
 
 Panel output
 ------------
@@ -535,7 +558,10 @@ Requests that meet
        bit is set, the FIFO is flushed, and the panel resumes at the next
        frame start whose first FIFO entry begins a subframe
    * - Ring write while a commit is pending
-     - Refused (response data 0), and the register keeps its value
+     - Refused (response data 0), and the register keeps its value. From
+       release 1.3 a write to STATUS is the exception: it is accepted
+   * - STATUS flag: event and clear in one ring cycle (release 1.3)
+     - The event wins and the flag stays set
    * - Settings against a pass start
      - The core copies all settings in one cycle when it takes the commit.
        Ring writes before the commit are in the set; writes after it are

@@ -656,6 +656,175 @@ memories' edges; step 3's rule for the repair's strong cells was not
 made (design review U4). All four are estimates, resting on typical-only
 memory views.
 
+STATUS flags cleared by a write (release 1.3)
+---------------------------------------------
+
+Release 1.3 lets the host clear the three sticky flags of STATUS (bit 3 AXI
+error, bit 4 panel underrun, bit 5 pass abandoned) with a ring write, so
+that a driver can acknowledge an error without a reset. It is built as a
+functional ECO on release 1.2's routed layouts, which stay as they are
+(``eco/``, the ECO stage and its sign-off configurations).
+
+Why release 1.2 cannot clear them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 each flag is sticky at every level it passes. An error
+response sets ``error_seen`` in the AXI read or write port (fabric domain,
+cleared only by a fabric reset), which sets ``error_flag`` in pass control
+(core domain, cleared only by a core reset), whose synchronized level sets
+``error_sticky`` in the ring node. An underrun likewise sets
+``underrun_flag`` in the panel output (until a panel reset) and then in pass
+control. A ring reset clears the ring's copy, but the core's level sets it
+again two ring cycles later, which the testbench's ``refill`` case checks.
+Bit 3 therefore clears only after a fabric reset, a core reset and then a
+ring reset, bit 4 after a panel, a core and a ring reset, and each of them
+disturbs a running panel. A clear in the ring alone would be undone the same
+way, so release 1.3 changes the sources too.
+
+Behaviour
+~~~~~~~~~
+
+A ring write to STATUS (0x02) clears each of bits 3 to 5 that the written
+data holds at 1. A 0 leaves a flag as it is, and the other bits ignore the
+write. The write is always accepted (response data 1), also while a commit
+is pending, and it changes nothing but the flags.
+
+Each source now carries events instead of a level:
+
+* the AXI ports' ``error_seen`` is high for the one fabric cycle after each
+  error response (``RRESP`` or ``BRESP`` other than OKAY);
+* the panel output's ``underrun_flag`` is high for the one panel cycle after
+  each underrun;
+* pass control raises ``error_flag``, ``abandoned_flag`` or
+  ``underrun_flag`` in the core cycle after its event and holds it until 32
+  core cycles after that flag's own last event, counted by a 5-bit register
+  each (``error_hold``, ``abandoned_hold``, ``underrun_hold``). An abandoned
+  pass (``abort_now`` outside a core reset) and the synchronized underrun
+  are the events of the other two.
+
+32 core cycles are 21.7 ns at 1.475 GHz and 20.0 ns at 1.6 GHz, two ring
+periods, so at least one ring edge samples every held flag at least half a
+ring period inside it. In the ring, a flag is set in every ring cycle in
+which its synchronized input is high, and cleared by a STATUS write that
+holds its bit at 1 only in a cycle in which that input is low. An event
+reaches STATUS within four ring cycles, and the synchronized input then
+stays high for two or three ring cycles, in which a clear of that flag does
+not take. The holds are separate, so events of one kind never hold another
+kind's flag up.
+
+"No event is lost" means here: after every event, the flag reads 1 at some
+time, and it reads 0 again only after a clear that the ring takes once the
+event's held level has passed. A clear never hides an event that came after
+the clear's own ring cycle.
+
+The flags and holds of pass control ride through a core reset, so an event
+just before one still reaches the ring, and error responses that arrive
+during the reset (the AXI port drains the cancelled pass's reads) are
+reported as in release 1.2. While the ring is in reset the holds are kept
+loaded, so a flag that is up stays up until 32 core cycles after the ring
+is alive again, and the ring sees it. Only the core and ring resets
+together clear the flags and holds, as at power-up, where every reset is
+asserted together for at least four ring cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Event and clear in the same ring cycle
+     - The flag stays set: the event wins
+   * - Clear while the synchronized input is still high (up to about
+       60 ns after an event, longer while events of that kind continue)
+     - The flag stays set. A driver that reads the flag again after
+       clearing it sees whether a new event of that kind came
+   * - Clear while a commit is pending
+     - Accepted. The pending flag, the shadow settings and the commit are
+       unchanged
+   * - Clear in the first ring cycle after a ring reset ends
+     - No flit is taken before the fourth ring cycle after ``rst_ring_n``
+       rises (Splitter interface, Resets). A ring reset clears the ring's
+       flags, and a flag whose event came within 32 core cycles before or
+       during the reset comes back within four ring cycles of the reset's
+       end. A clear before that does not take
+   * - Clear in the first ring cycle after a core, fabric or panel reset
+       ends
+     - Taken like any other. These resets leave the ring's flags as they
+       are and clear no event in flight, except that a fabric reset during
+       a pass abandons it and sets bit 5
+   * - Error responses to reads that the AXI port drains after a core reset
+     - Reported, as in release 1.2
+   * - A second event of the same kind after a clear
+     - Sets the flag again
+   * - Events of one kind while another flag is cleared
+     - The other flag clears
+
+New registers and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs 15 new flops, the three 5-bit holds of pass control (core
+clock). A register in the ring could not do their job, because only the core
+sees the events at their own rate. The ECO stage takes each hold onto the
+clock leaf net of its flag register (``error_hold`` beside ``error_flag``
+and so on) and puts its five flops in that register's scan chain right after
+it. The chain grows by 15 flops and, since each flop inverts, its parity
+flips. The other registers keep their names, clocks and chains.
+``eco/eco1/registers.txt`` lists the 31 registers whose next state changes:
+the 15 new ones, the two ports' ``error_seen``, the panel output's
+``underrun_flag``, the three flags of pass control, the ring's three sticky
+flags and ``ring_out_data[0]``, which carries the write response. The
+netlist comparison of ``eco/cones.py`` fails on a changed register that the
+list leaves out, and the sign-off command's equivalence check of the
+finished layout against the patched RTL's netlist shows that the list is
+whole.
+
+The comparison of release 1.2's synthesized netlist with the patched RTL's,
+on the standard grade's routed netlist, gives 40 changed register inputs,
+107 new gates and 15 new flops, and 45 cells of the old cones go dead (37
+gates and 8 hold delay cells).
+
+ECO targets
+~~~~~~~~~~~
+
+The stage places each new cell at the middle of the cells it connects to,
+with every cell of the start layout locked. It repairs setup, slew and hold
+of the new paths with every start cell and untouched net kept as they are,
+so the repairs can only size the new cells and buffer the nets that the
+edits touched. It takes all fill out for the legalization and places it
+again: fill is named by row and site, so the fill of every gap that no new
+cell takes comes back as it was. It routes only the touched nets. The
+targets, per grade, for the sign-off configurations (``[[goal]]``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 1,000
+     - 122 from the netlist comparison, up to 40 buffers and hold delay
+       cells of the repairs, and new fill in the gaps beside the new cells,
+       about six for each new cell
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``cells_removed``
+     - at most 2,000
+     - the 45 dead cells and the fill under and beside the new cells,
+       about ten for each new cell
+   * - ``nets_rerouted``
+     - at most 500
+     - about 130 new nets, 150 start nets that gain or lose a pin, and
+       the neighbours that the router moves to fit them
+
+The start cells keep their places and sizes, but the nets that gain a pin
+carry more load, so the start layout's paths through them can lose a few
+picoseconds. The new paths are short: the ring's at 10 ns, the panel
+output's at 6.7 ns, and the core's holds, three 5-bit counters beside pass
+control.
+
 Planned size
 ------------
 

@@ -14,9 +14,11 @@ ROUTED_NETLIST ?= $(BACKEND)/6_final.v
   bench_wide bench_wide_bad
 
 # Reset: control outputs known after reset, in the RTL and in the synthesized netlist
+# RESET_RTL names a patched copy of rtl/ to simulate instead
+RESET_RTL ?=
 reset_sim:
 	@mkdir -p $(VERIFY)
-	RESET_SIM="$(RESET_SIM)" scripts/check_reset $(VERIFY)/reset_rtl | tee $(VERIFY)/reset_rtl.txt
+	RESET_SIM="$(RESET_SIM)" scripts/check_reset $(if $(RESET_RTL),--rtl $(RESET_RTL)) $(VERIFY)/reset_rtl | tee $(VERIFY)/reset_rtl.txt
 
 reset_sim_netlist: $(BUILD)/1_synth.v
 	@mkdir -p $(VERIFY)
@@ -91,11 +93,13 @@ build/cases/%.stamp: model/gen_cases.py model/splitter_model.py
 
 # The runs take the core period of the grade's design file, so the latency counts the grade's fabric cycles
 GRADE_DESIGN := $(if $(filter fast,$(GRADE)),build/fast/design.json,design.json)
+BENCH_WIDE_BUILD ?= build/bench_wide
+BENCH_WIDE_WORK ?= $(GRADE_BUILD)/bench_wide
 bench_wide: $(foreach name,$(WIDE_CASES),build/cases/$(name).stamp) $(GRADE_DESIGN)
 	@mkdir -p $(VERIFY)
-	BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --min $(BENCH_WIDE_MIN) --latency 400 \
+	BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=$(BENCH_WIDE_BUILD) scripts/check_bench_wide --min $(BENCH_WIDE_MIN) --latency 400 \
 	  --period $$(python3 -c 'import json,sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(GRADE_DESIGN)) \
-	  --cases build/cases --work $(GRADE_BUILD)/bench_wide $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
+	  --cases build/cases --work $(BENCH_WIDE_WORK) $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
 
 # The check must fail on a case whose memory image is cut short, on a case that is missing, and on bench
 # outputs of a run below the goal, a run cut off, a run without its figures and a garbled figure
