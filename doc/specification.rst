@@ -405,6 +405,26 @@ comes straight from its pin. The scan chains (16, ``scan_in`` and
 ``scan_out``) are stitched by location after placement, within one clock
 domain where possible, with a lockup latch where a chain changes domain.
 
+Skew is held per domain. The 60 ps target applies to the tree of each
+functional clock over its register and memory clock pins, at the slow and
+fast corners, and ``scripts/check_clock_tree`` reads it from the flow's late
+arrivals. In scan shift ``clk_test`` enters on all four clock ports and runs
+through the same four trees, so each domain has the same skew in shift as in
+functional mode (sign-off puts every register within 0.05 ps of its
+functional arrival), and the target holds in shift too. The spread of
+``clk_test`` across all four trees is not the skew of any one tree and has
+no target. It appears as clock skew on the paths that cross between domains
+in shift, and these meet hold at every corner (at least +11.2 ps on the
+standard grade and +14.1 ps on the fast grade, both at FF). The sign-off
+command's figure ``clock_skew_ns`` is the widest spread of any one SDC clock
+in any mode and corner, without the memories, and is this spread: 55.5 ps
+on the standard grade (run 35: ``clk_test`` at SS, from a ``clk_core``
+register at 227.5 ps to a ``clk_panel`` reset synchronizer at 283.0 ps) and
+66.2 ps on the fast grade (run 34: ``clk_test`` at SS, from a ``clk_panel``
+register at 233.6 ps to a ``clk_core`` register at 299.8 ps). Per domain,
+sign-off's own sinks give at most 43.3 ps on the standard grade and 53.3 ps
+on the fast grade (``clk_core``).
+
 Crossings
 ---------
 
