@@ -735,7 +735,8 @@ kind's flag up.
 "No event is lost" means here: after every event, the flag reads 1 at some
 time, and it reads 0 again only after a clear that the ring takes once the
 event's held level has passed. A clear never hides an event that came after
-the clear's own ring cycle.
+the clear's own ring cycle. Events between a driver's read of STATUS and
+its clear merge into the flag that the clear acknowledges.
 
 The flags and holds of pass control ride through a core reset, so an event
 just before one still reaches the ring, and error responses that arrive
