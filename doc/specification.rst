@@ -799,10 +799,20 @@ list leaves out, and the sign-off command's equivalence check of the
 finished layout against the patched RTL's netlist shows that the list is
 whole.
 
-The comparison of release 1.2's synthesized netlist with the patched RTL's,
-on the standard grade's routed netlist, gives 40 changed register inputs,
-107 new gates and 15 new flops, and 45 cells of the old cones go dead (37
-gates and 8 hold delay cells).
+``eco/cones.py`` compares the patched RTL's synthesized netlist with the
+routed netlist of release 1.2 by function, and copies each changed register's
+cone whole from the new netlist, down to the registers and ports, which the
+routed netlist has under the same names (or behind buffers and inverters of
+its own). It reuses no other gate of the routed netlist, because equal
+values on random vectors prove nothing about wider logic: on the first
+trial the reuse of a comparator that differs from the new one at one count
+in 65,536 left ``u_panel_out.underrun_flag`` wrong, which the routed
+equivalence check found. The registers whose next state changes take the new
+netlist's names, so the routed netlist pairs with it name by name. On the
+standard grade the comparison gives 25 changed register inputs (10 changed
+and 15 new), 232 new gates and 15 new flops, 43 cells of the old cones go
+dead and 9 registers are renamed. On the fast grade the figures are 223
+gates, 15 flops, 38 dead cells and 9 renamed registers.
 
 ECO targets
 ~~~~~~~~~~~
@@ -824,20 +834,21 @@ targets, per grade, for the sign-off configurations (``[[goal]]``):
      - Goal
      - Derivation
    * - ``cells_added``
-     - at most 1,000
-     - 122 from the netlist comparison, up to 40 buffers and hold delay
-       cells of the repairs, and new fill in the gaps beside the new cells,
-       about six for each new cell
+     - at most 3,000
+     - 247 cells from the netlist comparison, up to 40 buffers and hold delay
+       cells of the repairs, and new fill in the gaps beside the new cells:
+       fill cells are one or two sites wide, so about eight for each new
+       cell
    * - ``cells_moved``
      - 0
      - every start cell is locked
    * - ``cells_removed``
-     - at most 2,000
-     - the 45 dead cells and the fill under and beside the new cells,
-       about ten for each new cell
+     - at most 5,000
+     - the dead cells, the renamed registers' old names, and the fill under
+       and beside the new cells, about fourteen for each new cell
    * - ``nets_rerouted``
-     - at most 500
-     - about 130 new nets, 150 start nets that gain or lose a pin, and
+     - at most 1,000
+     - about 250 new nets, about 300 start nets that gain or lose a pin, and
        the neighbours that the router moves to fit them
 
 The start cells keep their places and sizes, but the nets that gain a pin

@@ -5,9 +5,8 @@ Registers keep their names between two syntheses, but gates and nets do not, and
 restructures far from the change. Nets are therefore compared by function: every register output, port
 and macro output gets the same random vector in both netlists, each gate is evaluated from its Liberty
 function, and a sink (a register, clock gate or macro input, or an output port) whose net changes value
-has changed. Its new cone is copied from the new netlist down to nets that the routed netlist already
-has with the same value. Equal values are a strong hint, not a proof: the equivalence check of the
-finished layout against the new netlist is the proof.
+has changed. Its new cone is copied whole from the new netlist, down to the registers and ports, which
+the routed netlist has under the same names (or behind buffers and inverters of its own).
 """
 import argparse
 import gzip
@@ -185,11 +184,27 @@ class Netlist:
         return found
 
 
+def placements(path):
+    """Each placed component's location in a DEF."""
+    found = {}
+    text = Path(path).read_text()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    for match in re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \)", section.group(1), re.M):
+        found[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return found
+
+
+CLOCK_PINS = {"CLK", "clk"}
+SCAN_PINS = {"SI", "SE"}
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist the layout was built from")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed layout")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the routed layout")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", required=True, help="name prefix of added cells and nets")
     parser.add_argument("--registers", required=True, help="registers whose next state the change alters, one a line")
@@ -205,87 +220,85 @@ def main():
                 functions[(master, pin)] = compile_function(text)
     seeds = {}
 
+    # Scan is off in the functional mode, which is what the new netlist describes
     def leaf_value(key):
-        if key.startswith("constant"):
+        if key.startswith("constant") or key == "port scan_en":
             return MASK if key.endswith("1") else 0
         if key not in seeds:
             seeds[key] = random.Random(key).getrandbits(WIDTH)
         return seeds[key]
 
-    base = Netlist(args.base, library)
+    # Values are taken on the routed netlist itself: the repairs that made it moved inversions and
+    # split nets, so a gate there need not compute what the gate of the same name computes in synthesis
     new = Netlist(args.new, library)
     routed = Netlist(args.routed, library)
-    base.evaluate(leaf_value, functions)
     new.evaluate(leaf_value, functions)
+    routed.evaluate(leaf_value, functions)
+    places = placements(args.layout)
 
-    base_sinks = base.sinks()
+    # Scan links and the scan outputs, which layout adds, are not part of the function
+    def functional(sinks):
+        return {key: net for key, net in sinks.items()
+                if key[1] not in CLOCK_PINS | SCAN_PINS and not (key[0] == "port" and key[1].startswith("scan_out"))}
+
     new_sinks = new.sinks()
-    missing = sorted(key for key in base_sinks if key not in new_sinks)
+    routed_sinks = functional(routed.sinks())
+    routed_register = {register_key(name): name for name, master in routed.cells.items() if REGISTER.match(master)}
+    missing = sorted(key for key in routed_sinks if key not in new_sinks and key[0] in new.registers)
     if missing:
-        sys.exit(f"FAIL the new netlist lacks {len(missing)} sinks of the base, first {missing[:5]}")
+        sys.exit(f"FAIL the new netlist lacks {len(missing)} sinks of the routed one, first {missing[:5]}")
+
     # Changed sinks: the listed registers' inputs, and every sink whose value differs, which the list must hold.
     # Random values can miss a change behind a rare condition (an address decode, say), hence the list.
     listed = {line.split("#")[0].strip() for line in Path(args.registers).read_text().splitlines()} - {""}
     unknown = sorted(name for name in listed if name not in new.registers)
     if unknown:
         sys.exit(f"FAIL listed registers not in the new netlist: {unknown}")
-    differing = sorted(key for key, net in new_sinks.items()
-                       if key not in base_sinks or new.value[net] != base.value[base_sinks[key]])
+    differing = sorted(key for key, net in functional(new_sinks).items()
+                       if key not in routed_sinks or new.value[net] != routed.value[routed_sinks[key]])
     unlisted = [key for key in differing if key[0] not in listed]
     if unlisted:
         sys.exit(f"FAIL sinks change that the list leaves out: {unlisted[:10]}")
-    changed = sorted(set(differing) | {key for key in new_sinks if key[0] in listed and key[1] not in ("CLK",)}
-                     | {key for key in new_sinks if key[0] in listed and key[0] not in base.registers})
-    added_registers = sorted({key[0] for key in changed if key[0] != "port" and key[0] not in base.registers
-                              and key[0] not in base.cells})
+    added_registers = sorted(name for name in listed if name not in routed_register)
+    changed = sorted(set(differing) | {key for key in new_sinks if key[0] in listed and key[1] not in CLOCK_PINS})
 
-    # Nets of the base netlist by value, kept only where the routed netlist still has their driver
-    routed_register = {register_key(name): name for name, master in routed.cells.items() if REGISTER.match(master)}
-    # Gates that only changed sinks read are never reused: they hold the old function, which random values
-    # may not tell from the new one. Gates that unchanged sinks also read keep their function.
-    def fan_in(nets):
-        found = set()
-        stack = list(nets)
-        while stack:
-            net = stack.pop()
-            if net in found:
-                continue
-            found.add(net)
-            source = base.driver.get(net)
-            if source is None or base.sequential(source[0]):
-                continue
-            stack.extend(n for p, n in base.pins[source[0]].items() if base.driver.get(n) != (source[0], p))
-        return found
+    # Leaves in the routed netlist: register outputs and ports, and the buffers and inverters behind them.
+    # Only these are reused, since equal random values prove nothing about wider logic: a comparator that
+    # differs from another at one count in 65,536 looks the same. Every gate of a changed cone is copied.
+    def root(netlist, net):
+        for _ in range(64):
+            source = netlist.driver.get(net)
+            if source is None:
+                return net if net in netlist.inputs else None
+            cell, pin = source
+            if REGISTER.match(netlist.cells[cell]):
+                return net
+            if not re.match(r"^(BUF|INV|HB)", netlist.cells[cell]):
+                return None
+            net = next(n for p, n in netlist.pins[cell].items() if netlist.driver.get(n) != (cell, p))
+        return None
 
-    changed_set = set(changed)
-    old_cone = fan_in(base_sinks[key] for key in changed if key in base_sinks)
-    old_cone -= fan_in(net for key, net in base_sinks.items() if key not in changed_set)
-    by_value = {}
-    for net, value in base.value.items():
-        if value in by_value:
+    by_value = defaultdict(list)
+    for net, value in routed.value.items():
+        if root(routed, net) is None:
             continue
-        source = base.driver.get(net)
-        if net in old_cone and source is not None and not base.sequential(source[0]):
-            continue
-        source = base.driver.get(net)
-        if source is None:
-            if net in routed.inputs:
-                # Past the port's own input buffers, which hold its hold margin
-                while len(routed.loads.get(net, [])) == 1 and re.match(r"^(BUF|HB)", routed.cells[routed.loads[net][0][0]]):
-                    buffer = routed.loads[net][0][0]
-                    net = next(n for p, n in routed.pins[buffer].items() if routed.driver.get(n) == (buffer, p))
-                by_value[value] = net
-            continue
-        cell, pin = source
-        if REGISTER.match(base.cells[cell]):
-            routed_cell = routed_register.get(register_key(cell))
-        else:
-            routed_cell = cell if cell in routed.cells else None
-        if routed_cell is None:
-            continue
-        routed_net = routed.pins[routed_cell].get(pin)
-        if routed_net is not None:
-            by_value[value] = routed_net
+        by_value[value].append(net)
+
+    def location(net):
+        source = routed.driver.get(net)
+        if source is not None:
+            return places.get(source[0])
+        loads = routed.loads.get(net, [])
+        return places.get(loads[0][0]) if loads else None
+
+    # The sink that a cone is being built for: equal nets are taken from its nearest copy
+    near = [None]
+
+    def nearest(nets):
+        if len(nets) == 1 or near[0] is None:
+            return nets[0]
+        tx, ty = near[0]
+        return min(nets, key=lambda net: (abs(location(net)[0] - tx) + abs(location(net)[1] - ty)) if location(net) else 1e18)
 
     edits = []
     created_cells = []
@@ -321,8 +334,8 @@ def main():
                 stack.pop()
                 continue
             value = new.value[current]
-            if value in by_value and current not in created_nets:
-                created_nets[current] = by_value[value]
+            if by_value.get(value) and current not in created_nets and root(new, current) is not None:
+                created_nets[current] = nearest(by_value[value])
                 created_nets[(current, "done")] = "routed"
                 stack.pop()
                 continue
@@ -356,6 +369,13 @@ def main():
             sys.exit(f"FAIL no routed register shares the clock of {cell}")
         return max(candidates, key=lambda other: len(os.path.commonprefix([other, key])))
 
+    # Changed registers take the new netlist's names, whose suffix tells the new register kind
+    renames = []
+    for key in sorted(set(owner for owner, _ in changed) - set(added_registers) - {"port"}):
+        routed_cell = routed_register.get(key)
+        if key in new.registers and routed_cell is not None and routed_cell != new.registers[key]:
+            renames.append((routed_cell, new.registers[key]))
+
     sink_edits = []
     for key in added_registers:
         sink_edits.append(("clock", new.registers[key], "CLK", routed_register[sibling(key)]))
@@ -364,6 +384,8 @@ def main():
         net = new_sinks[key]
         if owner in added_registers and pin == "CLK":
             continue
+        anchor = routed_register.get(sibling(owner) if owner in added_registers else owner, owner)
+        near[0] = places.get(anchor)
         target = resolve(net)
         if owner == "port":
             sys.exit(f"FAIL output port {pin} changed; the stage does not rewire ports")
@@ -422,6 +444,8 @@ def main():
             out.write(f"eco_{kind} {{{cell}}} {pin} {{{target}}}\n")
         for cell in dead:
             out.write(f"eco_remove {{{cell}}}\n")
+        for old, name in renames:
+            out.write(f"eco_rename {{{old}}} {{{name}}}\n")
     with open(args.report, "w") as out:
         out.write(f"changed sinks {len(changed)}\n")
         for key in changed:
@@ -437,6 +461,9 @@ def main():
         for cell in dead:
             out.write(f"  removed {cell} {routed.cells[cell]}\n")
         out.write(f"added nets {len(new_nets)}\n")
+        out.write(f"renamed registers {len(renames)}\n")
+        for old, name in renames:
+            out.write(f"  renamed {old} {name}\n")
     print(open(args.report).read().split("\n  ")[0])
 
 

@@ -22,7 +22,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) BACKEND=$(
   BENCH_WIDE_BUILD=$(ECO_BUILD)/bench_wide_build BENCH_WIDE_WORK=$(ECO_BUILD)/bench_wide \
   -o $(ECO_FLOW)/1_synth.v -o $(ECO_BACKEND)/6_final.odb -o $(ECO_BACKEND)/6_final.gds
 
-.PHONY: eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick
+.PHONY: eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
 
 ifeq ($(ECO_INNER),)
 
@@ -47,10 +47,10 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The changed registers' cones, compared by function, as database edits
-$(ECO_STAMPS)/cones.sum: $(ECO_FLOW)/1_synth.v $(BUILD)/1_synth.v $(BACKEND)/6_final.odb eco/cones.py eco/$(ECO)/registers.txt
+$(ECO_STAMPS)/cones.sum: $(ECO_FLOW)/1_synth.v $(BACKEND)/6_final.odb eco/cones.py eco/$(ECO)/registers.txt
 $(ECO_BACKEND)/edits.tcl: $(ECO_STAMPS)/cones.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	python3 eco/cones.py --base $(BUILD)/1_synth.v --new $(ECO_FLOW)/1_synth.v --routed $(BACKEND)/6_final.v \
+	python3 eco/cones.py --new $(ECO_FLOW)/1_synth.v --routed $(BACKEND)/6_final.v --def $(BACKEND)/6_final.def \
 	  --liberty $(SS_LIBS) --prefix $(ECO) --registers eco/$(ECO)/registers.txt --tcl $@ --report $(ECO_REPORTS)/cones.txt
 
 # The ECO stage on the routed database, then the clock tree at both corners
@@ -86,5 +86,10 @@ eco_check_lef: eco_views $(BACKEND)/views/splitter.lef
 # The ECO configuration's lock, design and bench checks, which need the patched sources only
 eco_signoff_quick: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO_BUILD)/signoff-ci
+
+# The fast grade's, in a make of that grade. Both grades share the patched sources, so this make writes them
+# first, to keep two makes from writing them at once.
+eco_signoff_quick_fast: $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory GRADE=fast eco_signoff_quick
 
 endif

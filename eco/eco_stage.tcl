@@ -85,6 +85,15 @@ proc eco_remove {inst_name} {
 }
 
 global_route -start_incremental
+set renamed [dict create]
+proc eco_rename {old name} {
+  global block renamed
+  set inst [$block findInst $old]
+  if {$inst eq "NULL"} { error "no instance $old" }
+  $inst rename $name
+  dict set renamed $old $name
+}
+
 source $edits
 
 # Scan: the added registers follow their neighbour in its chain. The next link's input keeps its own path
@@ -94,8 +103,18 @@ set chain_lines [split [string trimright [read $chain_file] "\n"] "\n"]
 close $chain_file
 # The listing escapes brackets, which list parsing undoes
 proc listed_name {line} { return [lindex $line 1] }
+proc listed_line {name domain} { return "  flop [string map {[ \\[ ] \\]} $name] $domain" }
+
+# Renamed registers keep their places in the chains
+for {set i 0} {$i < [llength $chain_lines]} {incr i} {
+  set line [lindex $chain_lines $i]
+  if {[string match "  flop *" $line] && [dict exists $renamed [listed_name $line]]} {
+    lset chain_lines $i [listed_line [dict get $renamed [listed_name $line]] [lindex $line end]]
+  }
+}
 
 dict for {sibling_name new_names} $clock_sibling {
+  if {[dict exists $renamed $sibling_name]} { set sibling_name [dict get $renamed $sibling_name] }
   set index -1
   for {set i 0} {$i < [llength $chain_lines]} {incr i} {
     set line [lindex $chain_lines $i]
@@ -128,7 +147,7 @@ dict for {sibling_name new_names} $clock_sibling {
   set fields [regsub {flops \d+ latches (\d+) parity \d} $fields "flops [expr {$flops + $count}] latches \\1 parity [expr {($parity + $count) % 2}]"]
   lset chain_lines $header $fields
   set inserted {}
-  foreach name $new_names { lappend inserted "  flop [string map {[ \\[ ] \\]} $name] $domain" }
+  foreach name $new_names { lappend inserted [listed_line $name $domain] }
   set chain_lines [linsert $chain_lines [expr {$index + 1}] {*}$inserted]
 }
 set chain_file [open $build/scan_chains_ordered.txt w]
