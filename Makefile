@@ -166,7 +166,13 @@ check_grade_lef: $(GRADE_BUILD)/backend/views/splitter.lef build/backend/views/s
 signoff_fast_quick: build/fast/design.json
 	signoff run signoff/splitter_fast.toml -j $(THREADS) --only lock,design --out build/signoff-ci-fast
 
-ci: signoff_quick check_grade_design signoff_fast_quick flow check_pin_places early check_floorplan check_floorplan_bad backend_ci verify_ci check_views_bad
+# CI's parts run side by side, and CI_JOBS=1 runs them one after another. The longest chain is synthesis,
+# placement, the scan stitch and the early sign-off run.
+CI_JOBS ?= 8
+CI_PARTS := signoff_quick check_grade_design signoff_fast_quick flow check_pin_places early check_floorplan check_floorplan_bad \
+  gds layout_picture backend_ci verify_ci check_views_bad eco_signoff_quick eco_signoff_quick_fast
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 # CI's share of the design checks; the full-width runs are held to signoff/pending
 verify_ci: reset_sim reset_sim_netlist reset_bad equivalence equivalence_bad equivalence_routed equivalence_routed_bad \

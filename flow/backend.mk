@@ -177,8 +177,9 @@ check_routed_bad:
 	@while read -r line; do grep -qF -- "$$line" $(BACKEND_REPORTS)/check_routed_bad.txt || { echo "not reported: $$line"; exit 1; }; done < tests/cases/routed_bad/expected.txt
 	@echo "routed layout check fails on tests/cases/routed_bad as expected"
 
-# CI: the whole back end, each check held to signoff/pending, each bad case failing
-backend_ci: gds layout_picture
+# CI: the checks on the routed layout, each held to signoff/pending, each bad case failing. None of them reads
+# the GDS, so ci merges it and draws the picture beside them.
+backend_ci: $(BACKEND)/6_final.odb
 	scripts/pending_gate clock_tree -- $(MAKE) --no-print-directory check_clock_tree
 	scripts/pending_gate cells -- $(MAKE) --no-print-directory check_cells
 	scripts/pending_gate scan_shift -- $(MAKE) --no-print-directory scan_shift

@@ -81,6 +81,11 @@ equivalence_routed_bad: $(BUILD)/1_synth.v
 	  if [ $$status -ne 1 ]; then echo "expected exit 1 (not equivalent) on the swapped gate, got $$status"; exit 1; fi
 	@echo "routed equivalence check finds the swapped gate before axi_bready as expected"
 
+# The routed proofs read the routed netlist without building it, so under make -j in CI they wait for the back end
+ifneq ($(filter ci verify_ci,$(MAKECMDGOALS)),)
+equivalence_routed equivalence_routed_bad: | $(BACKEND)/6_final.odb
+endif
+
 
 # Full-width bench runs: 3840 x 128 cases written by the model into build/cases (about 20 MB each, so not
 # committed), one workload run each at 400 ns read latency, each at least BENCH_WIDE_MIN pixels per 1000 cycles
