@@ -526,3 +526,130 @@ Where the findings U1 to U9 stand, on the fast grade's signed-off layout
   repairs' setup and slew buffers to every scene; the fast grade's shares
   (3.39% at func FF at most) are therefore upper bounds, far under 6%.
 * U9: fixed in the specification.
+
+STATUS flags cleared by a write (release 1.3)
+---------------------------------------------
+
+The plan for the change (specification, "STATUS flags cleared by a write")
+was reviewed before the ECO was built for sign-off, by a reviewer with no
+part in it, from the specification section, the interface specification,
+the RTL patch, the list of changed registers, the netlist comparison and a
+first trial of the ECO stage on the standard grade's layout. Nothing was run
+for the review beyond small scripts over the release 1.2 netlist and DEF and
+that trial's output. The findings are E1 to E12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - The five new flops join a clock leaf net and the stage removes dead
+       cells and fill, so the ``[frozen]`` items ``clock_tree`` and
+       ``placement`` fail by construction.
+     - high
+     - Fixed in the sign-off configurations: every such cell is named under
+       ``except`` with its reason (fill, the new holds, the renamed
+       registers, the dead cells of the netlist comparison). Core skew is
+       read again on each ECO layout.
+     - ``frozen`` and the clock tree check, runs 36 and 37
+   * - E2
+     - Fill is removed in 24 um windows around each new cell: about 38,000
+       fill cells against a goal of 400.
+     - high
+     - Fixed in the stage: all fill comes out for the legalization and goes
+       back in; fill is named by row and site, so only the gaps beside the
+       new cells change. The goals are derived again from the cells per
+       new cell.
+     - ``goals``, runs 36 and 37
+   * - E3
+     - The stage looks for the next flop of the chain through cells named
+       ``hold*`` only and stops at the two functional inverters behind
+       ``abandoned_flag``.
+     - high
+     - Fixed: the next element comes from the chain listing, and its scan
+       input is split there. The listing is copied fresh from the start
+       layout before each run.
+     - ``scan_shift`` on the ECO layout, runs 36 and 37
+   * - E4
+     - The locked testbench's ``refill`` run expects the underrun bit to
+       survive a ring reset, and no run writes STATUS, so the clear, the
+       hold and the event against clear are untested.
+     - high
+     - Fixed: the testbench patch changes ``refill``'s expectation and adds
+       the STATUS clear steps to the ``commits`` run (an error released at
+       2.7 ns steps around a clear, clears around each reset, a clear while
+       a commit is pending, a burst of errors, a second event after a
+       clear). The patched bench fails on release 1.2's RTL.
+     - ``bench``, ``coverage`` and ``mutants`` on the ECO configurations
+   * - E5
+     - An error during a ring reset, or within 32 core cycles before a core
+       reset, never reaches STATUS, where release 1.2 reported it.
+     - high
+     - Fixed in the RTL patch: the flags and holds of pass control ride
+       through a core reset and stay loaded while the ring is in reset; only
+       both resets together clear them.
+     - the reset steps of the ECO bench's ``commits`` run
+   * - E6
+     - One shared hold keeps every flag up while events of any kind go on,
+       so a clear of bit 4 during a burst of AXI errors does not take.
+     - medium
+     - Fixed: one 5-bit hold for each flag (15 flops).
+     - the burst step of the ECO bench's ``commits`` run
+   * - E7
+     - The new cones tap the reset roots and a port net directly, with
+       long nets and no repair step, so the start layout's timing can get
+       worse.
+     - medium
+     - Fixed in the stage: reused leaves come from the copy nearest the
+       sink, and setup, slew and hold of the new paths are repaired before
+       and after routing with every start cell held. The specification no
+       longer claims that timing cannot get worse; the runs give the
+       figures.
+     - ``slack`` and ``electrical``, runs 36 and 37
+   * - E8
+     - The eight hold cells on the AXI error inputs go dead with the old
+       cones, and the hold budget leaves the new paths out.
+     - medium
+     - Fixed: the port's own input buffers stay on the new paths, the
+       stage's hold repair covers the touched endpoints, and its delay
+       cells join the hold-cell book.
+     - ``slack`` and ``make hold_area`` on the ECO layouts
+   * - E9
+     - The table said that error responses of reads drained after a core
+       reset are not reported, but they are.
+     - medium-low
+     - Fixed with E5: they are reported, as in release 1.2, and the table
+       says so.
+     - the core reset step of the ECO bench's ``commits`` run
+   * - E10
+     - The interface specification still lists STATUS as read-only.
+     - medium
+     - Fixed: the register table, a section on the status flags and a row
+       under Requests that meet give release 1.3's behaviour.
+     - the ECO bench, written from those sections
+   * - E11
+     - The section's cell and net figures do not match the netlist
+       comparison they quote.
+     - low
+     - Fixed: the figures are those of the comparison on each grade.
+     - ``cones.txt`` of each ECO build
+   * - E12
+     - The stage ended after global routing and wrote no final database.
+     - low
+     - Fixed: detailed routing, the routed repair, fill, the final
+       database, DEF, netlist, reports and the clock tree follow.
+     - runs 36 and 37
+
+The review also confirmed, with a sentence each now in the specification or
+the sign-off configuration: the hold arithmetic (21.7 ns and 20.0 ns, two
+ring periods, every held flag sampled at least half a ring period inside
+it); the scan parity flip and the chain that grows by 15 flops; that the
+crossings keep one flop into each first stage (the reason text now names
+the held event flags, whose width sign-off does not judge); that ports,
+pins, pin order and outline are untouched; and that a clear touches only
+the ring's flags, so a running pass and the panel are undisturbed.
