@@ -556,7 +556,7 @@ that trial's output. The findings are E1 to E12.
        ``except`` with its reason (fill, the new holds, the renamed
        registers, the dead cells of the netlist comparison). Core skew is
        read again on each ECO layout.
-     - ``frozen`` and the clock tree check, runs 36 and 37
+     - ``frozen`` and the clock tree check, runs 38 and 39
    * - E2
      - Fill is removed in 24 um windows around each new cell: about 38,000
        fill cells against a goal of 400.
@@ -565,7 +565,7 @@ that trial's output. The findings are E1 to E12.
        back in; fill is named by row and site, so only the gaps beside the
        new cells change. The goals are derived again from the cells per
        new cell.
-     - ``goals``, runs 36 and 37
+     - ``goals``, runs 38 and 39
    * - E3
      - The stage looks for the next flop of the chain through cells named
        ``hold*`` only and stops at the two functional inverters behind
@@ -574,7 +574,7 @@ that trial's output. The findings are E1 to E12.
      - Fixed: the next element comes from the chain listing, and its scan
        input is split there. The listing is copied fresh from the start
        layout before each run.
-     - ``scan_shift`` on the ECO layout, runs 36 and 37
+     - ``scan_shift`` on the ECO layout, runs 38 and 39
    * - E4
      - The locked testbench's ``refill`` run expects the underrun bit to
        survive a ring reset, and no run writes STATUS, so the clear, the
@@ -610,7 +610,7 @@ that trial's output. The findings are E1 to E12.
        and after routing with every start cell held. The specification no
        longer claims that timing cannot get worse; the runs give the
        figures.
-     - ``slack`` and ``electrical``, runs 36 and 37
+     - ``slack`` and ``electrical``, runs 38 and 39
    * - E8
      - The eight hold cells on the AXI error inputs go dead with the old
        cones, and the hold budget leaves the new paths out.
@@ -643,7 +643,7 @@ that trial's output. The findings are E1 to E12.
      - low
      - Fixed: detailed routing, the routed repair, fill, the final
        database, DEF, netlist, reports and the clock tree follow.
-     - runs 36 and 37
+     - runs 38 and 39
 
 The review also confirmed, with a sentence each now in the specification or
 the sign-off configuration: the hold arithmetic (21.7 ns and 20.0 ns, two
