@@ -24,7 +24,6 @@ gds = "build/fast/eco1/backend/6_final.gds"
 start = "build/fast/backend/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "FILLER_*",
   "u_pass_control.error_hold*",
   "u_pass_control.abandoned_hold*",
   "u_pass_control.underrun_hold*",
@@ -76,7 +75,7 @@ except = [
   "input4",
   "remap28391"
 ]
-reason = "FILLER_*: fill is taken out for the legalization of the new cells and placed again, and the fill of the gaps beside them changes. u_pass_control.*_hold*: the 15 new flops of the event holds join the clock leaf nets of their flag registers. The registers whose next state changes take the new netlist's names, so their old names leave and the new ones come (NAME$* covers both). The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
+reason = "u_pass_control.*_hold*: the 15 new flops of the event holds join the clock leaf nets of their flag registers. The registers whose next state changes take the new netlist's names, so their old names leave and the new ones come (NAME$* covers both). The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
 
 # The ECO's own targets (specification, ECO targets)
 [[goal]]
