@@ -801,18 +801,19 @@ whole.
 
 ``eco/cones.py`` compares the patched RTL's synthesized netlist with the
 routed netlist of release 1.2 by function, and copies each changed register's
-cone whole from the new netlist, down to the registers and ports, which the
-routed netlist has under the same names (or behind buffers and inverters of
-its own). It reuses no other gate of the routed netlist, because equal
-values on random vectors prove nothing about wider logic: on the first
-trial the reuse of a comparator that differs from the new one at one count
-in 65,536 left ``u_panel_out.underrun_flag`` wrong, which the routed
-equivalence check found. The registers whose next state changes take the new
-netlist's names, so the routed netlist pairs with it name by name. On the
-standard grade the comparison gives 25 changed register inputs (10 changed
-and 15 new), 232 new gates and 15 new flops, 43 cells of the old cones go
-dead and 9 registers are renamed. On the fast grade the figures are 223
-gates, 15 flops, 38 dead cells and 9 renamed registers.
+cone from the new netlist. It reuses a net of the routed netlist only where
+both cones rest on the same 16 leaves (registers and ports) or fewer and
+agree on all 65,536 of their combinations, so the reset bypasses, the
+address decodes and the ports' input buffers are shared and wider logic is
+copied. Equal values on random vectors alone prove nothing about wider
+logic: on a trial that reused by them, a comparator that differs from the
+new one at one count in 65,536 left ``u_panel_out.underrun_flag`` wrong,
+which the routed equivalence check found. The registers whose next state
+changes take the new netlist's names, so the routed netlist pairs with it
+name by name. On the standard grade the comparison gives 25 changed register
+inputs (10 changed and 15 new), 108 new gates and 15 new flops, 35 cells of
+the old cones go dead and 9 registers are renamed. On the fast grade the
+figures are 124 gates, 15 flops, 34 dead cells and 9 renamed registers.
 
 ECO targets
 ~~~~~~~~~~~
@@ -835,10 +836,10 @@ targets, per grade, for the sign-off configurations (``[[goal]]``):
      - Derivation
    * - ``cells_added``
      - at most 3,000
-     - 247 cells from the netlist comparison, up to 40 buffers and hold delay
-       cells of the repairs, and new fill in the gaps beside the new cells:
-       fill cells are one or two sites wide, so about eight for each new
-       cell
+     - 139 cells from the netlist comparison (123 and 15 on the fast
+       grade), up to 40 buffers and hold delay cells of the repairs, and new
+       fill in the gaps beside the new cells if fill counts: fill cells are
+       one or two sites wide, so about ten for each new cell
    * - ``cells_moved``
      - 0
      - every start cell is locked
@@ -848,7 +849,7 @@ targets, per grade, for the sign-off configurations (``[[goal]]``):
        and beside the new cells, about fourteen for each new cell
    * - ``nets_rerouted``
      - at most 1,000
-     - about 250 new nets, about 300 start nets that gain or lose a pin, and
+     - about 140 new nets, about 180 start nets that gain or lose a pin, and
        the neighbours that the router moves to fit them
 
 The start cells keep their places and sizes, but the nets that gain a pin

@@ -168,6 +168,50 @@ class Netlist:
                 self.value[net] = functions[(self.cells[cell], pin)](values)
                 stack.pop()
 
+    def support(self, net, limit):
+        """Leaf keys of a net's cone, or None when there are more than limit."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.leaf_key(current)
+            if key is not None:
+                leaves.add(key)
+                if len(leaves) > limit:
+                    return None
+                continue
+            cell, pin = self.driver[current]
+            stack.extend(n for p, n in self.pins[cell].items() if self.driver.get(n) != (cell, p))
+        return leaves
+
+    def local_value(self, net, leaf_value, functions):
+        """A net's value from the given leaf values, evaluating its cone alone."""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                values[current] = leaf_value(key)
+                stack.pop()
+                continue
+            cell, pin = self.driver[current]
+            inputs = {p: n for p, n in self.pins[cell].items() if self.driver.get(n) != (cell, p)}
+            pending = [n for n in inputs.values() if n not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            values[current] = functions[(self.cells[cell], pin)]({p: values[n] for p, n in inputs.items()})
+            stack.pop()
+        return values[net]
+
     def sinks(self):
         """Every input pin of a register, latch, clock gate or macro, and every output port, with its net."""
         found = {}
@@ -197,6 +241,17 @@ def placements(path):
 
 
 CLOCK_PINS = {"CLK", "clk"}
+
+
+def pattern(index):
+    """Leaf index's column of the truth table over 16 leaves: bit j of the vector is bit index of j."""
+    block = (1 << (1 << index)) - 1
+    period = 1 << (index + 1)
+    unit = block << (1 << index)
+    value = 0
+    for start in range(0, WIDTH, period):
+        value |= unit << start
+    return value
 SCAN_PINS = {"SI", "SE"}
 
 
@@ -262,27 +317,29 @@ def main():
     added_registers = sorted(name for name in listed if name not in routed_register)
     changed = sorted(set(differing) | {key for key in new_sinks if key[0] in listed and key[1] not in CLOCK_PINS})
 
-    # Leaves in the routed netlist: register outputs and ports, and the buffers and inverters behind them.
-    # Only these are reused, since equal random values prove nothing about wider logic: a comparator that
-    # differs from another at one count in 65,536 looks the same. Every gate of a changed cone is copied.
-    def root(netlist, net):
-        for _ in range(64):
-            source = netlist.driver.get(net)
-            if source is None:
-                return net if net in netlist.inputs else None
-            cell, pin = source
-            if REGISTER.match(netlist.cells[cell]):
-                return net
-            if not re.match(r"^(BUF|INV|HB)", netlist.cells[cell]):
-                return None
-            net = next(n for p, n in netlist.pins[cell].items() if netlist.driver.get(n) != (cell, p))
-        return None
-
+    # Routed nets by value. Equal values on random vectors prove nothing about wider logic (a comparator
+    # that differs from another at one count in 65,536 looks the same), so a candidate is taken only where
+    # both cones rest on the same 16 leaves or fewer and agree on all 65,536 of their combinations.
+    # Every other gate of a changed cone is copied.
     by_value = defaultdict(list)
     for net, value in routed.value.items():
-        if root(routed, net) is None:
+        source = routed.driver.get(net)
+        if source is not None and routed.sequential(source[0]) and not REGISTER.match(routed.cells[source[0]]):
             continue
         by_value[value].append(net)
+
+    def same_function(new_net, routed_net):
+        leaves = new.support(new_net, 16)
+        if leaves is None or leaves != routed.support(routed_net, 16):
+            return False
+        order = sorted(leaves)
+
+        def leaf(key):
+            if key.startswith("constant") or key == "port scan_en":
+                return MASK if key.endswith("1") else 0
+            return pattern(order.index(key))
+
+        return new.local_value(new_net, leaf, functions) == routed.local_value(routed_net, leaf, functions)
 
     def location(net):
         source = routed.driver.get(net)
@@ -295,10 +352,13 @@ def main():
     near = [None]
 
     def nearest(nets):
-        if len(nets) == 1 or near[0] is None:
-            return nets[0]
-        tx, ty = near[0]
-        return min(nets, key=lambda net: (abs(location(net)[0] - tx) + abs(location(net)[1] - ty)) if location(net) else 1e18)
+        """Candidates, nearest to the sink first; a port's own net comes last, behind its input buffers."""
+        def distance(net):
+            place = location(net)
+            if near[0] is None or place is None:
+                return 1e18
+            return abs(place[0] - near[0][0]) + abs(place[1] - near[0][1])
+        return sorted(nets, key=lambda net: (net in routed.inputs, distance(net), net))
 
     edits = []
     created_cells = []
@@ -334,8 +394,14 @@ def main():
                 stack.pop()
                 continue
             value = new.value[current]
-            if by_value.get(value) and current not in created_nets and root(new, current) is not None:
-                created_nets[current] = nearest(by_value[value])
+            found = None
+            if current not in created_nets:
+                for candidate in nearest(by_value.get(value, [])):
+                    if same_function(current, candidate):
+                        found = candidate
+                        break
+            if found is not None:
+                created_nets[current] = found
                 created_nets[(current, "done")] = "routed"
                 stack.pop()
                 continue
@@ -434,6 +500,15 @@ def main():
                     queue.append(n)
 
     new_nets = sorted({name for key, name in created_nets.items() if isinstance(key, str) and name.startswith(args.prefix)})
+    # Names as the database keeps them, with the brackets of the synthesized names escaped
+    def stored(name):
+        return name.replace("\\", "").replace("[", "\\[").replace("]", "\\]")
+
+    created_cells = [(stored(instance), master, kind) for instance, master, kind in created_cells]
+    edits = [(kind, stored(cell), pin, target) for kind, cell, pin, target in edits]
+    sink_edits = [(kind, stored(cell), pin, stored(target) if kind == "clock" else target)
+                  for kind, cell, pin, target in sink_edits]
+    renames = [(stored(old), stored(name)) for old, name in renames]
     with open(args.tcl, "w") as out:
         out.write("# Generated by eco/cones.py: database edits of the functional ECO\n")
         for net in new_nets:

@@ -101,15 +101,16 @@ source $edits
 set chain_file [open $build/scan_chains_ordered.txt r]
 set chain_lines [split [string trimright [read $chain_file] "\n"] "\n"]
 close $chain_file
-# The listing escapes brackets, which list parsing undoes
+# The listing escapes brackets, which list parsing undoes; the database keeps them escaped
 proc listed_name {line} { return [lindex $line 1] }
-proc listed_line {name domain} { return "  flop [string map {[ \\[ ] \\]} $name] $domain" }
+proc stored_name {name} { return [string map {[ \\[ ] \\]} $name] }
+proc listed_line {name domain} { return "  flop [string map {[ \\[ ] \\]} [string map {\\ {}} $name]] $domain" }
 
 # Renamed registers keep their places in the chains
 for {set i 0} {$i < [llength $chain_lines]} {incr i} {
   set line [lindex $chain_lines $i]
-  if {[string match "  flop *" $line] && [dict exists $renamed [listed_name $line]]} {
-    lset chain_lines $i [listed_line [dict get $renamed [listed_name $line]] [lindex $line end]]
+  if {[string match "  flop *" $line] && [dict exists $renamed [stored_name [listed_name $line]]]} {
+    lset chain_lines $i [listed_line [dict get $renamed [stored_name [listed_name $line]]] [lindex $line end]]
   }
 }
 
@@ -118,7 +119,7 @@ dict for {sibling_name new_names} $clock_sibling {
   set index -1
   for {set i 0} {$i < [llength $chain_lines]} {incr i} {
     set line [lindex $chain_lines $i]
-    if {[string match "  flop *" $line] && [listed_name $line] eq $sibling_name} { set index $i; break }
+    if {[string match "  flop *" $line] && [listed_name $line] eq [string map {\\ {}} $sibling_name]} { set index $i; break }
   }
   if {$index < 0} { error "$sibling_name is in no chain of the listing" }
   set next_line [lindex $chain_lines [expr {$index + 1}]]

@@ -38,14 +38,10 @@ except = [
   "u_ring_node.underrun_sticky$*",
   "_159297_",
   "_159298_",
-  "_182618_",
   "_182619_",
-  "_182622_",
   "_194442_",
   "_194443_",
   "_201500_",
-  "_201504_",
-  "_201505_",
   "_201506_",
   "_201508_",
   "_201511_",
@@ -74,11 +70,7 @@ except = [
   "hold41199",
   "hold41206",
   "hold41926",
-  "hold41930",
-  "input265",
-  "input266",
-  "input3",
-  "input4"
+  "hold41930"
 ]
 reason = "u_pass_control.*_hold*: the 15 new flops of the event holds join the clock leaf nets of their flag registers. The registers whose next state changes take the new netlist's names, so their old names leave and the new ones come (NAME$* covers both). The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
 

@@ -69,10 +69,6 @@ except = [
   "hold48321",
   "hold48876",
   "hold49017",
-  "input265",
-  "input266",
-  "input3",
-  "input4",
   "remap28391"
 ]
 reason = "u_pass_control.*_hold*: the 15 new flops of the event holds join the clock leaf nets of their flag registers. The registers whose next state changes take the new netlist's names, so their old names leave and the new ones come (NAME$* covers both). The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
