@@ -836,8 +836,8 @@ targets, per grade, for the sign-off configurations (``[[goal]]``):
      - Derivation
    * - ``cells_added``
      - at most 3,000
-     - 139 cells from the netlist comparison (123 and 15 on the fast
-       grade), up to 40 buffers and hold delay cells of the repairs, and new
+     - 123 cells from the netlist comparison (139 on the fast grade), up
+       to 40 buffers and hold delay cells of the repairs, and new
        fill in the gaps beside the new cells if fill counts: fill cells are
        one or two sites wide, so about ten for each new cell
    * - ``cells_moved``
