@@ -14,9 +14,51 @@ place for place; only the names of the clock gate copies differ
 (``clone_<n>_<gate>`` for ``clock_gate_region_<n>`` and
 ``clock_gate_macro_<n>``), and its views check gave the same figures.
 
-These notes are for the 1.475 GHz grade. The 1.6 GHz grade has the same
+These notes are for the 1.475 GHz grade. Release 1.3, which changes the
+register interface by an ECO, is in its own section below. The 1.6 GHz grade has the same
 abstract (outline, pins and supply shapes); what differs for it is in the
 last section, The 1.6 GHz grade.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the register interface only: a write to STATUS clears
+each of its sticky bits 3 to 5 that the written data holds at 1 (interface
+specification, Status flags). It is an ECO on release 1.2's routed layout,
+so the top sees the same block. ``make eco_views`` writes release 1.3's
+hand-off views into ``build/eco1/backend/views`` (``GRADE=fast``:
+``build/fast/eco1/backend/views``), and their abstract equals release
+1.2's (``make eco_check_lef``): outline, pins, pin order and supply shapes
+are unchanged. The standard grade's figures below come from run 39; the
+fast grade's ECO is not signed off yet.
+
+* Cells: 137 added (108 gates and 15 flops of the change, 14 repair
+  cells) and 35 removed, no start cell moved or resized; 153,029 standard
+  cells, 10,394 of them SLVT (6.8%).
+* Scan: chain 11 holds 2,464 flops (15 more, the three flag holds of pass
+  control), and its parity is now 0, so a bit shifted through it comes out
+  as it went in. The longest chain is 24.6 us of shift at the test clock.
+  ``build/eco1/backend/scan_chains_ordered.txt`` lists the chains.
+* Clock tree: the new flops hang on the leaf nets of their flag registers;
+  no clock cell was added, moved or resized. Skew and insertion delay are
+  release 1.2's (core 53.8 ps at SS, 51.5 ps at FF, latest arrival 297.2
+  ps).
+* Timing: sign-off setup +23.8 ps at SS (release 1.2: +25.2 ps) and hold
+  +4.7 ps at FF, both modes. The ring port ``ring_in_data[0]`` and the
+  nets that the new cones read gain loads inside the block; the port
+  budgets are met as before (``constrained`` 19 of 19).
+* Hold cells: five more, from the ECO's routed repair. By repair and scene
+  (``make hold_area`` on the ECO layout, each cell charged to the repair
+  that inserted it): func SS 1.79%, func FF 3.32%, shift SS 1.57%, shift FF
+  1.63%, and 3.64% with each hold cell counted once, of 24,821.9 um2. The
+  scene figures are upper bounds, since the global-route and routed repairs
+  work on all four scenes at once and their 4,091 cells, with the 1,371
+  hold cells of the slew repair behind the tree, are charged to each.
+* The drop and the power: 0.727% on VSS and 375.4 mW on the workload at
+  TT, release 1.2's figures (estimates, typical-only memory views).
+
+The other sections' figures are release 1.2's and hold for release 1.3
+unless this section gives another.
 
 Views
 -----
@@ -368,51 +410,63 @@ Hold buffers
 ------------
 
 The requirement is at most 6% of the standard-cell area in hold delay
-cells for each mode and corner. ``make hold_area`` charges each delay cell
-to the scene whose repair added it. Behind the clock tree the scenes join
-the repair one at a time (func SS, func FF, shift SS, shift FF), so a cell
-there goes to the first scene that needed it. The repairs on the global
-routes and on the routed wires treat all four scenes at once, so each of
-their cells is charged to every scene. The shares thus overlap, and the
-last row counts each cell once.
+cells for each mode and corner. ``make hold_area`` charges each cell to the
+repair that inserted it, which the resizer's instance name tells (``hold``
+for hold padding, ``rebuffer`` for setup repair, ``load_slew`` for slew
+and load repair). Behind the clock tree the hold repair takes the scenes
+one at a time (func SS, func FF, shift SS, shift FF), so each of its cells
+goes to the first scene that needed it. The hold repairs on the global
+routes and on the routed wires work on all four scenes at once, and the
+slew repair behind the tree pads hold where its own resizing broke it
+(cells that the flow's book misses, found in the layout by name). Each of
+these is charged to every scene. Setup and slew buffers are listed but not
+counted (run 37).
 
-.. list-table::
+.. list-table:: Release 1.2's layout (run 35's build), 24,807.8 um2 of standard cells
    :header-rows: 1
-   :widths: 22 16 16 20 14
+   :widths: 52 16 16 16
 
-   * - Scene
-     - Own cells
-     - Shared cells
+   * - Repair
+     - Cells
      - Area (um2)
      - Share
-   * - func SS
+   * - behind the tree, func SS
      - 904
-     - 4,209
-     - 344.0
-     - 1.39%
-   * - func FF
+     - 57.1
+     - 0.23%
+   * - behind the tree, func FF
      - 5,649
-     - 4,209
-     - 724.0
-     - 2.92%
-   * - shift SS
+     - 437.1
+     - 1.76%
+   * - behind the tree, shift SS
      - 61
-     - 4,209
-     - 290.7
-     - 1.17%
-   * - shift FF
+     - 3.8
+     - 0.02%
+   * - behind the tree, shift FF
      - 311
-     - 4,209
-     - 305.4
-     - 1.23%
-   * - any scene
-     - 6,925
-     - 4,209
-     - 803.3
-     - 3.24%
+     - 18.5
+     - 0.07%
+   * - global routes, all scenes
+     - 2,828
+     - 181.9
+     - 0.73%
+   * - routed wires, all scenes
+     - 1,264
+     - 93.0
+     - 0.37%
+   * - behind the tree, not in the book, all scenes
+     - 1,371
+     - 111.7
+     - 0.45%
+   * - setup and slew buffers (not counted)
+     - 117
+     - 12.0
+     - 0.05%
 
-The standard-cell area is 24,807.8 um2. Since every delay cell together
-takes 3.24%, no scene can exceed the limit under any rule of charging.
+A scene's share is its own row plus every all-scene row, an upper bound:
+func SS 1.79%, func FF 3.32%, shift SS 1.57% and shift FF 1.63%. Every hold
+cell counted once takes 3.64%, so no scene can exceed the limit under any
+rule of charging. Release 1.3 adds five cells (see Release 1.3).
 
 The 1.6 GHz grade
 -----------------
@@ -543,10 +597,11 @@ Hold buffers by scene (``make hold_area GRADE=fast``), charged as for the
      - 962.8
      - 3.82%
 
-The standard-cell area is 25,194.0 um2. The shared cells are those of the
-repairs on the global routes and on the routed wires, charged to every
-scene; they include that repair's setup and slew buffers (design review
-finding U8, open), so the shares are upper bounds.
+The standard-cell area is 25,194.0 um2. This table is the old charging,
+which counted the later repairs' setup and slew buffers and missed the
+slew repair's own hold cells. Charged by repair as above (run 37), the
+shares are func SS 2.16%, func FF 3.53%, shift SS 1.76% and shift FF
+1.77%, and 3.96% with each hold cell once.
 
 Estimates
 ---------

@@ -304,6 +304,46 @@ violations.
      - 0
      - 152,927
      - 24,808
+   * - 36
+     - as run 35
+     - CI, serial and side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 37
+     - as run 35 and run 33, attempt 6
+     - hold-cell book by repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 152,927 / 156,422
+     - 24,808 / 25,194
+   * - 38
+     - release 1.3 patch (commit 0bbd689)
+     - make signoff of the ECO, standard grade: failed
+     - +15.8
+     - 0.0
+     - +10.2
+     - n/a
+     - 0
+     - 153,148
+     - n/a
+   * - 39
+     - release 1.3 patch (commit 690b611)
+     - make signoff of the ECO, standard grade
+     - +9.6 (sign-off +23.8)
+     - 0.0
+     - +10.2 (sign-off +4.7)
+     - n/a
+     - 0
+     - 153,029
+     - n/a
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -316,4 +356,6 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `29 <29_window_span_clock_trim.rst>`_, `30 <30_macro_gate_strength.rst>`_,
 `31 <31_fast_grade_first_measurement.rst>`_, `32 <32_gate_copy_names.rst>`_,
 `33 <33_fast_grade_attempts.rst>`_, `34 <34_fast_grade_signoff.rst>`_,
-`35 <35_standard_grade_rerun.rst>`_.
+`35 <35_standard_grade_rerun.rst>`_, `36 <36_ci_time_by_stage.rst>`_,
+`37 <37_hold_book_by_repair.rst>`_, `38 <38_eco_first_signoff.rst>`_,
+`39 <39_eco_standard_signoff.rst>`_.

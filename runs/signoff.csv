@@ -18,6 +18,25 @@ splitter,setup_slack_ns,0.019331
 splitter,synth_cells,125766
 splitter,timed_endpoints,186245
 splitter,wire_length_um,1.62233e+06
+splitter_eco1,bench_cycles,71122
+splitter_eco1,bench_fallback_blocks,0
+splitter_eco1,bench_held_starts,1
+splitter_eco1,bench_pixels_per_kcycle,1457
+splitter_eco1,bench_refills_at_cap,232
+splitter_eco1,bench_rready_stall_cycles,0
+splitter_eco1,cell_area_um2,24821.9
+splitter_eco1,core_area_um2,107831
+splitter_eco1,die_area_um2,110864
+splitter_eco1,excepted_endpoints,70658
+splitter_eco1,exceptions,21
+splitter_eco1,hold_slack_ns,0.004695
+splitter_eco1,max_delays_ns,12.4119
+splitter_eco1,period_ns,0.6779
+splitter_eco1,power_mw,375.384
+splitter_eco1,setup_slack_ns,0.02381
+splitter_eco1,synth_cells,125367
+splitter_eco1,timed_endpoints,186320
+splitter_eco1,wire_length_um,1.62508e+06
 splitter_fast,bench_cycles,62806
 splitter_fast,bench_fallback_blocks,0
 splitter_fast,bench_held_starts,1
