@@ -863,10 +863,12 @@ Planned size
 
 The requirements plan about 85,000 placed cells at four lanes and about
 55,000 at two, which leaves 15,000 cells for each lane and 25,000 for the
-rest of the block. ``LANES`` = 2 is the bottom of the supported range, so we
-correct the planned size to what the frozen RTL (commit 0452ce2) gives at two
-lanes rather than treat it as a miss. As in the cell check, macros, tap cells
-and fill are not counted.
+rest of the block. The block is built at two lanes and misses that size.
+Its layouts have about 2.8 times as many cells on both grades. As in the
+cell check, macros, tap cells and fill are not counted. The sign-off
+command's size check allows 1.5 times the plan in the synthesized netlist
+(82,500 cells), so it fails on every configuration, and the miss is listed
+as an open item.
 
 .. list-table:: Planned size
    :header-rows: 1
@@ -874,24 +876,26 @@ and fill are not counted.
 
    * - Lanes
      - Requirements
-     - Corrected
+     - Measured
      - Source
    * - 2
      - about 55,000
-     - 161,537 standard cells (122,240 synthesized, 39,297 net added by
-       the flow)
-     - routed layout of run 25
+     - 152,927 standard cells (125,812 synthesized) on the standard
+       grade, 156,422 (125,515 synthesized) on the fast grade
+     - routed layouts of run 30 and of run 33's attempt 6
    * - 4
      - about 85,000
      - 146,786 synthesized, about 194,000 placed (estimate, with the flow
        adding 32% as in run 25)
      - unit synthesis at ``LANES`` = 4, not laid out
 
-The change after freeze for finding S3 (the fetch budget, without the
-winner's SAD and the stored score) synthesizes to 124,724 cells, 2,438 more
-than the frozen RTL, and run 26 placed and routed it in 153,474 standard
-cells, 8,063 fewer than run 25 because the hold repair added about half as
-many delay cells (runs/, run 26).
+The analysis below is of the frozen RTL (commit 0452ce2), whose layout in
+run 25 had 161,537 standard cells (122,240 synthesized). The change after
+freeze for finding S3 (the fetch budget, without the winner's SAD and the
+stored score) synthesizes to 124,724 cells, 2,438 more than the frozen RTL,
+and run 26 placed and routed it in 153,474 standard cells, 8,063 fewer than
+run 25 because the hold repair added about half as many delay cells (runs/,
+run 26).
 
 The lanes are half the plan's size (7,962 synthesized cells each on
 average). The rest of the block has more than four times its share, with
@@ -1142,11 +1146,12 @@ then repaired the hold that the resizing had broken.
 Against the requirements
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At two lanes the layout has 106,537 standard cells more than the plan's
-55,000. The lanes save about 14,000 of the 30,000 planned for them. The rest
-lies in these items.
+At two lanes run 25's layout has 106,537 standard cells more than the
+plan's 55,000, and release 1.2's layouts have 97,927 more on the standard
+grade and 101,422 more on the fast grade. The lanes save about 14,000 of
+the 30,000 planned for them. The rest lies in these items.
 
-.. list-table:: Where the planned size was short, run 25 and the unit synthesis
+.. list-table:: Cells above the planned size, run 25 and the unit synthesis
    :header-rows: 1
    :widths: 70 30
 
