@@ -308,9 +308,10 @@ The splitter is an AXI manager with 256-bit data in the fabric domain.
      - The splitter holds at most 240 non-panel beats outstanding, which at
        400 ns (295 fabric cycles) keeps the R channel 81% busy
    * - Panel refills
-     - ID 0 with ARQOS 15, two beats each, issued ahead of every waiting
-       non-panel read. They must not wait behind reads of other IDs at
-       the interconnect. The panel FIFO covers 835 ns once a refill is
+     - ID 0 with ARQOS 15, two beats each (one beat where two would cross
+       a 4 KB boundary or pass the end of a subframe), issued ahead of every
+       waiting non-panel read. They must not wait behind reads of other IDs
+       at the interconnect. The panel FIFO covers 835 ns once a refill is
        issued, against 725 ns for 240 other beats (325 ns) and the latency
    * - Other reads
      - ID 1 luma, 2 color, 3 vectors, all with ARQOS 0
@@ -342,8 +343,10 @@ splitter drives from it is low.
      - The pass in progress is lost. The AXI port keeps running, drops the
        data of reads issued before the reset and completes the writes it
        has addressed. The panel FIFO is flushed and the panel shows blank
-       frames until a subframe begins. The ring refuses COMMIT until STATUS
-       shows the core ready, at least 128 core cycles after the reset
+       frames until the first pass after the reset has completed. The ring
+       refuses a write of 1 to COMMIT for at least 128 core cycles after the
+       reset, and a commit taken after that waits until STATUS shows the
+       core ready
    * - ``rst_fabric_n``
      - The AXI link is reset and open transactions are lost, so the AXI
        target must be reset with it. The core abandons its pass and sets
@@ -356,7 +359,8 @@ splitter drives from it is low.
    * - ``rst_ring_n``
      - The shadow settings and panel timing return to their reset values,
        and flits are dropped up to the third ring cycle after the reset
-       rises. A pass in progress completes with the settings it took
+       rises, and the ring must be idle until then. A pass in progress
+       completes with the settings it took
 
 The settings ring is node 5. Because the panel domain reads its timing
 registers as static, the host must write them over the ring before

@@ -12,7 +12,8 @@ Ports
 -----
 
 All ports are synchronous to the clock in the table. Resets are active low
-and asynchronous at the pin. A bus is little-endian (bit 0 is the least
+and asynchronous at the pin. Each is held low for at least three cycles of
+its own domain's clock. A bus is little-endian (bit 0 is the least
 significant).
 
 .. list-table::
@@ -113,7 +114,8 @@ significant).
      - in
      - 2
      - fabric
-     - A value other than OKAY sets the sticky error bit in STATUS
+     - A value other than OKAY sets the sticky error bit in STATUS. The beat
+       is used as it came
    * - ``axi_rlast``
      - in
      - 1
@@ -163,7 +165,8 @@ significant).
      - in
      - 2
      - fabric
-     - A value other than OKAY sets the sticky error bit in STATUS
+     - A value other than OKAY sets the sticky error bit in STATUS. The pass
+       goes on
    * - ``panel_data``
      - out
      - 120
@@ -274,7 +277,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. Bits not named read as 0 and ignore writes. A
-read or write to an address not listed is answered with data 0 (refused).
+write to ID, and a read or write to an address not listed, is answered with
+data 0 (refused).
 
 .. list-table::
    :header-rows: 1
@@ -295,16 +299,19 @@ read or write to an address not listed is answered with data 0 (refused).
      - RW
      - 0
      - Write 1 in bit 0 to hand the settings to the core and start a pass.
-       Reads bit 0 as the commit pending flag
+       A write with bit 0 clear is taken and changes nothing. Reads bit 0 as
+       the commit pending flag
    * - 0x02
      - STATUS
      - RO; bits 3 to 5 W1C from release 1.3
      - 0
-     - 0 commit pending, 1 core ready, 2 pass busy, 3 AXI error (sticky),
-       4 panel underrun (sticky), 5 pass abandoned (sticky), 15:8 passes
-       completed (wraps). From release 1.3 a write clears each of bits 3 to
-       5 that it holds at 1 and is always accepted; in release 1.2 a write
-       is refused (see Status flags below)
+     - 0 commit pending, 1 core ready (out of reset, and the AXI port
+       neither in fabric reset nor draining after a core reset), 2 pass
+       busy, 3 AXI error (sticky), 4 panel underrun (sticky), 5 pass
+       abandoned (sticky), 15:8 passes completed since the ring's last reset
+       ended (it wraps, and other resets leave it). From release 1.3 a
+       write clears each of bits 3 to 5 that it holds at 1 and is always
+       accepted; in release 1.2 a write is refused (see Status flags below)
    * - 0x10, 0x11
      - FRAME_A
      - RW
@@ -376,7 +383,8 @@ read or write to an address not listed is answered with data 0 (refused).
      - FLAGS
      - RW
      - 0
-     - Bit 0: the vector field at VEC_IN is valid (temporal candidates on)
+     - Bit 0: the vector field at VEC_IN is valid (temporal candidates on).
+       With it clear, VEC_IN is not read
    * - 0x30
      - H_ACTIVE
      - RW
@@ -458,7 +466,8 @@ abandoned does not count. The core holds a committed start while
 
 * a pass is running, or
 * the AXI port is not ready (draining after a core reset, or in fabric reset), or
-* the panel reader is reading the buffer set that the pass would write.
+* the panel reader is reading the buffer set that the pass would write (it
+  reads none while the panel domain is in reset).
 
 The last rule keeps a pass from overwriting the subframes that the panel is
 still showing. The panel reader moves to a newer set only at a phase-0
@@ -485,21 +494,25 @@ domain, so it keeps running through a core reset, as below.
        the read data of every read issued before the reset, and completes
        every write whose address it has sent (writes are single beats, so no
        burst is ever cut). Only then does it report ready. The ring refuses
-       a write to COMMIT until STATUS shows the core ready, which is at least
-       128 core cycles after the reset ends, so that the ring always sees
-       even a short core reset. The panel FIFO is flushed
-       (both pointers return to 0) and the panel shows blank frames until a
-       subframe begins at a frame start. A commit that was pending in the
-       ring is cancelled and the ring accepts setting writes again. The next
-       pass writes buffer set 0.
+       a write of 1 to COMMIT for at least 128 core cycles after the reset
+       ends, so that the ring always sees even a short core reset. A commit
+       taken after that waits until STATUS shows the core ready (Pass
+       start). The panel FIFO is flushed (both pointers return to 0) and the
+       panel shows blank frames until the first pass after the reset has
+       completed and its phase 0 begins at a frame start. A commit that was
+       pending in the ring is cancelled and the ring accepts setting writes
+       again. The next pass writes buffer set 0.
    * - Fabric
      - The AXI link is reset: ``axi_arvalid``, ``axi_awvalid``,
        ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` are low. The core
        abandons its pass, sets the abandoned bit in STATUS, and waits for the
-       next commit. The panel reader drops its refills in flight, the panel
-       FIFO is flushed, and the panel resumes at the first pixel of a
-       subframe. The AXI target must be reset with the fabric domain, since
-       transactions open at the reset are lost.
+       next commit. A pass whose last write response was taken before
+       ``rst_fabric_n`` falls is complete. One whose last response comes in
+       the three fabric cycles after may complete or be abandoned. The panel
+       reader drops its refills in flight, the panel FIFO is flushed, and
+       the panel resumes at phase 0 of the newest completed set. The AXI
+       target must be reset with the fabric domain, since transactions open
+       at the reset are lost.
    * - Panel
      - The panel outputs are low from the first panel clock after the
        reset takes effect (the reset is synchronized over three flops), and
@@ -509,12 +522,14 @@ domain, so it keeps running through a core reset, as below.
    * - Ring
      - ``ring_out_valid`` is low and flits are dropped, up to and including
        the third ring cycle after ``rst_ring_n`` rises, because the reset
-       is synchronized over three flops. A message whose header falls in
-       that time is dropped whole. The shadow settings
-       and panel timing return to their reset values. A pass in progress
-       completes with the settings it took. A commit in flight is not
-       repeated, because the core reloads its toggle receiver while the
-       ring is in reset.
+       is synchronized over three flops. The node keeps no message framing
+       across a ring reset, so the ring must carry no flit while
+       ``rst_ring_n`` is low and up to and including the third ring cycle
+       after it rises. The shadow settings and panel timing return to their
+       reset values. A pass in progress completes with the settings it took.
+       A commit that the core has not yet taken is dropped, and none is
+       repeated, because the core reloads its toggle receiver while the ring
+       is in reset.
 
 A toggle receiver never takes a reset as an event. While either its own
 domain or the sending domain is in reset, and for the synchronizer's depth
@@ -550,13 +565,14 @@ Requests that meet
      - Panel refills carry QoS 15 and are issued ahead of every waiting
        non-panel request. Non-panel reads hold at most 240 beats outstanding
    * - Panel FIFO full
-     - The panel reader issues a refill (two beats, four entries) only when
-       four entries are free, counting those reserved for refills in flight,
-       so the FIFO never overflows
+     - The panel reader issues a refill (two beats, four entries, or one
+       beat where two would cross a 4 KB boundary or pass the end of a
+       subframe) only when four entries are free, counting those reserved
+       for refills in flight, so the FIFO never overflows
    * - Panel FIFO empty during an active clock
      - An underrun: the clock shows ``panel_valid`` low, the sticky underrun
-       bit is set, the FIFO is flushed, and the panel resumes at the next
-       frame start whose first FIFO entry begins a subframe
+       bit is set, the FIFO is flushed, and the panel resumes at phase 0 of
+       the newest completed set
    * - Ring write while a commit is pending
      - Refused (response data 0), and the register keeps its value. From
        release 1.3 a write to STATUS is the exception: it is accepted
@@ -574,11 +590,11 @@ Implementation names
 --------------------
 
 The floorplan, the constraints and the sign-off configuration find objects by
-these names. The top module is ``splitter`` with parameter ``LANES`` (4; 2 is
-also supported). Clock names in both SDC files: ``clk_core`` (677.9 ps),
-``clk_fabric`` (1355.8 ps, generated from the same PLL, rising edges on every
-second core edge, timed with ``clk_core`` both ways), ``clk_panel``
-(6734.0 ps) and ``clk_ring`` (10000 ps) in mode ``func``; one clock
+these names. The top module is ``splitter`` with parameter ``LANES`` (2 as
+built, and 4 is also supported). Clock names in both SDC files:
+``clk_core`` (677.9 ps), ``clk_fabric`` (1355.8 ps, generated from the same
+PLL, rising edges on every second core edge, timed with ``clk_core`` both
+ways), ``clk_panel`` (6734.0 ps) and ``clk_ring`` (10000 ps) in mode ``func``; one clock
 ``clk_test`` (10000 ps) on all four clock ports in mode ``shift``.
 
 .. list-table::

@@ -344,8 +344,9 @@ For each block the fetch reads, from each frame, the rectangle that both
 instants' samples of the block need (after clamping), in whole 8-pixel
 beats. A block whose vector equals that of the block to its left in the
 same stripe reads, in each row of each frame, only the beats after the left
-block's last clamped beat, and where there are none (at the right edge of
-the frame) the row's last beat inside the frame. The columns it skips were
+block's last clamped beat, and where there are none, the last beat of its
+own clamped rectangle (the row's last beat inside the frame at the right
+edge, beat 0 at the left). The columns it skips were
 written by the run of blocks with the same vector, and no other color write
 comes between them and this block. A rectangle is at most 16 + 22 + 2 = 40 rows and 16 + 56 +
 2 = 74 columns, and lies in lines ``16m-22`` to ``16m+38``, so the 64-line window
@@ -505,7 +506,8 @@ over the goal, because most blocks there are admitted earlier than the
 worst case.
 
 The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
-refill is two beats and is issued when four entries are free, counting
+refill is two beats (one where two would cross a 4 KB boundary or pass the
+end of a subframe) and is issued when four entries are free, counting
 refills in flight. It waits behind at most 240 non-panel beats (325 ns) and
 the read latency (400 ns), 725 ns in all, while the FIFO holds at least 124
 entries (835 ns).
@@ -745,7 +747,8 @@ reported as in release 1.2. While the ring is in reset the holds are kept
 loaded, so a flag that is up stays up until 32 core cycles after the ring
 is alive again, and the ring sees it. Only the core and ring resets
 together clear the flags and holds, as at power-up, where every reset is
-asserted together for at least four ring cycles.
+asserted together for at least four ring cycles. An event in the few core
+cycles around their assertion may survive them or not.
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +766,8 @@ asserted together for at least four ring cycles.
      - Accepted. The pending flag, the shadow settings and the commit are
        unchanged
    * - Clear in the first ring cycle after a ring reset ends
-     - No flit is taken before the fourth ring cycle after ``rst_ring_n``
-       rises (Splitter interface, Resets). A ring reset clears the ring's
+     - The ring must carry no flit before the fourth ring cycle after
+       ``rst_ring_n`` rises (Splitter interface, Resets). A ring reset clears the ring's
        flags, and a flag whose event came within 32 core cycles before or
        during the reset comes back within four ring cycles of the reset's
        end. A clear before that does not take
