@@ -1,6 +1,17 @@
-# Functional ECO 1 (release 1.3): STATUS flags cleared by a write, as a stage on release 1.2's routed layout.
-# The base build stays as it is; the ECO's sources, netlist and layout go to build/eco1 (build/fast/eco1).
-ECO := eco1
+# Functional ECOs, each a stage on the routed layout before it: eco1 (release 1.3, STATUS flags cleared by a
+# write) on release 1.2's layout, and eco2 (release 1.4, the port fixes and the re-derived fetch budget) on
+# eco1's. ECO names the one that the eco targets and make signoff build, and its sources carry the patches of
+# every ECO up to it. Its sources, netlist and layout go to build/ECO (build/fast/ECO).
+ECO ?= eco2
+ECO_PREVIOUS_eco2 := eco1
+ECO_PREVIOUS := $(ECO_PREVIOUS_$(ECO))
+ECO_PATCH_DIRS_eco1 := eco/eco1
+ECO_PATCH_DIRS_eco2 := eco/eco1 eco/eco2
+ECO_PATCH_DIRS := $(ECO_PATCH_DIRS_$(ECO))
+ifeq ($(ECO_PATCH_DIRS),)
+$(error ECO is eco1 or eco2, not $(ECO))
+endif
+
 ECO_SOURCES := build/$(ECO)/src
 ECO_BUILD := $(GRADE_BUILD)/$(ECO)
 ECO_FLOW := $(ECO_BUILD)/flow
@@ -11,15 +22,24 @@ ECO_STAMPS := $(ECO_BACKEND)/stamps
 ECO_CONFIG := signoff/splitter$(GRADE_SUFFIX)_$(ECO).toml
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_SYNTH_FILES := $(addprefix $(ECO_SOURCES)/,$(SYNTH_FILES))
-ECO_INPUTS := $(wildcard eco/$(ECO)/*.patch) eco/sources.py design.json $(RTL_FILES) $(wildcard tb/*.sv) tb/files.f \
-  $(wildcard model/*.py)
+ECO_INPUTS := $(foreach dir,$(ECO_PATCH_DIRS),$(wildcard $(dir)/*.patch)) eco/sources.py design.json $(RTL_FILES) \
+  $(wildcard tb/*.sv) tb/files.f $(wildcard model/*.py)
 # The design file of the grade: the fast grade's takes its periods from its limits
 ECO_DESIGN := $(if $(filter fast,$(GRADE)),$(ECO_BUILD)/design.json,$(ECO_SOURCES)/design.json)
+# The layout the stage starts from: release 1.2's for eco1, the previous ECO's for the others
+ECO_START := $(if $(ECO_PREVIOUS),$(GRADE_BUILD)/$(ECO_PREVIOUS)/backend,$(BACKEND))
+
+# Full-width cases of the ECO's model, which the budget of eco2 changes
+ECO_CASES := build/$(ECO)/cases
+ECO_WIDE_CASES_eco1 := $(WIDE_CASES)
+ECO_WIDE_CASES_eco2 := $(WIDE_CASES) $(WIDE_CASES_ECO2)
+ECO_WIDE_CASES := $(ECO_WIDE_CASES_$(ECO))
 
 # Make called on the ECO's folders: its layout and netlist are never remade there
 ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) BACKEND=$(ECO_BACKEND) VERIFY=$(ECO_BUILD)/verify \
   RTL_FILES="$(ECO_RTL_FILES)" SYNTH_FILES="$(ECO_SYNTH_FILES)" RESET_RTL=$(ECO_SOURCES)/rtl BENCH_DESIGN=$(ECO_DESIGN) \
   BENCH_WIDE_BUILD=$(ECO_BUILD)/bench_wide_build BENCH_WIDE_WORK=$(ECO_BUILD)/bench_wide \
+  CASES=$(ECO_CASES) MODEL=$(ECO_SOURCES)/model WIDE_CASES="$(ECO_WIDE_CASES)" \
   -o $(ECO_FLOW)/1_synth.v -o $(ECO_BACKEND)/6_final.odb -o $(ECO_BACKEND)/6_final.gds
 
 .PHONY: eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
@@ -28,7 +48,7 @@ ifeq ($(ECO_INNER),)
 
 # Patched copies of the RTL, the testbench and the model
 $(ECO_SOURCES)/design.json: $(ECO_INPUTS)
-	python3 eco/sources.py eco/$(ECO) $(ECO_SOURCES)
+	python3 eco/sources.py $(ECO_SOURCES) $(ECO_PATCH_DIRS)
 $(ECO_RTL_FILES): $(ECO_SOURCES)/design.json ;
 eco_sources: $(ECO_SOURCES)/design.json
 
@@ -41,24 +61,33 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SOURCES)/design.json FORCE
 	$(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_FILES="$(ECO_SYNTH_FILES)" synth
 eco_synth: $(ECO_FLOW)/1_synth.v
 
+# The previous ECO's layout, made by make on that ECO; its content stamps keep it when nothing changed
+ifneq ($(ECO_PREVIOUS),)
+$(ECO_START)/6_final.odb $(ECO_START)/scan_chains_ordered.txt $(ECO_START)/hold_buffers.txt: eco_previous ;
+.PHONY: eco_previous
+eco_previous:
+	$(MAKE) --no-print-directory ECO=$(ECO_PREVIOUS) eco
+endif
+
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; echo '$(STAGE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The changed registers' cones, compared by function, as database edits
-$(ECO_STAMPS)/cones.sum: $(ECO_FLOW)/1_synth.v $(BACKEND)/6_final.odb eco/cones.py eco/$(ECO)/registers.txt
+$(ECO_STAMPS)/cones.sum: $(ECO_FLOW)/1_synth.v $(ECO_START)/6_final.odb eco/cones.py eco/$(ECO)/registers.txt
 $(ECO_BACKEND)/edits.tcl: $(ECO_STAMPS)/cones.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	python3 eco/cones.py --new $(ECO_FLOW)/1_synth.v --routed $(BACKEND)/6_final.v --def $(BACKEND)/6_final.def \
+	python3 eco/cones.py --new $(ECO_FLOW)/1_synth.v --routed $(ECO_START)/6_final.v --def $(ECO_START)/6_final.def \
 	  --liberty $(SS_LIBS) --prefix $(ECO) --registers eco/$(ECO)/registers.txt --tcl $@ --report $(ECO_REPORTS)/cones.txt
 
 # The ECO stage on the routed database, then the clock tree at both corners
-$(ECO_STAMPS)/stage.sum: $(ECO_BACKEND)/edits.tcl $(BACKEND)/6_final.odb $(BACKEND)/scan_chains_ordered.txt $(BACKEND)/hold_buffers.txt \
-  eco/eco_stage.tcl flow/report_slack.tcl flow/scenes.tcl flow/report_clock_tree.tcl $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
+$(ECO_STAMPS)/stage.sum: $(ECO_BACKEND)/edits.tcl $(ECO_START)/6_final.odb $(ECO_START)/scan_chains_ordered.txt \
+  $(ECO_START)/hold_buffers.txt eco/eco_stage.tcl flow/report_slack.tcl flow/scenes.tcl flow/report_clock_tree.tcl \
+  $(BACKEND_SETTINGS) constraints/func.sdc constraints/shift.sdc
 $(ECO_BACKEND)/6_final.odb: $(ECO_STAMPS)/stage.sum
-	cp $(BACKEND)/scan_chains_ordered.txt $(ECO_BACKEND)/scan_chains_ordered.txt
-	ECO_START=$(BACKEND)/6_final.odb ECO_EDITS=$(ECO_BACKEND)/edits.tcl ECO_PREFIX=$(ECO) ECO_BOOK=$(BACKEND)/hold_buffers.txt \
+	cp $(ECO_START)/scan_chains_ordered.txt $(ECO_BACKEND)/scan_chains_ordered.txt
+	ECO_START=$(ECO_START)/6_final.odb ECO_EDITS=$(ECO_BACKEND)/edits.tcl ECO_PREFIX=$(ECO) ECO_BOOK=$(ECO_START)/hold_buffers.txt \
 	  BUILD=$(ECO_BACKEND) REPORTS=$(ECO_REPORTS) $(LAYOUT) $(LAYOUT_LOG) $(ECO_LOGS)/6_1_eco.log eco/eco_stage.tcl > /dev/null
 	$(foreach corner,slow fast,STAGE=6_final CORNER=$(corner) PARASITICS=extracted BUILD=$(ECO_BACKEND) REPORTS=$(ECO_REPORTS) \
 	  $(LAYOUT) $(LAYOUT_LOG) $(ECO_LOGS)/6_1_clock_tree_$(corner).log flow/report_clock_tree.tcl > /dev/null;)
@@ -74,7 +103,7 @@ $(ECO_REPORTS)/6_final.png: $(ECO_BACKEND)/6_final.odb flow/picture_routed.tcl
 	  openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(ECO_LOGS)/6_3_picture.log 2>&1
 eco_picture: $(ECO_REPORTS)/6_final.png
 
-# Hand-off views of the ECO's layout; the abstract must equal the start layout's
+# Hand-off views of the ECO's layout; the abstract must equal release 1.2's
 eco_views: $(ECO_BACKEND)/6_final.gds
 	$(ECO_MAKE) views
 

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Writes the ECO's copy of the design: RTL, testbench and model with the ECO's patches applied, and a
-design file that names the copies. Usage: eco/sources.py ECO_DIR OUT_DIR"""
+"""Writes an ECO's copy of the design: RTL, testbench and model with the patches of each ECO folder applied in
+the order given, and a design file that names the copies. Usage: eco/sources.py OUT_DIR ECO_DIR [ECO_DIR ...]"""
 import json
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-eco, out = Path(sys.argv[1]), Path(sys.argv[2])
+if len(sys.argv) < 3:
+    sys.exit(__doc__.strip())
+out, ecos = Path(sys.argv[1]), [Path(name) for name in sys.argv[2:]]
 if out.exists():
     shutil.rmtree(out)
 out.mkdir(parents=True)
@@ -15,9 +17,11 @@ for folder in ("rtl", "tb", "model"):
     shutil.copytree(folder, out / folder)
 shutil.copy("design.json", out / "design.json")
 
-patches = sorted(eco.glob("*.patch"))
-if not patches:
-    sys.exit(f"FAIL {eco} holds no patch")
+patches = []
+for eco in ecos:
+    if not sorted(eco.glob("*.patch")):
+        sys.exit(f"FAIL {eco} holds no patch")
+    patches += sorted(eco.glob("*.patch"))
 for patch in patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out), "-i",
                              str(patch.resolve())], capture_output=True, text=True)

@@ -89,31 +89,34 @@ endif
 
 # Full-width bench runs: 3840 x 128 cases written by the model into build/cases (about 20 MB each, so not
 # committed), one workload run each at 400 ns read latency, each at least BENCH_WIDE_MIN pixels per 1000 cycles
-WIDE_CASES := wide_pan wide_alternating wide_swing_x wide_swing_y
+# CASES and MODEL name another model's cases (an ECO's), WIDE_CASES another list
+WIDE_CASES ?= wide_pan wide_alternating wide_swing_x wide_swing_y
 BENCH_WIDE_MIN ?= 1350
+CASES ?= build/cases
+MODEL ?= model
 
-build/cases/%.stamp: model/gen_cases.py model/splitter_model.py
-	python3 model/gen_cases.py --out build/cases $*
+$(CASES)/%.stamp: $(MODEL)/gen_cases.py $(MODEL)/splitter_model.py
+	python3 $(MODEL)/gen_cases.py --out $(CASES) $*
 	@touch $@
 
 # The runs take the core period of the grade's design file, so the latency counts the grade's fabric cycles
 GRADE_DESIGN := $(if $(filter fast,$(GRADE)),build/fast/design.json,design.json)
 BENCH_WIDE_BUILD ?= build/bench_wide
 BENCH_WIDE_WORK ?= $(GRADE_BUILD)/bench_wide
-bench_wide: $(foreach name,$(WIDE_CASES),build/cases/$(name).stamp) $(GRADE_DESIGN)
+bench_wide: $(foreach name,$(WIDE_CASES),$(CASES)/$(name).stamp) $(GRADE_DESIGN)
 	@mkdir -p $(VERIFY)
 	BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=$(BENCH_WIDE_BUILD) scripts/check_bench_wide --min $(BENCH_WIDE_MIN) --latency 400 \
 	  --period $$(python3 -c 'import json,sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(GRADE_DESIGN)) \
-	  --cases build/cases --work $(BENCH_WIDE_WORK) $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
+	  --cases $(CASES) --work $(BENCH_WIDE_WORK) $(WIDE_CASES) | tee $(VERIFY)/bench_wide.txt
 
 # The check must fail on a case whose memory image is cut short, on a case that is missing, and on bench
 # outputs of a run below the goal, a run cut off, a run without its figures and a garbled figure
-bench_wide_bad: build/cases/wide_pan.stamp
+bench_wide_bad: $(CASES)/wide_pan.stamp
 	@mkdir -p $(VERIFY)
-	@rm -rf build/cases/wide_pan_cut
-	@cp -r build/cases/wide_pan build/cases/wide_pan_cut
-	@head -n 40000 build/cases/wide_pan/memory.hex > build/cases/wide_pan_cut/memory.hex
-	@if BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --cases build/cases \
+	@rm -rf $(CASES)/wide_pan_cut
+	@cp -r $(CASES)/wide_pan $(CASES)/wide_pan_cut
+	@head -n 40000 $(CASES)/wide_pan/memory.hex > $(CASES)/wide_pan_cut/memory.hex
+	@if BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --cases $(CASES) \
 	    --work build/bench_wide_bad wide_pan_cut missing_case > $(VERIFY)/bench_wide_bad.txt; then \
 	  echo "the full-width check passed a bad case"; exit 1; fi
 	@if scripts/check_bench_wide --judge tests/cases/bench_wide_bad/*.out >> $(VERIFY)/bench_wide_bad.txt; then \
