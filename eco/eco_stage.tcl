@@ -246,12 +246,6 @@ detailed_placement
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [dict get $start_cells $name]
-  }
-}
 # Nets left with no pin go, and the touched nets lose their wires
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -295,6 +289,15 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $before_routed $name] || [dict get $before_routed $name] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+}
+
+# The start cells stay locked through the routed repair, whose legalization would otherwise shift a start
+# cell by a site beside an inserted one, and get their own status back only now
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $start_cells $name]
   }
 }
 
