@@ -13,7 +13,8 @@ read_liberty {*}$libraries
 # built from gates that it can.
 set_dont_use {*DFFHQx4_ASAP7* *DFFLQx4_ASAP7* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
-# Registers in LVT only, like the clock tree, so that clock-to-output tracks the tree across corners
+# Registers in LVT only, one Vt class for every flop, whose clock-to-output and setup the stage budget takes
+# from SDFHx1 at LVT (the clock tree is SLVT)
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
