@@ -191,8 +191,9 @@ PROJECT_CHECKS := check_floorplan check_floorplan_bad check_clock_tree check_clo
   equivalence_routed_bad bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad \
   $(if $(filter fast,$(GRADE)),check_grade_lef)
 
-# Release 1.3: the base layout, the ECO on it, then the sign-off command on the ECO's configuration and every
-# project check on the ECO's layout. The floorplan check reads the base's placement, which the ECO keeps.
+# The release: the base layout, the ECOs on it one after another (eco/eco.mk; ECO=eco1 gives release 1.3), then
+# the sign-off command on the last ECO's configuration and every project check on its layout. The floorplan
+# check reads the base's placement, which the ECOs keep.
 ECO_CHECKS := check_clock_tree check_clock_tree_bad check_cells check_cells_bad scan_shift scan_shift_bad check_routed \
   check_routed_bad reset_sim reset_sim_netlist reset_bad equivalence equivalence_routed equivalence_bad equivalence_routed_bad \
   bench_wide bench_wide_bad check_views check_views_bad hold_area hold_area_bad

@@ -90,17 +90,17 @@ set_false_path -hold -to [get_ports scan_out[*]]
 
 # Resets
 set resets [get_ports {rst_core_n rst_fabric_n rst_panel_n rst_ring_n}]
-# Resets are asynchronous at the pins and enter through two-flop synchronizers, so their arrival only needs a bound of one core period.
+# Resets are asynchronous at the pins and enter through three-flop synchronizers (rst_ring_n also through a two-flop one in pass control), so their arrival only needs a bound of one core period.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 # Same reason as the bound above: a reset pin has no clock, so hold is met by the synchronizer.
 set_false_path -hold -from $resets
 
 # Crossings between the core and the asynchronous domains
-# Core to panel: Gray-coded FIFO pointers and the subframe toggle pass two-flop synchronizers; one core period keeps the pointer bits within one code step.
+# Core to panel: the Gray-coded FIFO write pointer and the flush request pass two-flop synchronizers; one core period keeps the pointer bits within one code step.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_panel]
 # Same crossing as the bound above: the synchronizer's first flop takes the hold risk, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_panel]
-# Panel to core: the FIFO read pointer returns in Gray code through two-flop synchronizers.
+# Panel to core: the FIFO read pointer in Gray code, the flush acknowledge and the underrun event pass two-flop synchronizers.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_panel] -to [get_clocks clk_core]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_panel] -to [get_clocks clk_core]
@@ -112,7 +112,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# Ring to panel: the panel timing registers are written only while the panel domain is held in reset, so the panel reads them static; one panel period bounds them.
+# Ring to panel: the panel output copies the timing registers only while its own domain is in reset, and the interface keeps them unchanged until three panel cycles after that reset ends, so the copies are static while the panel runs; one panel period bounds them.
 set_max_delay 6734.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_panel]
 # Same crossing as the bound above: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_panel]

@@ -414,9 +414,12 @@ setting that is half written. The core takes the set when it is idle and may
 start (see Pass start below), and acknowledges. The flag then clears and the
 pass runs with exactly the committed values.
 
-Registers 0x30 to 0x33 set the panel timing. They are read directly by the
-panel domain, so they must be written only while ``rst_panel_n`` is
-asserted. Their values must satisfy ``H_ACTIVE < H_TOTAL``, ``V_ACTIVE <
+Registers 0x30 to 0x33 set the panel timing. The panel domain copies them
+in every cycle of its own reset and runs on that copy, so a write or a ring
+reset while the panel runs changes nothing on the panel until its next
+reset. They must be written only while ``rst_panel_n`` is asserted, and hold
+their values until three panel cycles after it rises, when the reset's
+synchronizer lets the domain go. Their values must satisfy ``H_ACTIVE < H_TOTAL``, ``V_ACTIVE <
 V_TOTAL``, ``H_ACTIVE*4 = W/2`` and ``V_ACTIVE = H/2`` of every pair shown.
 
 Status flags
@@ -435,8 +438,8 @@ cycle and for the two or three ring cycles in which it is still on its way
 through the ring's synchronizer (up to about 60 ns after the event), so a
 driver should read STATUS again after a clear. A second event after a clear
 sets the flag again. A ring reset clears the flags, but one whose event came
-within 32 core cycles before or during the ring reset is set again within
-four ring cycles of the reset's end. Core, fabric and panel resets leave the
+within 32 core cycles before the fall of ``rst_ring_n`` or while it is low
+is set again within four ring cycles of the reset's end. Core, fabric and panel resets leave the
 flags as they are. The specification's section "STATUS flags cleared by a
 write" gives the cycle-level behaviour.
 
@@ -452,7 +455,11 @@ is active. In a frame that shows a subframe, every active clock has
 ``panel_data`` is 0 whenever ``panel_valid`` is low.
 
 A frame shows a subframe only when, at its first clock, the panel FIFO holds
-the first pixels of a subframe. The subframes follow each other in display
+the first pixels of a subframe. A frame after a blank one, which starts a
+stream, also waits for the FIFO to hold at least 124 of its 128 entries at
+the end of the line before. Otherwise it is blank and the next frame tries
+again, so a stream starts only with the FIFO that the refill budget assumes
+(specification, Budgets). The subframes follow each other in display
 order: phase 0 and then phase 1 of the newest completed buffer set. When no
 newer set has completed by the end of phase 1, the same set is shown again.
 After reset, and until the first pass completes, every frame is blank.
@@ -516,17 +523,20 @@ domain, so it keeps running through a core reset, as below.
    * - Panel
      - The panel outputs are low from the first panel clock after the
        reset takes effect (the reset is synchronized over three flops), and
-       every output comes straight from a register. The panel FIFO is flushed and the panel
-       reader restarts at phase 0 of the newest completed set. The first
-       frame after the reset is blank.
+       every output comes straight from a register. The panel copies the panel
+       timing registers throughout the reset. The panel FIFO is flushed and
+       the panel reader restarts at phase 0 of the newest completed set. The
+       first frame after the reset is blank, and the stream starts once the
+       FIFO holds 124 entries (Panel output).
    * - Ring
      - ``ring_out_valid`` is low and flits are dropped, up to and including
        the third ring cycle after ``rst_ring_n`` rises, because the reset
        is synchronized over three flops. The node keeps no message framing
        across a ring reset, so the ring must carry no flit while
        ``rst_ring_n`` is low and up to and including the third ring cycle
-       after it rises. The shadow settings and panel timing return to their
-       reset values. A pass in progress completes with the settings it took.
+       after it rises. The shadow settings and panel timing registers return
+       to their reset values, while a running panel keeps the timing that it
+       copied in its own reset. A pass in progress completes with the settings it took.
        A commit that the core has not yet taken is dropped, and none is
        repeated, because the core reloads its toggle receiver while the ring
        is in reset.

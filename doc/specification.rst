@@ -435,9 +435,11 @@ toggles every fabric cycle. Core to panel goes through the panel FIFO
 (Gray-coded pointers with two-flop synchronizers, flushed through a
 synchronized request and acknowledge). Settings cross from the ring to the
 core as held registers qualified by a synchronized toggle; status returns
-through synchronizers. The panel timing registers are static: they change
-only while the panel domain is in reset. Each reset input has its own
-synchronizer.
+through synchronizers. The panel output copies the panel timing registers
+in every cycle of its own reset and runs on the copy, so what the panel
+reads is static while it runs, whatever the ring does. Each reset input has
+its own synchronizer, and ``rst_ring_n`` also a two-flop synchronizer in
+pass control, whose flag holds start at the pin's fall.
 
 Budgets
 -------
@@ -718,8 +720,8 @@ Each source now carries events instead of a level:
 * the panel output's ``underrun_flag`` is high for the one panel cycle after
   each underrun;
 * pass control raises ``error_flag``, ``abandoned_flag`` or
-  ``underrun_flag`` in the core cycle after its event and holds it until 32
-  core cycles after that flag's own last event, counted by a 5-bit register
+  ``underrun_flag`` in the core cycle after its event and holds it until 36
+  core cycles after that flag's own last event, counted by a 6-bit register
   each (``error_hold``, ``abandoned_hold``, ``underrun_hold``). An abandoned
   pass (``abort_now`` outside a core reset) and the synchronized underrun
   are the events of the other two.
@@ -744,8 +746,14 @@ The flags and holds of pass control ride through a core reset, so an event
 just before one still reaches the ring, and error responses that arrive
 during the reset (the AXI port drains the cancelled pass's reads) are
 reported as in release 1.2. While the ring is in reset the holds are kept
-loaded, so a flag that is up stays up until 32 core cycles after the ring
-is alive again, and the ring sees it. Only the core and ring resets
+loaded, so a flag that is up stays up until 36 core cycles after the ring
+is alive again, and the ring sees it. The holds are loaded from the fall of
+``rst_ring_n`` itself, which a two-flop synchronizer of pass control
+brings to the core within three core cycles, until the ring domain's
+synchronized reset, passed through a second synchronizer, tells that the
+ring has left reset. The four cycles over 32 cover that synchronizer, so a
+flag whose event came up to 32 core cycles before the pin fell is still up
+when the holds are loaded. Only the core and ring resets
 together clear the flags and holds, as at power-up, where every reset is
 asserted together for at least four ring cycles. An event in the few core
 cycles around their assertion may survive them or not.
@@ -768,9 +776,9 @@ cycles around their assertion may survive them or not.
    * - Clear in the first ring cycle after a ring reset ends
      - The ring must carry no flit before the fourth ring cycle after
        ``rst_ring_n`` rises (Splitter interface, Resets). A ring reset clears the ring's
-       flags, and a flag whose event came within 32 core cycles before or
-       during the reset comes back within four ring cycles of the reset's
-       end. A clear before that does not take
+       flags, and a flag whose event came within 32 core cycles before
+       ``rst_ring_n`` fell or during the reset comes back within four ring
+       cycles of the reset's end. A clear before that does not take
    * - Clear in the first ring cycle after a core, fabric or panel reset
        ends
      - Taken like any other. These resets leave the ring's flags as they

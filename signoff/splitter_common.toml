@@ -51,7 +51,7 @@ reason = "every write is one beat, no burst exceeds 16 beats, and every address 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_panel_fifo.ack", "u_panel_fifo.flush_req", "u_panel_fifo.read_gray", "u_panel_fifo.want", "u_panel_fifo.write_gray", "u_panel_out.underrun_flag", "u_pass_control.abandoned_flag", "u_pass_control.ack_toggle", "u_pass_control.core_alive", "u_pass_control.core_ready", "u_pass_control.done_toggle", "u_pass_control.error_flag", "u_pass_control.pass_busy", "u_pass_control.underrun_flag", "u_ring_node.commit_toggle", "u_ring_reset.stages[2]"]
-reason = "two-flop synchronizers: Gray-coded FIFO pointers, toggles that announce a commit, a subframe or a flush, level status flags (from release 1.3 the three error flags are events held for 32 core cycles, two ring periods, which the sign-off command does not judge and the testbench checks), and the ring's synchronized reset as the core's view of whether the ring is alive"
+reason = "two-flop synchronizers: Gray-coded FIFO pointers, toggles that announce a commit, a subframe or a flush, level status flags (from release 1.3 the three error flags are events held for 32 core cycles, 36 from release 1.4, at least two ring periods, which the sign-off command does not judge and the testbench checks), and the ring's synchronized reset as the core's view of whether the ring is alive"
 
 [[crossing]]
 scheme = "reset"
@@ -90,4 +90,4 @@ reason = "settings held in the ring domain from COMMIT until the core's acknowle
 [[crossing]]
 scheme = "static"
 from = ["u_ring_node.h_total", "u_ring_node.h_active", "u_ring_node.v_total", "u_ring_node.v_active"]
-reason = "panel timing registers, which the interface specification (Panel timing) allows to be written only while rst_panel_n is asserted"
+reason = "panel timing registers, which the panel output copies only while its own domain is in reset and which the interface specification (Registers) keeps unchanged from then until three panel cycles after rst_panel_n rises; a ring reset or write while the panel runs reaches no panel register"
