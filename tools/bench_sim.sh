@@ -11,6 +11,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-/tmp/harebell_bench}
 # Core clock period in ns: the 1.475 GHz grade unless BENCH_PERIOD_NS gives another grade's
 period=${BENCH_PERIOD_NS:-0.6779}
+# Lane count of the testbench and the design: the built 2 unless BENCH_LANES gives 4
+lanes=${BENCH_LANES:+-GLANES=$BENCH_LANES}
 runs="+test=workload
 +test=still
 +test=pan +seed=2
@@ -39,10 +41,10 @@ if [ "$1" = "--poppy" ]; then
   seed=$2
   shift 2
   exec poppy sim -f "$build/files.f" --top splitter_tb --seed "$seed" --threads "${BENCH_THREADS:-4}" \
-    --build-threads "${BENCH_THREADS:-4}" "$@" +period_ns=$period
+    --build-threads "${BENCH_THREADS:-4}" ${BENCH_LANES:+-G LANES=$BENCH_LANES} "$@" +period_ns=$period
 fi
 
-verilator --binary --timing -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module splitter_tb \
+verilator --binary --timing -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module splitter_tb $lanes \
   -f "$build/files.f" -Mdir "$build/obj" -o splitter_tb > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   exit 1
