@@ -50,12 +50,15 @@ verilator --binary --timing -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-s
   exit 1
 }
 
-# Each argument is one run's plusargs
+# Each argument is one run's plusargs; without any, a patched copy's design file gives its own runs
+if [ $# -eq 0 ] && [ -n "${BENCH_DESIGN:-}" ]; then
+  runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$BENCH_DESIGN")
+fi
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 fi
 echo "$runs" | while read -r plusargs; do
-  log="$build/$(echo "$plusargs" | tr -d '+' | tr ' =' '_,').log"
+  log="$build/$(echo "$plusargs" | tr -d '+' | tr ' =/' '_,-').log"
   start=$(date +%s.%N)
   "$build/obj/splitter_tb" $plusargs +period_ns=$period > "$log" 2>&1 || true
   finish=$(date +%s.%N)
