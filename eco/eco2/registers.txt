@@ -141,3 +141,45 @@ u_pass_control.underrun_hold[5]
 u_pass_control.error_flag
 u_pass_control.abandoned_flag
 u_pass_control.underrun_flag
+# Vote: the fetch budget's charges and credit
+u_vote.choice_charge[2][0]
+u_vote.choice_charge[2][1]
+u_vote.choice_charge[2][2]
+u_vote.choice_charge[2][3]
+u_vote.choice_charge[2][4]
+u_vote.choice_charge[2][5]
+u_vote.choice_charge[2][6]
+u_vote.choice_charge[2][7]
+u_vote.choice_charge[2][8]
+u_vote.choice_charge[2][9]
+u_vote.credit_in[0]
+u_vote.credit_in[10]
+u_vote.credit_in[11]
+u_vote.credit_in[12]
+u_vote.credit_in[13]
+u_vote.credit_in[14]
+u_vote.credit_in[1]
+u_vote.credit_in[2]
+u_vote.credit_in[3]
+u_vote.credit_in[4]
+u_vote.credit_in[5]
+u_vote.credit_in[6]
+u_vote.credit_in[7]
+u_vote.credit_in[8]
+u_vote.credit_in[9]
+u_vote.left_charge[0]
+u_vote.left_charge[1]
+u_vote.left_charge[2]
+u_vote.left_charge[3]
+u_vote.left_charge[4]
+u_vote.left_charge[5]
+u_vote.left_charge[6]
+u_vote.left_charge[7]
+u_vote.shared_charge[0]
+u_vote.shared_charge[1]
+u_vote.shared_charge[2]
+u_vote.shared_charge[3]
+u_vote.shared_charge[4]
+u_vote.shared_charge[5]
+u_vote.shared_charge[6]
+u_vote.shared_charge[7]
