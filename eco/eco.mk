@@ -29,8 +29,9 @@ ECO_DESIGN := $(if $(filter fast,$(GRADE)),$(ECO_BUILD)/design.json,$(ECO_SOURCE
 # The layout the stage starts from: release 1.2's for eco1, the previous ECO's for the others
 ECO_START := $(if $(ECO_PREVIOUS),$(GRADE_BUILD)/$(ECO_PREVIOUS)/backend,$(BACKEND))
 
-# Full-width cases of the ECO's model, which the budget of eco2 changes
+# Full-width cases of the ECO's model, which the budget of eco2 changes; eco2 adds two at |T1 - T0| = 174
 ECO_CASES := build/$(ECO)/cases
+WIDE_CASES_ECO2 := wide_alternating_174 wide_random_174
 ECO_WIDE_CASES_eco1 := $(WIDE_CASES)
 ECO_WIDE_CASES_eco2 := $(WIDE_CASES) $(WIDE_CASES_ECO2)
 ECO_WIDE_CASES := $(ECO_WIDE_CASES_$(ECO))
@@ -42,7 +43,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) BACKEND=$(
   CASES=$(ECO_CASES) MODEL=$(ECO_SOURCES)/model WIDE_CASES="$(ECO_WIDE_CASES)" \
   -o $(ECO_FLOW)/1_synth.v -o $(ECO_BACKEND)/6_final.odb -o $(ECO_BACKEND)/6_final.gds
 
-.PHONY: eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
+.PHONY: eco_cases eco_bench_wide eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
 
 ifeq ($(ECO_INNER),)
 
@@ -111,6 +112,14 @@ eco_check_lef: eco_views $(BACKEND)/views/splitter.lef
 	@cmp -s <(tail -n +2 $(BACKEND)/views/splitter.lef) <(tail -n +2 $(ECO_BACKEND)/views/splitter.lef) \
 	  || { echo "FAIL $(ECO_BACKEND)/views/splitter.lef differs from $(BACKEND)/views/splitter.lef"; exit 1; }
 	@echo "PASS $(ECO_BACKEND)/views/splitter.lef equals $(BACKEND)/views/splitter.lef (outline, pins, supply shapes)"
+
+# The committed cases that eco2's budget changes, written again by its own model
+eco_cases: $(ECO_SOURCES)/design.json
+	python3 $(ECO_SOURCES)/model/gen_cases.py --out tests/cases/release_1_4 large noise
+
+# The ECO's full-width runs at the grade's period, which need the patched sources only
+eco_bench_wide: $(ECO_DESIGN)
+	$(ECO_MAKE) bench_wide
 
 # The ECO configuration's lock, design and bench checks, which need the patched sources only
 eco_signoff_quick: $(ECO_DESIGN)
