@@ -170,7 +170,8 @@ signoff_fast_quick: build/fast/design.json
 # placement, the scan stitch and the early sign-off run.
 CI_JOBS ?= 8
 CI_PARTS := signoff_quick check_grade_design signoff_fast_quick flow check_pin_places early check_floorplan check_floorplan_bad \
-  gds layout_picture backend_ci verify_ci check_views_bad eco_signoff_quick eco_signoff_quick_fast
+  gds layout_picture backend_ci verify_ci check_views_bad eco_signoff_quick eco_signoff_quick_fast eco_bench_wide \
+  eco_bench_wide_fast
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 

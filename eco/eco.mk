@@ -29,8 +29,9 @@ ECO_DESIGN := $(if $(filter fast,$(GRADE)),$(ECO_BUILD)/design.json,$(ECO_SOURCE
 # The layout the stage starts from: release 1.2's for eco1, the previous ECO's for the others
 ECO_START := $(if $(ECO_PREVIOUS),$(GRADE_BUILD)/$(ECO_PREVIOUS)/backend,$(BACKEND))
 
-# Full-width cases of the ECO's model, which the budget of eco2 changes; eco2 adds two at |T1 - T0| = 174
-ECO_CASES := build/$(ECO)/cases
+# Full-width cases of the ECO's model, which the budget of eco2 changes, in each grade's folder so that both grades can run
+# side by side; eco2 adds two at |T1 - T0| = 174
+ECO_CASES := $(ECO_BUILD)/cases
 WIDE_CASES_ECO2 := wide_alternating_174 wide_random_174
 ECO_WIDE_CASES_eco1 := $(WIDE_CASES)
 ECO_WIDE_CASES_eco2 := $(WIDE_CASES) $(WIDE_CASES_ECO2)
@@ -43,7 +44,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) BACKEND=$(
   CASES=$(ECO_CASES) MODEL=$(ECO_SOURCES)/model WIDE_CASES="$(ECO_WIDE_CASES)" \
   -o $(ECO_FLOW)/1_synth.v -o $(ECO_BACKEND)/6_final.odb -o $(ECO_BACKEND)/6_final.gds
 
-.PHONY: eco_cases eco_bench_wide eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
+.PHONY: eco_cases eco_bench_wide eco_bench_wide_fast eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
 
 ifeq ($(ECO_INNER),)
 
@@ -120,6 +121,9 @@ eco_cases: $(ECO_SOURCES)/design.json
 # The ECO's full-width runs at the grade's period, which need the patched sources only
 eco_bench_wide: $(ECO_DESIGN)
 	$(ECO_MAKE) bench_wide
+
+eco_bench_wide_fast: $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory GRADE=fast eco_bench_wide
 
 # The ECO configuration's lock, design and bench checks, which need the patched sources only
 eco_signoff_quick: $(ECO_DESIGN)
