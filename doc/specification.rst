@@ -133,8 +133,9 @@ The color fetch reads a rectangle of each frame for every block, and its
 size grows with the vector. At the largest vectors a block needs up to 780
 beats against 102 in a still scene, so a field of such vectors, or one
 that alternates from block to block as noise can give, would need far more
-than the R channel carries. The vote therefore holds each stripe to a
-budget of ``P = 112`` beats a block on average.
+than the lanes and the R channel can carry. The vote therefore holds each
+stripe to a budget of ``P = 104`` beats a block on average (Budgets derives
+it).
 
 For a vector ``v`` and instant ``t``, let ``ix(t) = floor(-t*vx / 128)`` and
 ``iy(t) = floor(-t*vy / 128)``, the whole offsets of the lanes' samples
@@ -152,11 +153,14 @@ and the fetch reads at most two new beats in each row of each frame (see
 Windows), so its cost is ``shared(v) = 4 * rows(v)``. Both figures are taken
 before the fetch clamps the rectangles to the frame, so a block never reads
 more than its cost. The zero vector costs 102 at any ``T0`` and ``T1``, and
-68 when shared. The budget is derived for ``|T1 - T0|`` up to 174. Beyond
-that a shared block at ``|vy| = 11`` costs more than ``P`` (156 at ``T0`` = 0
-and ``T1`` = 255), and large fields fall back on most blocks.
+68 when shared. The budget is derived for ``|T1 - T0|`` up to 174. A shared
+block stays within ``P`` while its rectangle has at most 26 rows, which
+holds for ``|vy|`` up to 9 at the default instants and up to 6 at ``|T1 -
+T0|`` = 174. A run of larger vertical vectors costs more than ``P`` even
+when shared (112 at ``|vy|`` = 11 and the default instants, 128 at 174), so
+it lasts only as long as the credit and then falls back.
 
-The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 668``
+The vote keeps a credit ``C`` for the stripe in hand, set to ``C0 = 408``
 before its first block. For each block in raster order it adds ``P`` to
 ``C`` and then takes the first of these choices whose charge is at most
 ``C`` and whose rectangles fit the window beside those of the blocks to its
@@ -170,29 +174,36 @@ left (see Window span below):
 
 It then takes that charge from ``C``. The charge of a choice is its cost,
 ``shared(v)`` when ``v`` equals the left block's final vector and
-``cost(v)`` otherwise, but never less than ``F = 89``. The floor is there
-because a cheap block is bound by the lanes, not the fetch, so the R channel
-time it leaves unused cannot be spent by a later block (Budgets derives
-``F``). The third choice always fits the credit, because ``C`` is at least
-``P`` after the addition and no charge exceeds 102 for the zero vector.
-A stripe of ``BW`` blocks therefore never reads more than ``668 + 112*BW``
-color beats, which is 114.8 a block at ``BW`` = 240, and ``C`` stays between 0 and
-``668 + 112*BW``. The advance ``C0`` is the largest cost (780) less ``P``, so
-that the first block of a stripe can take any vector, and a smooth pan does
-not fall back at the left edge of the picture.
+``cost(v)`` otherwise, but never less than ``F = 102``. The floor is the
+cost of an unshared zero vector, so only shared blocks are raised to it, and
+a still or slowly moving run banks at most ``P - F`` = 2 beats a block
+(Budgets derives ``F``). The third choice always fits the credit, because
+``C`` is at least ``P`` after the addition and no charge of the zero vector
+exceeds 102. A stripe of ``BW`` blocks therefore never reads more than
+``408 + 104*BW`` color beats, which is 105.7 a block at ``BW`` = 240, and
+``C`` stays between 0 and ``408 + 104*BW``. The advance ``C0`` is the
+largest cost at ``|T1 - T0|`` up to 174 (512, the vector (24, 11) at ``T0``
+= 0 and ``T1`` = 174) less ``P``. The first block of a stripe can then take
+any vector at those instants, and a smooth pan does not fall back at the
+left edge of the picture.
 
 A block that takes the second or third choice is a fallback block. Its
 weight is 0 because the vote measured consistency for another vector, so the
 lanes show the nearer frame's sample along the fallback vector. In a smooth
-pan the blocks share their rectangles and fall back only at the largest
-vertical vectors. In a field that changes from block to block, the second
-choice lets a fallback block repeat its left neighbour's vector at the
-shared cost, and a field whose vectors swing from side to side falls back
-where a block would not fit the window. The budget and the window span
-change only the vote's results. The vector field that the pass writes
-holds the matcher's winners as before, so the next pair's temporal
-candidates never see a fallback. A pass abort or a core reset clears ``C``
-and the span history with the rest of the vote.
+pan the blocks share their rectangles and fall back only where a shared
+block costs more than ``P``, as above. In a field that changes from block to
+block, the second choice lets a fallback block repeat its left neighbour's
+vector at the shared cost, and a field whose vectors swing from side to side
+falls back where a block would not fit the window.
+
+The budget is paid for in weight. In fields of large vectors roughly twice
+as many blocks fall back as under release 1.3's budget, and in
+wide_alternating nearly every block does (the table of full-width cases in
+Budgets gives the counts). The budget and the window span change only the
+vote's results. The vector field that the pass writes holds the matcher's
+winners as before, so the next pair's temporal candidates never see a
+fallback. A pass abort or a core reset clears ``C`` and the span history
+with the rest of the vote.
 
 Window span
 ~~~~~~~~~~~
@@ -468,28 +479,171 @@ for every 32 columns of a block row (2 frames x 30 rows). Non-panel reads
 hold at most 240 beats outstanding, which at the assumed 400 ns read latency
 (590 core cycles, 295 fabric cycles) keeps the R channel 81% busy.
 
-The fetch budget ``P`` follows from the lanes, not from the R channel. At
-1.35 pixels a cycle a block (512 output pixels) has 379 core cycles. The
-lanes take 256 of them for the pixels and about 26 for column and stripe
-turns, and every color beat written costs them about 0.82 cycles more,
-because a fetch write wins its bank and meets the banks of a quad's three
-lines in three of the four line classes. These two figures come from
-counters in a copy of the bench on the full-width case wide_alternating (a
-probe, not kept in the repository). The lanes therefore carry at most (379
-- 282) / 0.82 = 118 color beats a block. Blocks read about 0.91 of what
-they are charged on average in that case, so ``P = 112`` with the advance
-(2.8 beats a block at full width) leaves them about 104 beats, 12% below
-the limit. The R channel is not the limit: at 0.81 x 190 fabric cycles a
-block it could move 154 non-panel beats, of which luma takes 15 (60 beats
-for each of the 60 slots of a 4K block row, spread over its 240 blocks) and
-the vector field less than one.
+The fetch budget ``P`` and the floor ``F`` follow from the lanes' time,
+which we measured with counters in a copy of the testbench (a probe, not
+kept in the repository) on the full-width cases at both grades. At 1.35
+pixels a cycle a block (512 output pixels) has 379 core cycles at either
+grade. The lanes spend them as follows:
 
-The floor ``F`` is what the fetch can move while the lanes are busy with one
-block anyway. Two lanes take 256 core cycles (128 fabric cycles) for a
-block's 512 pixels, in which the non-panel reads move 0.81 x 128 = 104
-beats, and luma takes 15 of them, which leaves 89. A still block costs 68
-when shared, so without the floor a long still run would bank credit that a
-later run of large vectors spends as fetch time the stripe does not have.
+* 256 cycles issue the block's quads.
+* 15 to 18 cycles a block, averaged over the stripe, go to waiting for the
+  vote at each stripe turn. The matcher starts row ``m + 2`` only when the
+  vote has finished row ``m``, which it does as the fetch plans the last
+  blocks of stripe ``m``, so the votes of stripe ``m + 1`` arrive about
+  4,000 cycles after the lanes need them. The budget does not change this
+  wait (17.9 at most, wide_alternating_128 at 1.6 GHz).
+* 5 to 7 cycles a block go to waiting for the first reads of a stripe,
+  because the fetch starts a stripe only when the lanes have finished the
+  one before (5.1 at 1.475 GHz and 7.2 at 1.6 GHz in wide_pan, whose blocks
+  after the first cost less than ``P``).
+* Every color beat written costs 0.73 to 0.86 cycles, because a fetch write
+  wins its bank and meets the banks of a quad's three lines in three of the
+  four line classes (0.86 in wide_alternating, 0.73 in wide_random_174).
+* Every beat by which a choice costs more than ``P`` costs up to 1.9 cycles
+  of waiting. The three blocks that the fetch runs ahead cover a block's
+  reads only up to (3 x 345 - 640) / 2 = 197 beats at 1.6 GHz, and a block
+  of more than 240 beats waits a second read latency behind the limit on
+  outstanding reads. At ``P`` = 104, a floor of 102 instead of 89 cut the
+  fetch waits of wide_alternating_128 at 1.6 GHz from 24.5 to 9.9 cycles a
+  block and these excess beats from 11.2 to 3.3 a block (1.85 cycles a
+  beat), and those of wide_alternating_174 from 28.9 to 12.8 cycles and
+  from 13.5 to 3.3 beats (1.58 cycles a beat).
+
+A stripe reads at most ``P + C0/BW`` beats a block. The beats that costly
+choices spend beyond ``P`` are at most what the floor lets cheap blocks bank
+plus the advance, ``P - F + C0/BW`` a block. The lanes therefore keep the
+goal for any field when
+
+``256 + 17.9 + 7.2 + 0.86 * (P + C0/BW) + 1.9 * (P - F + C0/BW) <= 379``
+
+The floor can be at most 102, because the charge rules raise only shared
+blocks to it and an unshared cost is at least 102, so we take ``F = 102``.
+With ``C0/BW`` = 1.7 the bound then gives ``P`` at most 104, and we take
+``P = 104``. The left side is 379.0 at ``P`` = 104 and 381.8 at 105. The
+bound counts every block as reading its whole charge and every banked beat
+at the worst wait. The worst measured case, wide_alternating_174 at
+1.6 GHz, takes 350 cycles a block (1462 pixels per 1000 cycles).
+
+Each full-width case ran once as ``+test=workload +case=NAME +cases=DIR
++latency_ns=400`` through ``scripts/check_bench_wide``, with the testbench
+built in Verilator as ``tools/bench_sim.sh`` builds it and ``-GLANES=4``
+for four lanes, at 677.9 ps (295 fabric cycles of latency) and 625.0 ps
+(320 fabric cycles). Every run passed the bit-exact compare against the
+cases of its own model, release 1.3's model for release 1.3's RTL and
+release 1.4's for release 1.4's. The charges are the model's, summed over
+every block of the pass, and the fallback counts do not depend on the grade
+or the lane count. In the table each cell gives release 1.3's figure (``P``
+112, ``F`` 89, ``C0`` 668) and then release 1.4's, both at ``K`` = 3. The
+first four columns are pixels per 1000 core cycles, and figures below the
+goal of 1350 are in bold.
+
+.. list-table:: Full-width cases, release 1.3 / release 1.4
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Case
+     - 2 lanes, 1.475 GHz
+     - 2 lanes, 1.6 GHz
+     - 4 lanes, 1.475 GHz
+     - 4 lanes, 1.6 GHz
+     - Fallback blocks (of 1920)
+     - Beats charged a block
+   * - wide_pan
+     - 1488 / 1488
+     - 1477 / 1477
+     - 2071 / 2071
+     - 1924 / 1924
+     - 0 / 0
+     - 89.6 / 102.5
+   * - wide_alternating
+     - 1363 / 1518
+     - 1350 / 1507
+     - 1651 / 2249
+     - 1531 / 2130
+     - 620 / 1826
+     - 114.4 / 105.5
+   * - wide_swing_x
+     - 1457 / 1528
+     - 1427 / 1514
+     - 1903 / 2182
+     - 1796 / 2069
+     - 903 / 1416
+     - 103.6 / 105.4
+   * - wide_swing_y
+     - 1364 / 1511
+     - 1350 / 1499
+     - 1631 / 2237
+     - 1513 / 2094
+     - 830 / 1643
+     - 114.6 / 105.6
+   * - wide_alternating_128
+     - 1390 / 1497
+     - 1359 / 1483
+     - 1747 / 2119
+     - 1628 / 2000
+     - 943 / 1569
+     - 106.1 / 105.3
+   * - wide_alternating_174
+     - **1333** / 1479
+     - **1298** / 1462
+     - 1624 / 2077
+     - 1514 / 1960
+     - 936 / 1493
+     - 111.8 / 105.3
+   * - wide_random_174
+     - 1392 / 1490
+     - 1369 / 1476
+     - 1641 / 2077
+     - 1526 / 1931
+     - 612 / 1028
+     - 114.6 / 105.6
+
+The probe's counters split the lanes' time as below, in core cycles a block
+over the lanes' whole pass at 1.6 GHz with two lanes. The rest of each
+block is the 256 issue cycles.
+
+.. list-table:: Where the lanes' time goes, 1.6 GHz, 2 lanes
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Case and budget
+     - All
+     - Vote waits
+     - Fetch waits
+     - Bank conflicts
+     - Color beats written
+   * - wide_alternating_174, release 1.3
+     - 394.4
+     - 17.4
+     - 42.8
+     - 78.2
+     - 104.7
+   * - wide_alternating_174, release 1.4
+     - 350.3
+     - 16.8
+     - 12.8
+     - 64.7
+     - 78.5
+   * - wide_alternating, release 1.3
+     - 379.5
+     - 16.5
+     - 17.3
+     - 89.8
+     - 104.8
+   * - wide_alternating, release 1.4
+     - 339.8
+     - 16.2
+     - 9.9
+     - 57.7
+     - 72.0
+
+The R channel is not the limit on average. At 0.75 x 189.5 fabric cycles a
+block (1.6 GHz) the non-panel reads could move 142 beats, of which luma
+takes 13 (25,440 beats over the 1920 blocks of every full-width case) and
+the vector field less than one. The 129 color beats left exceed the 105.7
+that ``P`` and the advance allow, but they arrive only as fast as the limit
+on outstanding reads lets them, which is what the 1.9 cycles a beat above
+measure.
 
 The span count ``K`` of the vote's window span follows from the read
 latency. A block is sure to fit the window only beside the ``K`` blocks to
@@ -499,20 +653,22 @@ need it, while its reads take the read latency (590 core cycles) and then a
 beat a fabric cycle, 2 core cycles a beat. At 1.35 pixels a cycle the lanes
 have 379 core cycles a block, so ``K`` blocks cover a block of ``c`` beats
 when ``379*K >= 590 + 2*c``. ``K = 2`` covers only 84 beats, less than a
-still block (102), and ``K = 3`` covers 273, more than twice ``P``, so we
-take ``K = 3``: four blocks in flight together, half of the fetch's eight.
-With ``K = 3``, ``make bench_wide`` gives wide_swing_x 1457 pixels per 1000
-core cycles (903 fallback blocks), against 1166 without the span rule. A
-run of the same case with ``K = 2`` in the model and the RTL gave 1387, 3%
-over the goal, because most blocks there are admitted earlier than the
-worst case.
+still block (102), and ``K = 3`` covers 273, more than ``2P`` = 208 (248 at
+1.6 GHz, see Speed grades), so we take ``K = 3``: four blocks in flight
+together, half of the fetch's eight. The table above gives wide_swing_x
+with ``K = 3``. A run of the same case with ``K = 2`` in the model and the
+RTL gave 1525 pixels per 1000 core cycles at 1.475 GHz and 1511 at 1.6 GHz
+(1419 fallback blocks), because with ``F`` = 102 the credit seldom allows a
+choice that the two blocks ahead cannot cover.
 
 The panel FIFO holds 128 entries of 4 pixels, 862 ns of panel output. A
 refill is two beats (one where two would cross a 4 KB boundary or pass the
 end of a subframe) and is issued when four entries are free, counting
 refills in flight. It waits behind at most 240 non-panel beats (325 ns) and
 the read latency (400 ns), 725 ns in all, while the FIFO holds at least 124
-entries (835 ns).
+entries (835 ns). A stream starts only once the FIFO holds 124 entries
+(Splitter interface, Panel output), so the budget holds from its first
+frame.
 
 Timing at 677.9 ps with 5% OCV, 20 ps setup uncertainty and scan flops
 (SDFHx1 clock-to-output 71 ps and setup 25 ps at SS) leaves (677.9 - 20 - 25
@@ -596,15 +752,12 @@ A 120 Hz frame has 13,333,333 core cycles at 1.6 GHz, so 4K at 120 Hz needs
 standard grade's, so it holds with 8% to spare. The read latency of 400 ns
 is 640 core cycles at 1.6 GHz (590 at 1.475 GHz), 320 fabric cycles: the
 span count ``K`` = 3 then covers (3 x 379 - 640) / 2 = 248 beats, still
-more than ``2P`` = 224. The non-panel reads do not gain from the faster
-fabric: 240 beats outstanding over 400 ns is 19.2 GB/s at either grade
-(160 MB a frame), so the R channel is 75% busy (81% at 1.475 GHz), and a
-block's share at the goal rate is 0.75 x 189.5 - 15 = 127 color beats
-against the 115 that ``P`` and the advance allow (139 at 1.475 GHz). ``P``
-still follows from the lanes, and the floor ``F`` = 89, derived at 737.5
-MHz, is 8 beats above the 81 that 800 MHz would give, on the safe side. A
-panel refill waits at most 240 x 1.25 + 400 = 700 ns against the 835 ns
-that 124 entries hold.
+more than ``2P`` = 208. The non-panel reads do not gain from the faster
+fabric. 240 beats outstanding over 400 ns is 19.2 GB/s at either grade
+(160 MB a frame), so the R channel is 75% busy (81% at 1.475 GHz). ``P``
+and ``F`` are derived from the lanes' time at 1.6 GHz (Budgets), so they
+hold at 1.475 GHz with more to spare. A panel refill waits at most 240 x
+1.25 + 400 = 700 ns against the 835 ns that 124 entries hold.
 
 Release 1.1's 375.3 mW on the workload at TT (an estimate, since the
 memories have typical views only) splits into 198.0 mW that the
