@@ -948,8 +948,8 @@ New registers and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The change needs 15 new flops, the three 5-bit holds of pass control (core
-clock). A register in the ring could not do their job, because only the core
-sees the events at their own rate. The ECO stage takes each hold onto the
+clock), which release 1.4 widens to 6 bits. A register in the ring could not
+do their job, because only the core sees the events at their own rate. The ECO stage takes each hold onto the
 clock leaf net of its flag register (``error_hold`` beside ``error_flag``
 and so on) and puts its five flops in that register's scan chain right after
 it. The chain grows by 15 flops and, since each flop inverts, its parity
@@ -1019,8 +1019,151 @@ targets, per grade, for the sign-off configurations (``[[goal]]``):
 The start cells keep their places and sizes, but the nets that gain a pin
 carry more load, so the start layout's paths through them can lose a few
 picoseconds. The new paths are short: the ring's at 10 ns, the panel
-output's at 6.7 ns, and the core's holds, three 5-bit counters beside pass
-control.
+output's at 6.7 ns, and the core's holds, three 5-bit counters in release
+1.3 beside pass control.
+
+Port fixes and fetch budget (release 1.4)
+-----------------------------------------
+
+Release 1.4 changes four behaviours at the ports and derives the fetch
+budget again. Like release 1.3 it is a functional ECO, here on release
+1.3's routed layouts, which stay as they are. The patches are in
+``eco/eco2``: ``ports.patch`` for the four port fixes, ``budget.patch`` for
+the vote's constants and the model, and ``cases.patch``, which points the
+design file's ``large`` and ``noise`` runs at ``tests/cases/release_1_4``.
+The testbench patch adds the four bench runs named below. ``make signoff``
+builds release 1.2, then release 1.3 on it and release 1.4 on that, and
+signs off release 1.4 (``signoff/splitter_eco2.toml``, on the fast grade
+``signoff/splitter_fast_eco2.toml``). ``ECO=eco1`` gives release 1.3.
+
+At the ports
+~~~~~~~~~~~~
+
+Stream start level
+   A frame that follows a blank frame starts a stream. Besides beginning a
+   subframe, it is shown only when the panel FIFO holds at least 124 of its
+   128 entries, and otherwise it is blank and the next frame tries again.
+   The panel FIFO keeps a panel-side register ``read_filled`` for this,
+   set while the synchronized write pointer less the read pointer is at
+   least ``START_LEVEL`` (124). The write pointer arrives late through its
+   synchronizers, so the level never reads more than the FIFO holds. A
+   stream starts after reset, when a pass completes onto a blank panel, and
+   after every flush (an underrun, a core, fabric or panel reset). The level
+   is the one that the refill budget assumes (Budgets), so the budget holds
+   from a stream's first frame. Bench run ``+test=empty_start``.
+
+Core ready after a core reset
+   After a core reset the read port's drain, in the fabric domain, ends
+   only when no read burst is open and the write port has no write awaiting
+   its response (``wr_idle``). Until then ``rd_port_ready`` is low, STATUS
+   bit 1 reads 0 and a commit waits (Splitter interface, Pass start). This
+   is the interface's rule for a core reset, that the port completes every
+   write it has addressed before it reports ready, now applied to the
+   responses as well. Bench run ``+test=write_drain``.
+
+Flag holds around a ring reset
+   Pass control synchronizes the ``rst_ring_n`` pin itself, in the
+   two-flop ``u_ring_pin_sync``, and keeps the three holds loaded while
+   either that synchronized pin is low or the ring domain's synchronized
+   reset, through its own synchronizer, says that the ring is in reset. The
+   holds have 6 bits and are loaded with 35, so a flag stays up 36 core
+   cycles after its own last event: 32 that cover two ring periods, up to 3 for
+   the pin's synchronizer, and 1. An event up to 32 core cycles before the
+   pin falls, or during the reset, is therefore set again in STATUS within
+   four ring cycles of the reset's end, which keeps the rule that no event
+   is lost (STATUS flags cleared by a write, Behaviour). Bench run
+   ``+test=ring_flags``.
+
+Panel timing copies
+   The panel output holds ``h_active_copy``, ``h_total_copy``,
+   ``v_active_copy`` and ``v_total_copy`` (64 flops), loaded from the
+   ring's registers 0x30 to 0x33 in every panel cycle while the panel
+   domain is in reset, and its counters, active window and look-ahead run
+   on them. A ring reset alone, or a write, while the panel runs changes
+   nothing on the panel until its next reset. The ring's registers still
+   return to their reset values on a ring reset and read back so. The host
+   must write them only while ``rst_panel_n`` is asserted and keep them
+   until three panel cycles after it rises (Splitter interface, Registers).
+   The SDC's ring-to-panel bound and the reason of the static crossing in
+   the sign-off configuration rest on this rule. Bench run
+   ``+test=ring_alone``.
+
+Fetch budget
+   ``P`` is 104 (112 in release 1.3), ``F`` 102 (89) and ``C0`` 408 (668),
+   and ``K`` stays 3. Budgets derives them and gives the full-width cases
+   before and after. Every full-width case now keeps the goal of 1.35
+   pixels a cycle at both grades, including wide_alternating_174, which
+   release 1.3's budget did not. The price is the fallback blocks, roughly
+   twice as many in large-vector fields, and shared pans that keep their
+   vector only up to ``|vy|`` 9 at the default instants and 6 at ``|T1 -
+   T0|`` = 174 (11 in release 1.3). The model writes three new full-width
+   cases. wide_alternating_174 and wide_random_174 run in ``make
+   eco_bench_wide`` and ``make signoff``, and wide_alternating_128 is
+   written by the model but run in neither. The budget also changes the vote results of the committed
+   cases ``large`` and ``noise``, so release 1.4's runs read them from
+   ``tests/cases/release_1_4``, which ``make eco_cases`` writes with the
+   patched model.
+
+New registers and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs 70 new registers: the 64 timing copies and
+``read_filled`` on the panel clock, and the two flops of
+``u_ring_pin_sync`` and the top bit of each of the three holds on the core
+clock. As in release 1.3, each takes the clock leaf net of the register
+beside it in the hierarchy with the same clock and joins that register's
+scan chain right after it, so the 65 panel registers join the panel's
+chain. ``eco/eco2/registers.txt`` lists the 179 registers whose next state
+changes, grouped by unit (panel output, panel FIFO, read port, pass
+control and the vote's charges and credit), the new ones among them.
+
+The netlist comparison of ``eco/cones.py`` works as for release 1.3, now
+against release 1.3's routed netlist. On the standard grade it gives 179
+changed register inputs, 70 new registers, 521 new gates and 378 cells of
+the old cones removed, and no register is renamed
+(``build/eco2/backend/reports/cones.txt``). These figures, and the stage's
+below, come from trials of ``make eco`` on the standard grade. The fast
+grade has not been run, and neither grade has been signed off.
+
+ECO targets
+~~~~~~~~~~~
+
+The stage works as for release 1.3, and every start cell now stays locked
+through the routed repair as well. The targets, per grade, for the
+sign-off configurations (``[[goal]]``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - at most 3,000
+     - 591 cells from the netlist comparison and the repair's buffers and
+       delay cells (681 in all in the standard trial). Sign-off counts no
+       fill (release 1.3's 146 added in run 39 are the stage's 137 and the
+       nine renamed registers)
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked, through the routed repair too
+   * - ``cells_removed``
+     - at most 5,000
+     - the 378 dead cells of the old cones, and no renamed register
+   * - ``nets_rerouted``
+     - at most 2,000
+     - about 1,100 nets touched (1,090 in the standard trial): about 590
+       new nets, and start nets that gain or lose a pin with the neighbours
+       that the router moves to fit them. Sign-off counted 385 where the
+       stage touched 313 in run 39, so release 1.3's 1,000 would be too
+       close
+
+The new paths are the panel output's copies and start level at 6.7 ns, the
+read port's drain at the fabric clock, and the pin synchronizer, the holds
+and the vote's charges and credit at the core clock. The flow's timer after
+the standard trial's stage gives setup +12.4 ps at SS on the core clock and
+hold +10.2 ps at FF.
 
 Planned size
 ------------
