@@ -653,3 +653,97 @@ crossings keep one flop into each first stage (the reason text now names
 the held event flags, whose width sign-off does not judge); that ports,
 pins, pin order and outline are untouched; and that a clear touches only
 the ring's flags, so a running pass and the panel are undisturbed.
+
+Port fixes and fetch budget (release 1.4)
+-----------------------------------------
+
+Release 1.4 (specification, "Port fixes and fetch budget") fixes five
+faults of release 1.3, four at the ports and one in the fetch budget. Each
+failing case below is one that release 1.3's RTL allows, and each fix is in
+the RTL patches of the ECO. The four port runs belong to release 1.4's
+testbench patch, and the full-width figures are those of the runs in the
+specification's Budgets section. Release 1.4 has not been signed off. The
+findings are P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A pass completes onto a blank panel shortly before a frame start,
+       or a flush empties the FIFO. The frame shows the subframe as soon as
+       its first entry is in the FIFO, with only the entries that have come
+       in by then, so a refill that takes the 725 ns of the refill budget
+       finds the FIFO empty and the panel underruns.
+     - high
+     - Fixed in the RTL patch: a frame after a blank one is shown only when
+       the FIFO holds at least 124 entries (``read_filled``), otherwise it
+       is blank and the next frame tries again.
+     - bench run ``test=empty_start`` (the pass's last write response let
+       go 70 to 370 ns before a frame start, later refills at 400 ns)
+   * - P2
+     - A core reset while writes of the cancelled pass await their
+       responses. The read port ends its drain when its open reads reach
+       zero, so STATUS shows the core ready and a commit starts a pass
+       while those writes are still open, against the interface's rule for
+       a core reset.
+     - medium
+     - Fixed in the RTL patch: the drain also waits for the write port's
+       ``wr_idle``, so ``rd_port_ready``, STATUS bit 1 and the pass start
+       wait for the responses.
+     - bench run ``test=write_drain`` (responses held after each of eight
+       core resets, then let go one at a time)
+   * - P3
+     - An SLVERR read beat, an underrun or an abandoned pass up to 32 core
+       cycles before ``rst_ring_n`` falls. The ring's reset synchronizer
+       takes three ring edges to assert too, so pass control can learn of
+       the ring reset only after the 32-cycle hold has run out, while the
+       ring reset clears the ring's copy. STATUS after the reset then does
+       not show the event.
+     - medium-high
+     - Fixed in the RTL patch: pass control synchronizes the pin itself
+       (``u_ring_pin_sync``) and loads the holds while either the pin or
+       the ring domain's reset is low. The holds have 6 bits and keep a
+       flag 36 core cycles.
+     - bench run ``test=ring_flags`` (ring and panel resets 0 to 31 core
+       cycles after each kind of event, STATUS read after the release)
+   * - P4
+     - A ring reset alone while the panel runs. The panel domain reads
+       registers 0x30 to 0x33 directly, so their return to the reset
+       values changes a running panel's line and frame timing in mid-frame,
+       and the static crossing that the constraints and the sign-off
+       configuration assume does not hold.
+     - high
+     - Fixed in the RTL patch: the panel output runs on copies (64 flops)
+       loaded only in its own reset. The interface specification gives the
+       write rule (only while ``rst_panel_n`` is asserted, kept until three
+       panel cycles after it rises), and the crossing rests on it.
+     - bench run ``test=ring_alone`` (ten ring resets alone while the panel
+       runs, then a panel reset that takes the case's timing)
+   * - P5
+     - wide_alternating_174, own vectors (28, 4) and (-28, -4) in turn at
+       ``T0`` = 39 and ``T1`` = 213, gives 1333 pixels per 1000 core cycles
+       at 1.475 GHz and 1298 at 1.6 GHz with two lanes, below the goal of
+       1350. ``P`` = 112 was derived from wide_alternating alone and left
+       out the wait of the beats that a choice costs beyond ``P``, while
+       ``F`` = 89 let each shared still block bank 23 beats for such
+       choices.
+     - high
+     - Fixed in the vote and the model: ``P`` = 104, ``F`` = 102 and ``C0``
+       = 408 (specification, Fetch budget and Budgets), from the lanes'
+       time measured at both grades and a bound that counts every block at
+       its whole charge and every banked beat at the worst wait. Fallback
+       blocks about double in large-vector fields.
+     - ``make eco_bench_wide`` at both grades, cases wide_alternating_174
+       (1479 and 1462) and wide_random_174 (1490 and 1476); bench runs
+       ``test=large`` and ``test=noise`` on ``tests/cases/release_1_4``
+
+Finding P5 replaces the budget that closes S3, T1, T3 and T7, so the
+figures of ``P``, ``F`` and ``C0`` in those findings, in U7 and in the
+review of the window span, with the full-width figures quoted beside them,
+are those of releases 1.2 and 1.3.
