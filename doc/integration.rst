@@ -15,7 +15,11 @@ place for place; only the names of the clock gate copies differ
 ``clock_gate_macro_<n>``), and its views check gave the same figures.
 
 These notes are for the 1.475 GHz grade. Release 1.3, which changes the
-register interface by an ECO, is in its own section below. The 1.6 GHz grade has the same
+register interface by an ECO, is in its own section below. Release 1.4, a
+second ECO on release 1.3's layout, changes behaviour at the ports and the
+fetch budget, and the rows of AXI and Resets that say "from release 1.4"
+give what the top must know. Release 1.4 is not signed off yet, so no
+figure here comes from its layout. The 1.6 GHz grade has the same
 abstract (outline, pins and supply shapes); what differs for it is in the
 last section, The 1.6 GHz grade.
 
@@ -312,16 +316,27 @@ The splitter is an AXI manager with 256-bit data in the fabric domain.
        a 4 KB boundary or pass the end of a subframe), issued ahead of every
        waiting non-panel read. They must not wait behind reads of other IDs
        at the interconnect. The panel FIFO covers 835 ns once a refill is
-       issued, against 725 ns for 240 other beats (325 ns) and the latency
+       issued, against 725 ns for 240 other beats (325 ns) and the latency.
+       From release 1.4 a stream starts only when the FIFO holds 124 of its
+       128 entries, so after a reset or a flush the first subframe can wait a
+       frame more while refills are slow
    * - Other reads
      - ID 1 luma, 2 color, 3 vectors, all with ARQOS 0
    * - R-channel use
-     - At the largest vectors the fetch budget holds color to 112 beats a
-       block on average, 114.8 with the advance at full width. With 15
-       beats of luma and under one of vectors, that is 131 beats in the 190
-       fabric cycles of a block (69%), and the panel refills add 8% (two
-       subframes of 1920 x 1080 at 120 Hz, eight pixels a beat), so the R
-       channel must accept 77% of its 23.6 GB/s on average over a frame
+     - At the largest vectors the fetch budget holds color to 104 beats a
+       block on average from release 1.4 (112 before), 105.7 with the
+       advance at full width. With 15 beats of luma and under one of
+       vectors, that is about 121 beats in the 190 fabric cycles of a block
+       (64%), and the panel refills add 8% (two subframes of 1920 x 1080 at
+       120 Hz, eight pixels a beat), so the R channel must accept 72% of
+       its 23.6 GB/s on average over a frame
+   * - Throughput and fallback
+     - At 400 ns of read latency release 1.4 keeps at least 1462 pixels per
+       1000 core cycles with two lanes on either grade in every full-width
+       case, against the 1350 that 4K at 120 Hz needs (specification,
+       Budgets). In fields of large vectors that change from block to block
+       most blocks fall back to weight 0 (1826 of the 1920 in
+       wide_alternating), and the lanes show the nearer frame's sample there
    * - Tie-offs
      - ARSIZE and AWSIZE 5, ARBURST and AWBURST INCR, AWID 0, cache,
        protection and lock fields at their defaults
@@ -342,11 +357,13 @@ splitter drives from it is low.
    * - ``rst_core_n``
      - The pass in progress is lost. The AXI port keeps running, drops the
        data of reads issued before the reset and completes the writes it
-       has addressed. The panel FIFO is flushed and the panel shows blank
-       frames until the first pass after the reset has completed. The ring
-       refuses a write of 1 to COMMIT for at least 128 core cycles after the
-       reset, and a commit taken after that waits until STATUS shows the
-       core ready
+       has addressed. From release 1.4 STATUS shows the core ready only
+       when each of those writes has its response, so a held B channel
+       delays the next pass. The panel FIFO is flushed and the panel shows
+       blank frames until the first pass after the reset has completed. The
+       ring refuses a write of 1 to COMMIT for at least 128 core cycles
+       after the reset, and a commit taken after that waits until STATUS
+       shows the core ready
    * - ``rst_fabric_n``
      - The AXI link is reset and open transactions are lost, so the AXI
        target must be reset with it. The core abandons its pass and sets
@@ -355,17 +372,19 @@ splitter drives from it is low.
      - The panel outputs are low from the first panel clock after the
        reset takes effect, and the first frame after it is blank. The panel
        timing registers may be written over the ring only while it is
-       asserted
+       asserted, and from release 1.4 must keep their values until three
+       panel cycles after it rises, because the panel copies them in every
+       cycle of its reset and runs on the copy
    * - ``rst_ring_n``
-     - The shadow settings and panel timing return to their reset values,
-       and flits are dropped up to the third ring cycle after the reset
+     - The shadow settings and panel timing registers return to their reset
+       values (from release 1.4 a running panel keeps its copy), and flits
+       are dropped up to the third ring cycle after the reset
        rises, and the ring must be idle until then. A pass in progress
        completes with the settings it took
 
-The settings ring is node 5. Because the panel domain reads its timing
-registers as static, the host must write them over the ring before
-``rst_panel_n`` is released, and again only with the panel domain held in
-reset.
+The settings ring is node 5. The host must write the panel timing
+registers over the ring before ``rst_panel_n`` is released, and again only
+with the panel domain held in reset (``rst_panel_n`` above).
 
 Test access
 -----------
