@@ -1141,10 +1141,10 @@ sign-off configurations (``[[goal]]``):
      - Derivation
    * - ``cells_added``
      - at most 3,000
-     - 591 cells from the netlist comparison and the repair's buffers and
-       delay cells (681 in all in the standard trial). Sign-off counts no
-       fill (release 1.3's 146 added in run 39 are the stage's 137 and the
-       nine renamed registers)
+     - 591 cells from the netlist comparison (521 gates and 70 registers)
+       and the repair's buffers and delay cells, 681 in all in the standard
+       trial. Sign-off counted no fill in release 1.3 (its 146 added in run
+       39 are the stage's 137 and the nine renamed registers)
    * - ``cells_moved``
      - 0
      - every start cell is locked, through the routed repair too
@@ -1156,8 +1156,8 @@ sign-off configurations (``[[goal]]``):
      - about 1,100 nets touched (1,090 in the standard trial): about 590
        new nets, and start nets that gain or lose a pin with the neighbours
        that the router moves to fit them. Sign-off counted 385 where the
-       stage touched 313 in run 39, so release 1.3's 1,000 would be too
-       close
+       stage touched 313 in run 39, which would put 1,090 at about 1,340,
+       above release 1.3's goal of 1,000
 
 The new paths are the panel output's copies and start level at 6.7 ns, the
 read port's drain at the fabric clock, and the pin synchronizer, the holds
