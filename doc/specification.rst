@@ -1099,10 +1099,10 @@ Fetch budget
    T0|`` = 174 (11 in release 1.3). The model writes three new full-width
    cases. wide_alternating_174 and wide_random_174 run in ``make
    eco_bench_wide`` and ``make signoff``, and wide_alternating_128 is
-   written by the model but run in neither. The budget also changes the vote results of the committed
-   cases ``large`` and ``noise``, so release 1.4's runs read them from
-   ``tests/cases/release_1_4``, which ``make eco_cases`` writes with the
-   patched model.
+   written by the model but run in neither. The budget also changes the
+   vote results of the committed cases ``large`` and ``noise``, so release
+   1.4's runs read them from ``tests/cases/release_1_4``, which ``make
+   eco_cases`` writes with the patched model.
 
 New registers and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
