@@ -42,6 +42,11 @@ except = [
   "u_pass_control.abandoned_hold*5*",
   "u_pass_control.underrun_hold*5*",
   "_150599_",
+  "_156395_",
+  "_156396_",
+  "_156397_",
+  "_156398_",
+  "_165349_",
   "_165935_",
   "_165936_",
   "_169769_",
@@ -67,6 +72,24 @@ except = [
   "_183310_",
   "_183311_",
   "_183312_",
+  "_191551_",
+  "_191628_",
+  "_191629_",
+  "_191630_",
+  "_191639_",
+  "_191640_",
+  "_191641_",
+  "_191642_",
+  "_191643_",
+  "_191644_",
+  "_191645_",
+  "_191646_",
+  "_191647_",
+  "_191814_",
+  "_191815_",
+  "_191903_",
+  "_191904_",
+  "_192091_",
   "_194373_",
   "_194374_",
   "_194375_",
@@ -76,6 +99,12 @@ except = [
   "_194379_",
   "_194444_",
   "_194445_",
+  "_195460_",
+  "_195461_",
+  "_195462_",
+  "_195463_",
+  "_195464_",
+  "_195465_",
   "_195731_",
   "_195758_",
   "_195770_",
@@ -114,7 +143,7 @@ except = [
   "_195927_",
   "_195928_",
   "_195929_",
-  "_195943_",
+  "_195945_",
   "_195951_",
   "_195952_",
   "_195956_",
@@ -155,6 +184,12 @@ except = [
   "_201731_",
   "_201842_",
   "_201843_",
+  "_202935_",
+  "_202936_",
+  "_202972_",
+  "_202975_",
+  "_202976_",
+  "_202977_",
   "_203624_",
   "_204055_",
   "_204056_",
@@ -182,6 +217,8 @@ except = [
   "_209877_",
   "_209878_",
   "_209879_",
+  "_210594_",
+  "_210595_",
   "_212597_",
   "_212598_",
   "_212599_",
@@ -227,6 +264,8 @@ except = [
   "_215362_",
   "_215363_",
   "_215365_",
+  "_215615_",
+  "_215616_",
   "_215752_",
   "_215901_",
   "_215902_",
@@ -294,6 +333,7 @@ except = [
   "eco1_cell126",
   "eco1_cell128",
   "eco1_cell130",
+  "eco1_cell132",
   "eco1_cell134",
   "eco1_cell136",
   "eco1_cell138",
@@ -365,7 +405,20 @@ except = [
   "rebuffer18313",
   "rebuffer19165",
   "rebuffer24974",
-  "rebuffer24975"
+  "rebuffer24975",
+  "remap30495",
+  "remap30496",
+  "remap30500",
+  "remap30502",
+  "remap30503",
+  "remap30507",
+  "remap30509",
+  "remap30510",
+  "remap30511",
+  "remap30514",
+  "u_vote.choice_charge[2][7]$_DFF_P__25427",
+  "u_vote.choice_charge[2][8]$_DFF_P__25429",
+  "u_vote.choice_charge[2][9]$_DFF_P__25431"
 ]
 reason = "The new registers (the panel output's timing copies, the FIFO's start level, the ring reset pin's synchronizer and the top bit of each flag hold) join the clock leaf nets of their neighbours. The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
 
