@@ -11,3 +11,6 @@ EQUIVALENCE_NETLISTS = tools/equivalence_netlists.sh
 
 # One testbench run in the four-state simulator: BENCH_SIM PLUSARGS...
 BENCH_SIM = tools/bench_sim.sh --poppy 1
+
+# Several testbench runs built once in Verilator: BENCH_RUNS PLUSARGS... (BENCH_DESIGN, BENCH_LANES, BENCH_BUILD)
+BENCH_RUNS = tools/bench_sim.sh
