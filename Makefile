@@ -171,7 +171,7 @@ signoff_fast_quick: build/fast/design.json
 CI_JOBS ?= 8
 CI_PARTS := signoff_quick check_grade_design signoff_fast_quick flow check_pin_places early check_floorplan check_floorplan_bad \
   gds layout_picture backend_ci verify_ci check_views_bad eco_signoff_quick eco_signoff_quick_fast eco_bench_wide \
-  eco_bench_wide_fast
+  eco_bench_wide_fast eco_bench_ports eco_bench_ports_fast
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
@@ -202,7 +202,8 @@ ECO_CHECKS := check_clock_tree check_clock_tree_bad check_cells check_cells_bad 
 signoff: gds layout_picture views eco_gds eco_picture eco_views $(ECO_DESIGN) $(if $(filter fast,$(GRADE)),build/fast/design.json)
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in check_floorplan check_floorplan_bad eco_check_lef; do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	for check in check_floorplan check_floorplan_bad eco_check_lef $(if $(filter eco2,$(ECO)),eco_bench_ports eco_bench_ports_bad); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { echo "FAILED $$check (ECO layout)"; status=1; }; done; \
 	exit $$status
 

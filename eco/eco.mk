@@ -44,7 +44,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_FLOW) BACKEND=$(
   CASES=$(ECO_CASES) MODEL=$(ECO_SOURCES)/model WIDE_CASES="$(ECO_WIDE_CASES)" \
   -o $(ECO_FLOW)/1_synth.v -o $(ECO_BACKEND)/6_final.odb -o $(ECO_BACKEND)/6_final.gds
 
-.PHONY: eco_cases eco_bench_wide eco_bench_wide_fast eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
+.PHONY: eco_cases eco_bench_wide eco_bench_wide_fast eco_bench_ports eco_bench_ports_bad eco_bench_ports_fast eco_sources eco_synth eco eco_gds eco_picture eco_views eco_checks eco_check_lef eco_signoff_quick eco_signoff_quick_fast
 
 ifeq ($(ECO_INNER),)
 
@@ -124,6 +124,38 @@ eco_bench_wide: $(ECO_DESIGN)
 
 eco_bench_wide_fast: $(ECO_SOURCES)/design.json
 	$(MAKE) --no-print-directory GRADE=fast eco_bench_wide
+
+# eco2's runs at the ports, at both lane counts (the fast grade's at the built two); each must end with BENCH PASS
+ECO_PORT_LANES ?= 2 4
+ECO_PORT_RUNS := "+test=empty_start +seed=7" "+test=write_drain +seed=8" "+test=ring_flags +seed=9" "+test=ring_alone +seed=10"
+ECO_PORT_COUNT := 4
+eco_bench_ports: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BUILD)/verify
+	status=0; for lanes in $(ECO_PORT_LANES); do \
+	  BENCH_DESIGN=$(ECO_DESIGN) BENCH_LANES=$$lanes BENCH_BUILD=$(ECO_BUILD)/bench_ports_$$lanes BENCH_PERIOD_NS=$$(python3 -c \
+	    'import json,sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' \
+	    $(ECO_DESIGN)) $(BENCH_RUNS) $(ECO_PORT_RUNS) > $(ECO_BUILD)/verify/bench_ports_$$lanes.txt || status=1; \
+	  sed "s/^/LANES=$$lanes  /" $(ECO_BUILD)/verify/bench_ports_$$lanes.txt; \
+	  passed=$$(grep -c " BENCH PASS" $(ECO_BUILD)/verify/bench_ports_$$lanes.txt || true); \
+	  [ "$$passed" -eq $(ECO_PORT_COUNT) ] || { echo "FAIL eco_bench_ports: $$passed of $(ECO_PORT_COUNT) runs passed at LANES=$$lanes"; status=1; }; \
+	done; exit $$status
+
+# The same runs must fail on release 1.3's RTL under this testbench, each at least once, at the built lane count
+eco_bench_ports_bad: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory ECO=eco1 eco_sources
+	@mkdir -p $(ECO_BUILD)/verify
+	python3 -c 'import json, sys; old, new = (json.load(open(name)) for name in sys.argv[1:3]); \
+	  new["files"] = old["files"]; json.dump(new, open(sys.argv[3], "w"), indent=2)' \
+	  build/eco1/src/design.json $(ECO_DESIGN) $(ECO_BUILD)/verify/bench_ports_bad.json
+	BENCH_DESIGN=$(ECO_BUILD)/verify/bench_ports_bad.json BENCH_BUILD=$(ECO_BUILD)/bench_ports_bad $(BENCH_RUNS) $(ECO_PORT_RUNS) \
+	  > $(ECO_BUILD)/verify/bench_ports_bad.txt
+	@cat $(ECO_BUILD)/verify/bench_ports_bad.txt
+	@failed=$$(grep -c " BENCH FAIL" $(ECO_BUILD)/verify/bench_ports_bad.txt || true); \
+	  [ "$$failed" -eq $(ECO_PORT_COUNT) ] || { echo "FAIL eco_bench_ports_bad: only $$failed of $(ECO_PORT_COUNT) runs failed on release 1.3's RTL"; exit 1; }
+	@echo "the port runs fail on release 1.3's RTL as expected"
+
+eco_bench_ports_fast: $(ECO_SOURCES)/design.json
+	$(MAKE) --no-print-directory GRADE=fast ECO_PORT_LANES=2 eco_bench_ports
 
 # The ECO configuration's lock, design and bench checks, which need the patched sources only
 eco_signoff_quick: $(ECO_DESIGN)
