@@ -439,7 +439,11 @@ through the ring's synchronizer (up to about 60 ns after the event), so a
 driver should read STATUS again after a clear. A second event after a clear
 sets the flag again. A ring reset clears the flags, but one whose event came
 within 32 core cycles before the fall of ``rst_ring_n`` or while it is low
-is set again within four ring cycles of the reset's end. Core, fabric and panel resets leave the
+is set again within four ring cycles of the reset's end. For an underrun
+the event is the panel clock at which the FIFO is found empty, which the
+panel outputs show three panel clocks later (about 30 core cycles), so
+counted from the clock where ``panel_valid`` drops the guarantee covers a
+ring reset up to about 20 core cycles after it. Core, fabric and panel resets leave the
 flags as they are. The specification's section "STATUS flags cleared by a
 write" gives the cycle-level behaviour.
 

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 709778e..b158033 100644
+index 709778e..2809a4a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -19,17 +19,21 @@ Components
@@ -78,7 +78,7 @@ index 709778e..b158033 100644
  
  The reset runs, ``refill`` and ``commits`` repeat the case's pass
  into the other buffer set. The bench copies the expected subframes to that
-@@ -379,6 +425,26 @@ scripts of the cases do not hold them.
+@@ -379,6 +425,27 @@ scripts of the cases do not hold them.
       - A panel reset leaves the ring's flags, and only the ring reset now
         clears the bit
  
@@ -90,8 +90,9 @@ index 709778e..b158033 100644
 +settings to their reset values, so the repeated pass's settings are written
 +again before the next commit. An SLVERR try expects STATUS bits 5 to 3 to
 +read exactly 0b001 and an underrun try 0b010. A fabric reset try expects
-+bit 5 set and bit 3 clear, and leaves bit 4 to the panel reset that falls
-+with the ring reset.
++bit 5 set and bit 3 clear. Bit 4 is not judged there, because the fabric
++reset empties the FIFO, which may count as an underrun before the panel
++reset acts.
 +
 +The bench takes an underrun's time from the panel edge that drives
 +panel_valid low for an active clock of a shown frame. That value comes
@@ -105,7 +106,7 @@ index 709778e..b158033 100644
  Full-width runs
  ---------------
  
-@@ -476,6 +542,10 @@ runs every entry above, or the plusargs it is given. It can also run one
+@@ -476,6 +543,10 @@ runs every entry above, or the plusargs it is given. It can also run one
  entry in the four-state simulator with a seed (see its usage line). The runs read their
  cases relative to the repository root and write no file.
  
@@ -116,7 +117,7 @@ index 709778e..b158033 100644
  What is not checked
  -------------------
  
-@@ -498,6 +568,16 @@ What is not checked
+@@ -498,6 +569,16 @@ What is not checked
    and the STATUS clear steps of ``commits`` apply those resets with the bit
    already set, or hold them long enough for such an event to pass before
    the clear.
