@@ -12,7 +12,7 @@ build=${BENCH_BUILD:-/tmp/harebell_bench}
 # Core clock period in ns: the 1.475 GHz grade unless BENCH_PERIOD_NS gives another grade's
 period=${BENCH_PERIOD_NS:-0.6779}
 # Lane count of the testbench and the design: the built 2 unless BENCH_LANES gives 4
-lanes=${BENCH_LANES:+-GLANES=$BENCH_LANES}
+lanes=${BENCH_LANES:++define+BENCH_LANES=$BENCH_LANES}
 runs="+test=workload
 +test=still
 +test=pan +seed=2
@@ -41,7 +41,7 @@ if [ "$1" = "--poppy" ]; then
   seed=$2
   shift 2
   exec poppy sim -f "$build/files.f" --top splitter_tb --seed "$seed" --threads "${BENCH_THREADS:-4}" \
-    --build-threads "${BENCH_THREADS:-4}" ${BENCH_LANES:+-G LANES=$BENCH_LANES} "$@" +period_ns=$period
+    --build-threads "${BENCH_THREADS:-4}" ${BENCH_LANES:+-D BENCH_LANES=$BENCH_LANES} "$@" +period_ns=$period
 fi
 
 verilator --binary --timing -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module splitter_tb $lanes \
