@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 709778e..2809a4a 100644
+index 709778e..523c72e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -19,17 +19,21 @@ Components
@@ -106,18 +106,20 @@ index 709778e..2809a4a 100644
  Full-width runs
  ---------------
  
-@@ -476,6 +543,10 @@ runs every entry above, or the plusargs it is given. It can also run one
+@@ -476,6 +543,12 @@ runs every entry above, or the plusargs it is given. It can also run one
  entry in the four-state simulator with a seed (see its usage line). The runs read their
  cases relative to the repository root and write no file.
  
-+The bench's parameter ``LANES`` (2 by default) goes to the splitter's
-+parameter of the same name. With ``BENCH_LANES=4`` the script builds and
-+runs both at four lanes, in Verilator and in the four-state simulator.
++The bench's lane count is 2 unless the macro ``BENCH_LANES`` gives another,
++which then also goes to the splitter's parameter ``LANES``. A synthesized
++netlist has no parameters, so the gate-level runs use the bench without the
++macro. With ``BENCH_LANES=4`` the script defines it and builds and runs both
++at four lanes, in Verilator and in the four-state simulator.
 +
  What is not checked
  -------------------
  
-@@ -498,6 +569,16 @@ What is not checked
+@@ -498,6 +571,16 @@ What is not checked
    and the STATUS clear steps of ``commits`` apply those resets with the bit
    already set, or hold them long enough for such an event to pass before
    the clear.
@@ -219,32 +221,39 @@ index 550ad58..85c9f11 100644
      int count = 0;
      for (int k = 0; k < reads.size(); k++)
 diff --git a/tb/splitter_tb.sv b/tb/splitter_tb.sv
-index bcd55c7..913f83c 100644
+index bcd55c7..da8ab93 100644
 --- a/tb/splitter_tb.sv
 +++ b/tb/splitter_tb.sv
-@@ -1,7 +1,9 @@
- // Top-level testbench of the splitter
- `timescale 1ns/10fs
+@@ -3,6 +3,14 @@
  
--module splitter_tb;
-+module splitter_tb #(
-+  parameter int LANES = 2
-+);
+ module splitter_tb;
  
++  // A synthesized netlist has no parameters, so the lane count reaches the
++  // design only in a bench built for another count (+define+BENCH_LANES=4)
++`ifdef BENCH_LANES
++  localparam int LANES = `BENCH_LANES;
++`else
++  localparam int LANES = 2;
++`endif
++
    localparam real PANEL_PERIOD = 6.734;
    localparam real RING_PERIOD = 10.0;
-@@ -46,7 +48,9 @@ module splitter_tb;
+   localparam int  MEMORY_BYTES = 32'h0080_0000;
+@@ -46,7 +54,13 @@ module splitter_tb;
    logic [15:0]  scan_out;
    logic         panel_active_shown;
  
--  splitter dut (
++`ifdef BENCH_LANES
 +  splitter #(
 +    .LANES(LANES)
 +  ) dut (
++`else
+   splitter dut (
++`endif
      .clk_core      (clk_core),
      .clk_fabric    (clk_fabric),
      .clk_panel     (clk_panel),
-@@ -351,7 +355,8 @@ module splitter_tb;
+@@ -351,7 +365,8 @@ module splitter_tb;
      memory.set_bytes = set_bytes;
      if (errors + ring.errors + panel.errors + memory.errors > 0)
        finish_run();
@@ -254,7 +263,7 @@ index bcd55c7..913f83c 100644
    endtask
  
    // Ring accesses
-@@ -1439,6 +1444,450 @@ module splitter_tb;
+@@ -1439,6 +1454,450 @@ module splitter_tb;
      check_memory();
    endtask
  
@@ -705,7 +714,7 @@ index bcd55c7..913f83c 100644
    // Knobs of the memory for each run
    task automatic set_memory(int latency_ns, int gap_pct, bit interleave);
      if (latency_override >= 0)
-@@ -1458,6 +1907,8 @@ module splitter_tb;
+@@ -1458,6 +1917,8 @@ module splitter_tb;
        "core_reset": return "pan";
        "fabric_reset", "commits": return "still";
        "ring_panel_reset": return "edges";
@@ -714,7 +723,7 @@ index bcd55c7..913f83c 100644
        default: return name;
      endcase
    endfunction
-@@ -1505,6 +1956,22 @@ module splitter_tb;
+@@ -1505,6 +1966,22 @@ module splitter_tb;
          set_memory(100, 0, 0);
          run_status_clear();
        end
