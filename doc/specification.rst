@@ -1110,10 +1110,14 @@ New registers and cells
 The change needs 70 new registers: the 64 timing copies and
 ``read_filled`` on the panel clock, and the two flops of
 ``u_ring_pin_sync`` and the top bit of each of the three holds on the core
-clock. As in release 1.3, each takes the clock leaf net of the register
-beside it in the hierarchy with the same clock and joins that register's
+clock. As in release 1.3, each takes the clock leaf net of a register
+near it in the hierarchy with the same clock and joins that register's
 scan chain right after it, so the 65 panel registers join the panel's
-chain. ``eco/eco2/registers.txt`` lists the 179 registers whose next state
+chain. The added registers of one clock are spread over its leaf nets, at
+most six to a leaf where the leaves allow it: with all 32 copies of one
+timing pair on the leaf of their nearest register, two panel leaves
+carried 48 sinks against about 18 and the fast grade's clock slew at TT
+reached 65.3 ps against 60. Spread, the largest panel leaf carries 24. ``eco/eco2/registers.txt`` lists the 179 registers whose next state
 changes, grouped by unit (panel output, panel FIFO, read port, pass
 control and the vote's charges and credit), the new ones among them.
 

@@ -424,16 +424,31 @@ def main():
             stack.pop()
         return created_nets[net]
 
-    # An added register takes the clock leaf of the register beside it in the hierarchy with the same clock,
-    # and joins that register's scan chain right after it
-    def sibling(key):
-        cell = new.registers[key]
-        clock = new.pins[cell].get("CLK")
-        candidates = [other for other in sorted(new.registers) if other != key and other in routed_register
+    # An added register takes the clock leaf of the register nearest to it in the hierarchy with the same
+    # clock, and joins that register's scan chain right after it. The added registers of one clock are spread
+    # over its leaf nets, at most six to a leaf where the leaves allow it: 32 timing copies on one leaf had taken
+    # its clock slew at TT to 65 ps against 60 on the fast grade, while eco1's five holds to a leaf were met.
+    siblings = {}
+    leaf_added = defaultdict(int)
+    by_clock = defaultdict(list)
+    for key in added_registers:
+        by_clock[new.pins[new.registers[key]].get("CLK")].append(key)
+    for clock, keys in sorted(by_clock.items(), key=lambda item: str(item[0])):
+        candidates = [other for other in sorted(new.registers) if other not in added_registers and other in routed_register
                       and new.pins[new.registers[other]].get("CLK") == clock]
         if not candidates:
-            sys.exit(f"FAIL no routed register shares the clock of {cell}")
-        return max(candidates, key=lambda other: len(os.path.commonprefix([other, key])))
+            sys.exit(f"FAIL no routed register shares the clock of {new.registers[keys[0]]}")
+        leaves = {routed.pins[routed_register[other]].get("CLK") for other in candidates}
+        cap = max(6, -(-len(keys) // len(leaves)) + 1)
+        for key in keys:
+            ranked = sorted(candidates, key=lambda other: (-len(os.path.commonprefix([other, key])), other))
+            choice = next((other for other in ranked if leaf_added[routed.pins[routed_register[other]].get("CLK")] < cap),
+                          ranked[0])
+            leaf_added[routed.pins[routed_register[choice]].get("CLK")] += 1
+            siblings[key] = choice
+
+    def sibling(key):
+        return siblings[key]
 
     # Changed registers take the new netlist's names, whose suffix tells the new register kind
     renames = []
