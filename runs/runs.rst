@@ -344,6 +344,26 @@ violations.
      - 0
      - 153,029
      - n/a
+   * - 40
+     - release 1.4 patches (commits b9d73d0, 2b69580)
+     - make signoff of eco2, standard grade, stopped; fast trial, partial
+     - +12.4 (fast: sign-off +14.5)
+     - 0.0
+     - +10.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - 41
+     - release 1.4 patches (commit 7314e7f)
+     - make signoff of eco2, standard grade: clocks failed at one pin
+     - +8.9 (sign-off +16.5)
+     - 0.0
+     - +10.2 (sign-off +4.7)
+     - n/a
+     - 0
+     - 153,491
+     - n/a
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -358,4 +378,5 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `33 <33_fast_grade_attempts.rst>`_, `34 <34_fast_grade_signoff.rst>`_,
 `35 <35_standard_grade_rerun.rst>`_, `36 <36_ci_time_by_stage.rst>`_,
 `37 <37_hold_book_by_repair.rst>`_, `38 <38_eco_first_signoff.rst>`_,
-`39 <39_eco_standard_signoff.rst>`_.
+`39 <39_eco_standard_signoff.rst>`_, `40 <40_eco2_first_signoff.rst>`_,
+`41 <41_eco2_standard_signoff.rst>`_.
