@@ -76,5 +76,27 @@ HOME) gave EXIT 0 in 19 min 41 s, among its parts the eco2 quick sign-off
 of both grades, the full-width runs of both grades (1462 to 1528 pixels
 per 1000 cycles) and the four port runs at two lanes on both grades.
 
-Project checks on eco2's layout: see the table row in runs.rst; they ran
-after the sign-off command in the same make.
+Project checks on eco2's layout, after the sign-off command in the same
+make: the floorplan, the abstract equal to release 1.2's, the four port
+runs at LANES 2 and 4 (all pass) and on release 1.3's RTL (all four fail,
+as required), clock tree, cells, scan shift through all 16 chains, routed
+layout, reset from X on the patched RTL and netlist and the equivalence of
+the patched netlist with the patched RTL passed, each with its failing
+case failing. The routed equivalence check ended with no answer, which
+counts as a failure:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+   registers without partner (none found): candidate u_vote.left_zero$_DFFE_PP_, candidate u_vote.own_zero$_DFF_P_
+
+With the floor equal to the zero vector's cost (102), the vote's charge
+of a zero choice no longer depends on ``left_zero``, so synthesis of the
+patched RTL drops it and ``own_zero``, which fed only it. The ECO stage
+removes the dead gates of the old cones but kept these two registers of
+release 1.3's layout, which now drive nothing that matters. Sign-off's own
+``equiv`` passed 6 of 6 on the same netlists. The mend is to drop the two
+registers from the RTL patch, which the budget has made redundant, or to
+let the stage remove registers that the patched netlist lacks. The
+full-width runs, views and hold-area checks had not finished when this
+record was written.
