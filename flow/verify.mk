@@ -99,6 +99,13 @@ $(CASES)/%.stamp: $(MODEL)/gen_cases.py $(MODEL)/splitter_model.py
 	python3 $(MODEL)/gen_cases.py --out $(CASES) $*
 	@touch $@
 
+# The bad cases of the full-width check take the base model's wide_pan, whatever CASES names
+ifneq ($(CASES),build/cases)
+build/cases/%.stamp: model/gen_cases.py model/splitter_model.py
+	python3 model/gen_cases.py --out build/cases $*
+	@touch $@
+endif
+
 # The runs take the core period of the grade's design file, so the latency counts the grade's fabric cycles
 GRADE_DESIGN := $(if $(filter fast,$(GRADE)),build/fast/design.json,design.json)
 BENCH_WIDE_BUILD ?= build/bench_wide
@@ -111,12 +118,12 @@ bench_wide: $(foreach name,$(WIDE_CASES),$(CASES)/$(name).stamp) $(GRADE_DESIGN)
 
 # The check must fail on a case whose memory image is cut short, on a case that is missing, and on bench
 # outputs of a run below the goal, a run cut off, a run without its figures and a garbled figure
-bench_wide_bad: $(CASES)/wide_pan.stamp
+bench_wide_bad: build/cases/wide_pan.stamp
 	@mkdir -p $(VERIFY)
-	@rm -rf $(CASES)/wide_pan_cut
-	@cp -r $(CASES)/wide_pan $(CASES)/wide_pan_cut
-	@head -n 40000 $(CASES)/wide_pan/memory.hex > $(CASES)/wide_pan_cut/memory.hex
-	@if BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --cases $(CASES) \
+	@rm -rf build/cases/wide_pan_cut
+	@cp -r build/cases/wide_pan build/cases/wide_pan_cut
+	@head -n 40000 build/cases/wide_pan/memory.hex > build/cases/wide_pan_cut/memory.hex
+	@if BENCH_SIM="$(BENCH_SIM)" BENCH_BUILD=build/bench_wide scripts/check_bench_wide --cases build/cases \
 	    --work build/bench_wide_bad wide_pan_cut missing_case > $(VERIFY)/bench_wide_bad.txt; then \
 	  echo "the full-width check passed a bad case"; exit 1; fi
 	@if scripts/check_bench_wide --judge tests/cases/bench_wide_bad/*.out >> $(VERIFY)/bench_wide_bad.txt; then \
