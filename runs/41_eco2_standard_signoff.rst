@@ -98,5 +98,10 @@ release 1.3's layout, which now drive nothing that matters. Sign-off's own
 ``equiv`` passed 6 of 6 on the same netlists. The mend is to drop the two
 registers from the RTL patch, which the budget has made redundant, or to
 let the stage remove registers that the patched netlist lacks. The
-full-width runs, views and hold-area checks had not finished when this
-record was written.
+full-width runs passed (1488, 1518, 1528, 1511, 1479 and 1490 pixels per
+1000 cycles) and the hold-area check passed with its bad case failing.
+``bench_wide_bad`` failed: under eco2's make it named the ECO's case
+folder, so the missing case's message no longer matched the expected
+``build/cases/missing_case`` (fixed after this run in flow/verify.mk, not
+run again). The views check had not finished when this record was
+written.
