@@ -55,7 +55,7 @@ export PLATFORM TOP BUILD REPORTS
 export LIBERTY_FILES := $(SS_LIBS) $(MEMORY_LIBS)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
-.PHONY: signoff_base check_pin_places check_grade_lef grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff check_floorplan check_floorplan_bad ci clean FORCE
+.PHONY: signoff_base check_pin_places check_grade_lef grade_design check_grade_design signoff_fast_quick all synth floorplan scan place place_global report picture flow early signoff_quick signoff eco_check check_floorplan check_floorplan_bad ci clean FORCE
 all: flow
 
 # Content stamps: a stage reruns only when the content of its inputs or settings changes
@@ -206,6 +206,10 @@ signoff: gds layout_picture views eco_gds eco_picture eco_views $(ECO_DESIGN) $(
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || { echo "FAILED $$check (ECO layout)"; status=1; }; done; \
 	exit $$status
+
+# One project check on the ECO's layout, for a trial: make eco_check CHECK=equivalence_routed
+eco_check:
+	$(ECO_MAKE) $(CHECK)
 
 # Release 1.2's sign-off: the base configuration and every project check on the base layout
 signoff_base: gds layout_picture views $(if $(filter fast,$(GRADE)),build/fast/design.json)

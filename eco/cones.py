@@ -265,6 +265,8 @@ def main():
     parser.add_argument("--registers", required=True, help="registers whose next state the change alters, one a line")
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--leaf-by-place", action="store_true",
+                        help="let the stage give each added register the nearest of its clock's leaf nets")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -429,6 +431,7 @@ def main():
     # over its leaf nets, at most six to a leaf where the leaves allow it: 32 timing copies on one leaf had taken
     # its clock slew at TT to 65 ps against 60 on the fast grade, while eco1's five holds to a leaf were met.
     siblings = {}
+    leaf_options = {}
     leaf_added = defaultdict(int)
     by_clock = defaultdict(list)
     for key in added_registers:
@@ -446,6 +449,7 @@ def main():
                           ranked[0])
             leaf_added[routed.pins[routed_register[choice]].get("CLK")] += 1
             siblings[key] = choice
+            leaf_options[key] = (cap, sorted(leaves))
 
     def sibling(key):
         return siblings[key]
@@ -483,8 +487,17 @@ def main():
             if (cell, pin) in register_net:
                 sink_edits.append(("connect", cell, pin, register_net[(cell, pin)]))
 
+    # Registers of the routed layout that the new netlist lacks, which synthesis found without loads (with
+    # eco2's budget, FLOOR equals ZERO_COST and u_vote.left_zero and own_zero no longer matter). The stage removes
+    # them and closes their scan links; the gates of their cones go with them below.
+    dropped = sorted(routed_register[key] for key in routed_register if key not in new.registers)
+
     # Gates of the routed netlist left without loads
     loads = {net: len(pins) for net, pins in routed.loads.items()}
+    for cell in dropped:
+        for pin, net in routed.pins[cell].items():
+            if routed.driver.get(net) != (cell, pin) and pin not in CLOCK_PINS | SCAN_PINS:
+                loads[net] -= 1
     for kind, cell, pin, target in sink_edits:
         if kind == "clock":
             continue
@@ -514,6 +527,17 @@ def main():
                 if loads[n] == 0:
                     queue.append(n)
 
+    # A dropped register's outputs may keep only scan links, which the stage joins to its scan input
+    for cell in dropped:
+        for pin, net in routed.pins[cell].items():
+            if routed.driver.get(net) == (cell, pin):
+                kept = [(other, other_pin) for other, other_pin in routed.loads.get(net, [])
+                        if other not in dead and other not in dropped and other_pin != "SI"]
+                reconnected = {(c, p) for kind, c, p, target in sink_edits if kind == "reconnect"}
+                kept = [load for load in kept if load not in reconnected]
+                if kept or net in routed.output_ports:
+                    sys.exit(f"FAIL the dropped register {cell} still drives {kept[:5]}")
+
     new_nets = sorted({name for key, name in created_nets.items() if isinstance(key, str) and name.startswith(args.prefix)})
     # Names as the database keeps them, with the brackets of the synthesized names escaped
     def stored(name):
@@ -534,8 +558,14 @@ def main():
             out.write(f"eco_{kind} {{{cell}}} {pin} {{{target}}}\n")
         for cell in dead:
             out.write(f"eco_remove {{{cell}}}\n")
+        for cell in dropped:
+            out.write(f"eco_remove_register {{{stored(cell)}}}\n")
         for old, name in renames:
             out.write(f"eco_rename {{{old}}} {{{name}}}\n")
+        if args.leaf_by_place:
+            for key in added_registers:
+                cap, leaves = leaf_options[key]
+                out.write(f"eco_leaves {{{stored(new.registers[key])}}} {cap} {{{' '.join(stored(n) for n in leaves)}}}\n")
     with open(args.report, "w") as out:
         out.write(f"changed sinks {len(changed)}\n")
         for key in changed:
@@ -547,8 +577,8 @@ def main():
         out.write(f"added gates {len(gates)}\n")
         for instance, master, kind in gates:
             out.write(f"  gate {instance} {master}\n")
-        out.write(f"removed cells {len(dead)}\n")
-        for cell in dead:
+        out.write(f"removed cells {len(dead) + len(dropped)}\n")
+        for cell in dead + dropped:
             out.write(f"  removed {cell} {routed.cells[cell]}\n")
         out.write(f"added nets {len(new_nets)}\n")
         out.write(f"renamed registers {len(renames)}\n")

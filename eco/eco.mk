@@ -76,12 +76,15 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; echo '$(STAGE_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The changed registers' cones, compared by function, as database edits
+# The changed registers' cones, compared by function, as database edits. From eco2 on, the stage gives each
+# added register the nearest leaf of its clock; eco1 keeps its neighbours' leaves, as release 1.3 was laid out.
+ECO_CONES_FLAGS_eco2 := --leaf-by-place
 $(ECO_STAMPS)/cones.sum: $(ECO_FLOW)/1_synth.v $(ECO_START)/6_final.odb eco/cones.py eco/$(ECO)/registers.txt
 $(ECO_BACKEND)/edits.tcl: $(ECO_STAMPS)/cones.sum
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	python3 eco/cones.py --new $(ECO_FLOW)/1_synth.v --routed $(ECO_START)/6_final.v --def $(ECO_START)/6_final.def \
-	  --liberty $(SS_LIBS) --prefix $(ECO) --registers eco/$(ECO)/registers.txt --tcl $@ --report $(ECO_REPORTS)/cones.txt
+	  --liberty $(SS_LIBS) --prefix $(ECO) --registers eco/$(ECO)/registers.txt --tcl $@ --report $(ECO_REPORTS)/cones.txt \
+	  $(ECO_CONES_FLAGS_$(ECO))
 
 # The ECO stage on the routed database, then the clock tree at both corners
 $(ECO_STAMPS)/stage.sum: $(ECO_BACKEND)/edits.tcl $(ECO_START)/6_final.odb $(ECO_START)/scan_chains_ordered.txt \

@@ -84,6 +84,41 @@ proc eco_remove {inst_name} {
   odb::dbInst_destroy $inst
 }
 
+# A register that the new netlist lacks: the loads of its output, which the netlist comparison found to be
+# scan links alone, move to its scan input's net, so that its chain closes over the gap
+set removed_registers {}
+proc eco_remove_register {inst_name} {
+  global block removed removed_registers
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set scan_in [[$inst findITerm SI] getNet]
+  if {$scan_in eq "NULL"} { error "$inst_name has no scan input" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} { continue }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} { continue }
+      if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] ne "SI"} {
+        error "$inst_name still drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+      $load disconnect
+      $load connect $scan_in
+    }
+  }
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  lappend removed $inst_name
+  lappend removed_registers $inst_name
+  odb::dbInst_destroy $inst
+}
+
+# The clock leaves that an added register may take in place of its neighbour's: every leaf net of its clock,
+# with the number of added registers that one leaf may take
+set leaf_choices [dict create]
+proc eco_leaves {inst_name cap leaves} {
+  global leaf_choices
+  dict set leaf_choices $inst_name [list $cap $leaves]
+}
+
 global_route -start_incremental
 set renamed [dict create]
 proc eco_rename {old name} {
@@ -112,6 +147,23 @@ for {set i 0} {$i < [llength $chain_lines]} {incr i} {
   if {[string match "  flop *" $line] && [dict exists $renamed [stored_name [listed_name $line]]]} {
     lset chain_lines $i [listed_line [dict get $renamed [stored_name [listed_name $line]]] [lindex $line end]]
   }
+}
+
+# Removed registers leave their chains: the count falls by one and the parity changes, as each flop inverts
+foreach name $removed_registers {
+  set index -1
+  for {set i 0} {$i < [llength $chain_lines]} {incr i} {
+    set line [lindex $chain_lines $i]
+    if {[string match "  flop *" $line] && [listed_name $line] eq [string map {\\ {}} $name]} { set index $i; break }
+  }
+  if {$index < 0} { error "$name is in no chain of the listing" }
+  set header $index
+  while {![string match "chain *" [lindex $chain_lines $header]]} { incr header -1 }
+  set fields [lindex $chain_lines $header]
+  regexp {flops (\d+) latches (\d+) parity (\d)} $fields -> flops latches parity
+  set fields [regsub {flops \d+ latches (\d+) parity \d} $fields "flops [expr {$flops - 1}] latches \\1 parity [expr {($parity + 1) % 2}]"]
+  lset chain_lines $header $fields
+  set chain_lines [lreplace $chain_lines $index $index]
 }
 
 dict for {sibling_name new_names} $clock_sibling {
@@ -185,6 +237,60 @@ for {set round 0} {$round < 20 && [llength $pending] > 0} {incr round} {
   set pending $still
 }
 if {[llength $pending] > 0} { error "[llength $pending] added cells have no placed neighbour" }
+
+# Clock leaves by place: an added register placed beside its cone can lie far from the leaf of the neighbour
+# whose chain it joins (the ring pin synchronizer's first flop sat 126 um from its leaf buffer, beside the
+# rst_ring_n input, and had 62.4 ps of clock slew at TT against 60). Each takes the leaf of its clock whose
+# buffer is nearest, while that leaf has room, and is then drawn towards the buffer until it lies within the
+# reach of the leaf's own sinks (at least 10 um).
+set micron [$block getDbUnitsPerMicron]
+proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+set leaf_taken [dict create]
+set leaf_drawn 0
+dict for {inst_name choice} $leaf_choices {
+  lassign $choice cap leaves
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set place [$inst getLocation]
+  set best ""
+  foreach leaf_name $leaves {
+    set leaf [$block findNet $leaf_name]
+    if {$leaf eq "NULL"} { error "no leaf net $leaf_name" }
+    set buffer ""
+    set reach [expr {10 * $micron}]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getLocation] }
+    }
+    if {$buffer eq ""} { error "leaf net $leaf_name has no driver" }
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $start_cells [[$iterm getInst] getName]]} {
+        set reach [expr {max($reach, [manhattan $buffer [[$iterm getInst] getLocation]])}]
+      }
+    }
+    set taken [expr {[dict exists $leaf_taken $leaf_name] ? [dict get $leaf_taken $leaf_name] : 0}]
+    if {$taken >= $cap} { continue }
+    set distance [manhattan $place $buffer]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf_name $distance $buffer $reach] }
+  }
+  if {$best eq ""} { error "no clock leaf has room for $inst_name" }
+  lassign $best leaf_name distance buffer reach
+  dict incr leaf_taken $leaf_name
+  set clock_pin [$inst findITerm CLK]
+  if {[[$clock_pin getNet] getName] ne $leaf_name} {
+    touch [$clock_pin getNet]
+    $clock_pin disconnect
+    eco_connect $inst_name CLK $leaf_name
+  }
+  if {$distance > $reach} {
+    set scale [expr {double($reach) / $distance}]
+    set x [expr {int([lindex $buffer 0] + ([lindex $place 0] - [lindex $buffer 0]) * $scale)}]
+    set y [expr {int([lindex $buffer 1] + ([lindex $place 1] - [lindex $buffer 1]) * $scale)}]
+    $inst setLocation $x $y
+    incr leaf_drawn
+    puts "ECO leaf: $inst_name drawn from [format %.1f [expr {double($distance) / $micron}]] um to [format %.1f [expr {double($reach) / $micron}]] um of $leaf_name"
+  }
+}
+puts "ECO leaf: [dict size $leaf_choices] registers placed by leaf, $leaf_drawn drawn towards their leaf buffer"
 
 # Fill comes out for the legalization and goes back in afterwards. Fill cells are named by row and site,
 # so those of the gaps that no new cell takes come back as they were.

@@ -97,6 +97,11 @@ except = [
   "_194377_",
   "_194378_",
   "_194379_",
+  "_194380_",
+  "_194381_",
+  "_194405_",
+  "_194406_",
+  "_194407_",
   "_194444_",
   "_194445_",
   "_195460_",
@@ -418,7 +423,9 @@ except = [
   "remap30514",
   "u_vote.choice_charge[2][7]$_DFF_P__25427",
   "u_vote.choice_charge[2][8]$_DFF_P__25429",
-  "u_vote.choice_charge[2][9]$_DFF_P__25431"
+  "u_vote.choice_charge[2][9]$_DFF_P__25431",
+  "u_vote.left_zero$_DFFE_PP_",
+  "u_vote.own_zero$_DFF_P_"
 ]
 reason = "The new registers (the panel output's timing copies, the FIFO's start level, the ring reset pin's synchronizer and the top bit of each flag hold) join the clock leaf nets of their neighbours. The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
 

@@ -121,6 +121,9 @@ except = [
   "_193183_",
   "_193184_",
   "_193185_",
+  "_193204_",
+  "_193205_",
+  "_193206_",
   "_194347_",
   "_194348_",
   "_194731_",
@@ -216,6 +219,8 @@ except = [
   "_201786_",
   "_201787_",
   "_201788_",
+  "_202693_",
+  "_202694_",
   "_202722_",
   "_203349_",
   "_203582_",
@@ -420,7 +425,9 @@ except = [
   "rebuffer31537",
   "u_vote.choice_charge[2][7]$_DFF_P__26600",
   "u_vote.choice_charge[2][8]$_DFF_P__26605",
-  "u_vote.choice_charge[2][9]$_DFF_P__26606"
+  "u_vote.choice_charge[2][9]$_DFF_P__26606",
+  "u_vote.left_zero$_DFFE_PP_",
+  "u_vote.own_zero$_DFF_P_"
 ]
 reason = "The new registers (the panel output's timing copies, the FIFO's start level, the ring reset pin's synchronizer and the top bit of each flag hold) join the clock leaf nets of their neighbours. The other names are the cells of the old cones that the change leaves without a load, which the ECO stage removes."
 
