@@ -1110,24 +1110,42 @@ New registers and cells
 The change needs 70 new registers: the 64 timing copies and
 ``read_filled`` on the panel clock, and the two flops of
 ``u_ring_pin_sync`` and the top bit of each of the three holds on the core
-clock. As in release 1.3, each takes the clock leaf net of a register
-near it in the hierarchy with the same clock and joins that register's
-scan chain right after it, so the 65 panel registers join the panel's
-chain. The added registers of one clock are spread over its leaf nets, at
-most six to a leaf where the leaves allow it: with all 32 copies of one
-timing pair on the leaf of their nearest register, two panel leaves
-carried 48 sinks against about 18 and the fast grade's clock slew at TT
-reached 65.3 ps against 60. Spread, the largest panel leaf carries 24. ``eco/eco2/registers.txt`` lists the 179 registers whose next state
+clock. As in release 1.3, each joins the scan chain of a register near
+it in the hierarchy with the same clock, right after it, and takes that
+register's scan enable, so the 65 panel registers join the panel's chain.
+Its clock leaf is chosen by place: once the stage has placed it beside
+the cells it connects to, it takes the leaf net of its clock whose buffer
+lies nearest, at most six added registers to a leaf, and if it still lies
+further from that buffer than the leaf's own farthest sink (at least
+10 um), it is drawn towards the buffer to that distance. Chosen by
+hierarchy alone, the ring pin synchronizer's first flop, placed beside the
+``rst_ring_n`` input, hung on a leaf 126 um away and its clock slew at TT
+was 62.4 ps against 60 (run 41); with all 32 copies of one timing pair on
+one leaf, the fast grade's reached 65.3 ps. By place, the first flop sits
+7.9 um from its leaf buffer, six copies of ``H_TOTAL`` on the standard
+grade and one of ``V_ACTIVE`` on the fast grade are drawn in, and the
+largest panel leaf carries 24 sinks. Release 1.3's layout keeps its leaves
+as they were (``--leaf-by-place`` is given to eco2's comparison only).
+
+The new budget makes two registers redundant: with ``FLOOR`` equal to
+``ZERO_COST``, the third choice's charge is 102 whatever
+``u_vote.left_zero`` holds, and ``own_zero`` only feeds ``left_zero``.
+Synthesis drops both. The stage removes them from the routed layout with
+the five gates of their cones and closes their scan links (each chain's
+count and parity change with it), so that the routed netlist equals the
+patched one.
+
+``eco/eco2/registers.txt`` lists the 179 registers whose next state
 changes, grouped by unit (panel output, panel FIFO, read port, pass
 control and the vote's charges and credit), the new ones among them.
 
 The netlist comparison of ``eco/cones.py`` works as for release 1.3, now
 against release 1.3's routed netlist. On the standard grade it gives 179
-changed register inputs, 70 new registers, 521 new gates and 378 cells of
-the old cones removed, and no register is renamed
-(``build/eco2/backend/reports/cones.txt``). These figures, and the stage's
-below, come from trials of ``make eco`` on the standard grade. The fast
-grade has not been run, and neither grade has been signed off.
+changed register inputs, 70 new registers, 521 new gates and 385 cells
+removed (383 of the old cones and the two redundant registers), and no
+register is renamed (``build/eco2/backend/reports/cones.txt``); on the
+fast grade 526 gates and 387 cells. These figures, and the stage's below,
+come from trials of ``make eco`` at commit 7de93e5.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1146,28 +1164,34 @@ sign-off configurations (``[[goal]]``):
    * - ``cells_added``
      - at most 3,000
      - 591 cells from the netlist comparison (521 gates and 70 registers)
-       and the repair's buffers and delay cells, 681 in all in the standard
-       trial. Sign-off counted no fill in release 1.3 (its 146 added in run
-       39 are the stage's 137 and the nine renamed registers)
+       and the repair's buffers and delay cells, 681 in all in the first
+       standard trial. Sign-off counted no fill in release 1.3 (its 146
+       added in run 39 are the stage's 137 and the nine renamed registers).
+       Sign-off counted 840 in run 41 and 848 on the trial of 7de93e5
    * - ``cells_moved``
      - 0
      - every start cell is locked, through the routed repair too
    * - ``cells_removed``
      - at most 5,000
-     - the 378 dead cells of the old cones, and no renamed register
+     - the dead cells of the old cones and the two redundant registers,
+       385 on the standard grade and 387 on the fast one (trials of
+       7de93e5), and no renamed register
    * - ``nets_rerouted``
      - at most 2,000
      - about 1,100 nets touched (1,090 in the standard trial): about 590
        new nets, and start nets that gain or lose a pin with the neighbours
        that the router moves to fit them. Sign-off counted 385 where the
        stage touched 313 in run 39, which would put 1,090 at about 1,340,
-       above release 1.3's goal of 1,000
+       above release 1.3's goal of 1,000. The ratio came out higher: run 41
+       counted 1,959 where the stage touched 1,271, and the partial
+       sign-off of the trial of 7de93e5 1,957 for 1,301, 43 under the goal
 
 The new paths are the panel output's copies and start level at 6.7 ns, the
 read port's drain at the fabric clock, and the pin synchronizer, the holds
 and the vote's charges and credit at the core clock. The flow's timer after
-the standard trial's stage gives setup +12.4 ps at SS on the core clock and
-hold +10.2 ps at FF.
+the stage of 7de93e5 on the standard grade gives setup +14.9 ps at SS and
+hold +10.2 ps at FF after its routed repair; sign-off's on that trial
+layout gave +22.2 ps and +4.7 ps.
 
 Planned size
 ------------
