@@ -18,8 +18,8 @@ These notes are for the 1.475 GHz grade. Release 1.3, which changes the
 register interface by an ECO, is in its own section below. Release 1.4, a
 second ECO on release 1.3's layout, changes behaviour at the ports and the
 fetch budget, and the rows of AXI and Resets that say "from release 1.4"
-give what the top must know. Release 1.4 is not signed off yet, so no
-figure here comes from its layout. The 1.6 GHz grade has the same
+give what the top must know; its layout's figures are in its own section
+below. The 1.6 GHz grade has the same
 abstract (outline, pins and supply shapes); what differs for it is in the
 last section, The 1.6 GHz grade.
 
@@ -63,6 +63,42 @@ fast grade's ECO is not signed off yet.
 
 The other sections' figures are release 1.2's and hold for release 1.3
 unless this section gives another.
+
+Release 1.4
+-----------
+
+Release 1.4 is an ECO on release 1.3's routed layout (``eco/eco2``), so
+the top again sees the same block: ``make eco_views`` writes its views
+into ``build/eco2/backend/views``, and their abstract equals release
+1.2's (``make eco_check_lef``). What changes at the ports is in the rows
+that say "from release 1.4". The standard grade's figures below come from
+run 42, whose sign-off is open only on the planned size; the fast grade's
+release 1.4 layout is not signed off.
+
+* Cells: 848 added (70 registers, 521 gates of the changed cones and the
+  repair's cells) and 385 removed (the old cones, and the vote registers
+  ``left_zero`` and ``own_zero``, which the new budget leaves without
+  effect), no start cell moved or resized; 153,492 standard cells, 10,461
+  of them SLVT (6.8%).
+* Scan: chain 11 holds 2,467 flops at parity 1 (five core registers more,
+  the two vote registers less), and chain 14, the panel's, 302 at parity 0
+  (the 64 timing copies and the FIFO's start level).
+  ``build/eco2/backend/scan_chains_ordered.txt`` lists the chains.
+* Clock tree: the added registers hang on the nearest leaf net of their
+  clock, at most six to a leaf; no clock cell was added, moved or resized.
+  Core skew 54.2 ps at SS and 51.8 ps at FF, latest arrival 297.6 ps; panel
+  skew 36.2 ps at SS.
+* Timing: sign-off setup +22.2 ps at SS and hold +4.7 ps at FF, both
+  modes; the port budgets are met as before (``constrained`` 19 of 19). The
+  new ``rst_ring_n`` synchronizer in pass control takes that pin behind
+  its input buffer and release 1.2's hold cells, so the pin's load is
+  unchanged.
+* Hold cells: 3.64% of 24,878.6 um2 with each counted once; func FF 3.32%
+  (an upper bound, as above).
+* Views: the timing models are within 1.0 ps (SS) and 0.5 ps (FF) of the
+  block in the functional mode.
+* The drop and the power: 0.727% and 375.4 mW on the workload at TT
+  (estimates, typical-only memory views).
 
 Views
 -----

@@ -364,6 +364,16 @@ violations.
      - 0
      - 153,491
      - n/a
+   * - 42
+     - ECO stage: clock leaves by place, redundant registers removed (commit 7de93e5)
+     - make signoff of eco2, standard grade: SIGNOFF OPEN on size alone
+     - +14.9 (sign-off +22.2)
+     - 0.0
+     - +10.2 (sign-off +4.7)
+     - n/a
+     - 0
+     - 153,492
+     - n/a
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -379,4 +389,4 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `35 <35_standard_grade_rerun.rst>`_, `36 <36_ci_time_by_stage.rst>`_,
 `37 <37_hold_book_by_repair.rst>`_, `38 <38_eco_first_signoff.rst>`_,
 `39 <39_eco_standard_signoff.rst>`_, `40 <40_eco2_first_signoff.rst>`_,
-`41 <41_eco2_standard_signoff.rst>`_.
+`41 <41_eco2_standard_signoff.rst>`_, `42 <42_eco2_leaf_by_place.rst>`_.

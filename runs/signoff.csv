@@ -43,19 +43,19 @@ splitter_eco2,bench_held_starts,1
 splitter_eco2,bench_pixels_per_kcycle,1457
 splitter_eco2,bench_refills_at_cap,232
 splitter_eco2,bench_rready_stall_cycles,0
-splitter_eco2,cell_area_um2,24879.3
+splitter_eco2,cell_area_um2,24878.6
 splitter_eco2,core_area_um2,107831
 splitter_eco2,die_area_um2,110864
-splitter_eco2,excepted_endpoints,70834
+splitter_eco2,excepted_endpoints,70830
 splitter_eco2,exceptions,21
 splitter_eco2,hold_slack_ns,0.004695
 splitter_eco2,max_delays_ns,12.4119
 splitter_eco2,period_ns,0.6779
-splitter_eco2,power_mw,375.459
-splitter_eco2,setup_slack_ns,0.016477
+splitter_eco2,power_mw,375.447
+splitter_eco2,setup_slack_ns,0.022162
 splitter_eco2,synth_cells,125562
-splitter_eco2,timed_endpoints,186658
-splitter_eco2,wire_length_um,1.66826e+06
+splitter_eco2,timed_endpoints,186648
+splitter_eco2,wire_length_um,1.66814e+06
 splitter_fast,bench_cycles,62806
 splitter_fast,bench_fallback_blocks,0
 splitter_fast,bench_held_starts,1
