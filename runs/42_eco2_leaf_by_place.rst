@@ -40,8 +40,9 @@ GRADE=fast eco``, then partial sign-off runs with ``--only`` and their own
 
 The run: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
 7de93e5, with an empty build folder and the Makefile's defaults, took
-about 2 h 40 min in all (a CI dry run ran beside its first 18 minutes, and
-the fast grade's second partial run, at two jobs, beside its first hour).
+2 h 22 min in all (a CI dry run ran beside its first 18 minutes, and the
+fast grade's second partial run, at two jobs, beside about an hour of its
+sign-off step).
 
 * The base's routed DEF is release 1.2's exactly (MD5 d3f5192c...), eco1's
   is release 1.3's exactly (2745f4fa...), and eco2's equals the standard
