@@ -41,7 +41,7 @@ GRADE=fast eco``, then partial sign-off runs with ``--only`` and their own
 The run: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
 7de93e5, with an empty build folder and the Makefile's defaults, took
 2 h 22 min in all (a CI dry run ran beside its first 18 minutes, and the
-fast grade's second partial run, at two jobs, beside about an hour of its
+fast grade's second partial run, at two jobs, beside 33 minutes of its
 sign-off step).
 
 * The base's routed DEF is release 1.2's exactly (MD5 d3f5192c...), eco1's
