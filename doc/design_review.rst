@@ -252,7 +252,10 @@ field (the budget never reaches VEC_OUT).
        costs more than ``P``, so large pans fall back on most blocks.
      - medium-low
      - The interface specification (T1 register) states the range of
-       ``|T1 - T0|`` up to 174 that the budget is derived for.
+       ``|T1 - T0|`` up to 174 that the budget is derived for. Under
+       release 1.4's ``P`` of 104 such a block costs more than ``P`` at the
+       default instants too, and the T1 row says that fields of large
+       vectors fall back on many blocks at any instants.
      - unit test budget case at ``T0`` = 0, ``T1`` = 255 (fallbacks to the
        left vector and the zero vector), and pass 1 of the bench case
        noise at the same instants (3 and 1 such blocks)

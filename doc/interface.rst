@@ -372,8 +372,9 @@ data 0 (refused).
      - RW
      - 192
      - Instant of subframe 1, bits 7:0. The fetch budget is derived for
-       ``|T1 - T0|`` up to 174 (specification, Fetch budget); a larger
-       difference is accepted but large vectors then fall back on most blocks
+       ``|T1 - T0|`` up to 174 (specification, Fetch budget), and a larger
+       difference is accepted. Fields of large vectors fall back on many
+       blocks at any instants, and on more as ``|T1 - T0|`` grows
    * - 0x24
      - VOTE
      - RW
@@ -440,11 +441,11 @@ driver should read STATUS again after a clear. A second event after a clear
 sets the flag again. A ring reset clears the flags, but one whose event came
 within 32 core cycles before the fall of ``rst_ring_n`` or while it is low
 is set again within four ring cycles of the reset's end. For an underrun
-the event is the panel clock at which the FIFO is found empty, which the
-panel outputs show three panel clocks later (about 30 core cycles), so
-counted from the clock where ``panel_valid`` drops the guarantee covers a
-ring reset up to about 20 core cycles after it. Core, fabric and panel resets leave the
-flags as they are. The specification's section "STATUS flags cleared by a
+the event is the panel clock at which the FIFO is found empty, three panel
+clocks before ``panel_valid`` drops, and the flag is also kept by a ring
+reset whose ``rst_ring_n`` falls up to 20 core cycles after
+``panel_valid`` drops. Core, fabric and panel resets leave the flags as
+they are. The specification's section "STATUS flags cleared by a
 write" gives the cycle-level behaviour.
 
 Panel output

@@ -199,7 +199,7 @@ falls back where a block would not fit the window.
 The budget is paid for in weight. In fields of large vectors roughly twice
 as many blocks fall back as under release 1.3's budget, and in
 wide_alternating nearly every block does (the table of full-width cases in
-Budgets gives the counts). The budget and the window span change only the
+Budgets gives the counts, and run record 43 those of release 1.3). The budget and the window span change only the
 vote's results. The vector field that the pass writes holds the matcher's
 winners as before, so the next pair's temporal candidates never see a
 fallback. A pass abort or a core reset clears ``C`` and the span history
@@ -529,15 +529,12 @@ Each full-width case ran once as ``+test=workload +case=NAME +cases=DIR
 built in Verilator as ``tools/bench_sim.sh`` builds it and ``-GLANES=4``
 for four lanes, at 677.9 ps (295 fabric cycles of latency) and 625.0 ps
 (320 fabric cycles). Every run passed the bit-exact compare against the
-cases of its own model, release 1.3's model for release 1.3's RTL and
-release 1.4's for release 1.4's. The charges are the model's, summed over
+cases of release 1.4's model. The charges are the model's, summed over
 every block of the pass, and the fallback counts do not depend on the grade
-or the lane count. In the table each cell gives release 1.3's figure (``P``
-112, ``F`` 89, ``C0`` 668) and then release 1.4's, both at ``K`` = 3. The
-first four columns are pixels per 1000 core cycles, and figures below the
-goal of 1350 are in bold.
+or the lane count. The table is at ``K`` = 3, and its first four columns
+are pixels per 1000 core cycles.
 
-.. list-table:: Full-width cases, release 1.3 / release 1.4
+.. list-table:: Full-width cases, release 1.4
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -549,54 +546,54 @@ goal of 1350 are in bold.
      - Fallback blocks (of 1920)
      - Beats charged a block
    * - wide_pan
-     - 1488 / 1488
-     - 1477 / 1477
-     - 2071 / 2071
-     - 1924 / 1924
-     - 0 / 0
-     - 89.6 / 102.5
+     - 1488
+     - 1477
+     - 2071
+     - 1924
+     - 0
+     - 102.5
    * - wide_alternating
-     - 1363 / 1518
-     - 1350 / 1507
-     - 1651 / 2249
-     - 1531 / 2130
-     - 620 / 1826
-     - 114.4 / 105.5
+     - 1518
+     - 1507
+     - 2249
+     - 2130
+     - 1826
+     - 105.5
    * - wide_swing_x
-     - 1457 / 1528
-     - 1427 / 1514
-     - 1903 / 2182
-     - 1796 / 2069
-     - 903 / 1416
-     - 103.6 / 105.4
+     - 1528
+     - 1514
+     - 2182
+     - 2069
+     - 1416
+     - 105.4
    * - wide_swing_y
-     - 1364 / 1511
-     - 1350 / 1499
-     - 1631 / 2237
-     - 1513 / 2094
-     - 830 / 1643
-     - 114.6 / 105.6
+     - 1511
+     - 1499
+     - 2237
+     - 2094
+     - 1643
+     - 105.6
    * - wide_alternating_128
-     - 1390 / 1497
-     - 1359 / 1483
-     - 1747 / 2119
-     - 1628 / 2000
-     - 943 / 1569
-     - 106.1 / 105.3
+     - 1497
+     - 1483
+     - 2119
+     - 2000
+     - 1569
+     - 105.3
    * - wide_alternating_174
-     - **1333** / 1479
-     - **1298** / 1462
-     - 1624 / 2077
-     - 1514 / 1960
-     - 936 / 1493
-     - 111.8 / 105.3
+     - 1479
+     - 1462
+     - 2077
+     - 1960
+     - 1493
+     - 105.3
    * - wide_random_174
-     - 1392 / 1490
-     - 1369 / 1476
-     - 1641 / 2077
-     - 1526 / 1931
-     - 612 / 1028
-     - 114.6 / 105.6
+     - 1490
+     - 1476
+     - 2077
+     - 1931
+     - 1028
+     - 105.6
 
 The probe's counters split the lanes' time as below, in core cycles a block
 over the lanes' whole pass at 1.6 GHz with two lanes. The rest of each
@@ -1090,9 +1087,9 @@ Panel timing copies
 
 Fetch budget
    ``P`` is 104 (112 in release 1.3), ``F`` 102 (89) and ``C0`` 408 (668),
-   and ``K`` stays 3. Budgets derives them and gives the full-width cases
-   before and after. Every full-width case now keeps the goal of 1.35
-   pixels a cycle at both grades, including wide_alternating_174, which
+   and ``K`` stays 3. Budgets derives them and gives the full-width
+   cases. Every full-width case now keeps the goal of 1.35 pixels a cycle
+   at both grades, including wide_alternating_174, which
    release 1.3's budget did not. The price is the fallback blocks, roughly
    twice as many in large-vector fields, and shared pans that keep their
    vector only up to ``|vy|`` 9 at the default instants and 6 at ``|T1 -
@@ -1117,14 +1114,10 @@ Its clock leaf is chosen by place: once the stage has placed it beside
 the cells it connects to, it takes the leaf net of its clock whose buffer
 lies nearest, at most six added registers to a leaf, and if it still lies
 further from that buffer than the leaf's own farthest sink (at least
-10 um), it is drawn towards the buffer to that distance. Chosen by
-hierarchy alone, the ring pin synchronizer's first flop, placed beside the
-``rst_ring_n`` input, hung on a leaf 126 um away and its clock slew at TT
-was 62.4 ps against 60 (run 41); with all 32 copies of one timing pair on
-one leaf, the fast grade's reached 65.3 ps. By place, the first flop sits
-7.9 um from its leaf buffer, six copies of ``H_TOTAL`` on the standard
-grade and one of ``V_ACTIVE`` on the fast grade are drawn in, and the
-largest panel leaf carries 24 sinks. Release 1.3's layout keeps its leaves
+10 um), it is drawn towards the buffer to that distance. The ring pin
+synchronizer's first flop sits 7.9 um from its leaf buffer, six copies of
+``H_TOTAL`` on the standard grade and one of ``V_ACTIVE`` on the fast grade
+are drawn in, and the largest panel leaf carries 24 sinks. Release 1.3's layout keeps its leaves
 as they were (``--leaf-by-place`` is given to eco2's comparison only).
 
 The new budget makes two registers redundant: with ``FLOOR`` equal to

@@ -374,6 +374,16 @@ violations.
      - 0
      - 153,492
      - n/a
+   * - 43
+     - release 1.3's and release 1.4's fetch budgets (commit 9f67cc3)
+     - full-width bench runs, both grades, two and four lanes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Cells are synthesized cells up to run 05 (area includes the 42,888 um2 of
 macros) and placed standard cells from run 12 on (area without macros).
@@ -389,4 +399,5 @@ Records: `01 <01_unit_synthesis.rst>`_, `02 <02_first_placement.rst>`_,
 `35 <35_standard_grade_rerun.rst>`_, `36 <36_ci_time_by_stage.rst>`_,
 `37 <37_hold_book_by_repair.rst>`_, `38 <38_eco_first_signoff.rst>`_,
 `39 <39_eco_standard_signoff.rst>`_, `40 <40_eco2_first_signoff.rst>`_,
-`41 <41_eco2_standard_signoff.rst>`_, `42 <42_eco2_leaf_by_place.rst>`_.
+`41 <41_eco2_standard_signoff.rst>`_, `42 <42_eco2_leaf_by_place.rst>`_,
+`43 <43_fetch_budget_full_width.rst>`_.
